@@ -1,0 +1,16 @@
+create_clock -name clk -period 938 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# functional mode, test logic off
+set_case_analysis 0 [get_ports test_mode]
+# functional mode: flops take their functional input
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.tcl]
+
+# scan chains, timed like the other north-edge ports
+set_input_delay {*}$outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan of the register store was reviewed against the requirements alone, by working concrete
+cases through it and recomputing its budgets. Every finding was accepted and the plan corrected.
+A second review of the corrected plan found six more cases, which were fixed in the interface as it
+now stands. The table gives each case, its severity, the fix and the test or run that covers it.
+Runs named ``register_store_tb +test=NAME`` and ``store_slice_tb +test=NAME`` are runs of the
+top-level and slice testbenches. Rows 9 and 10 need a routed slice and row 12 a placed top, and
+those runs have not been made yet.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - A credit spent in cycle T came back through the slice's and the top's registers and could be
+       spent again only in cycle T+6 or T+7, while an entry lives three cycles. Even without
+       conflicts issue was capped at 6/7 = 0.86 instructions a cycle at 6 entries and 4/7 = 0.57 at
+       4, below both targets.
+     - high
+     - Each slice has an issue queue of four places, bypassed when empty. Credits count queue places
+       and return when the queue hands an instruction to an entry, a four-cycle loop.
+     - ``register_store_tb +test=workload`` (0.85 at 6 entries) and
+       ``register_store_tb +test=conflicts``, whose conflict-free stream must sustain 0.95. The
+       workload at 4 and 8 entries needs a build of the testbench with those sizes and has not run
+       yet.
+   * - 2
+     - A granted read stayed pending until its data was captured and won its bank again in the next
+       cycle, so each read held the bank for two cycles (0.67 a cycle at most). With one crossbar
+       output for each operand position, two banks granted to the same position in one cycle lost
+       one read.
+     - medium
+     - A granted request is masked until its data is captured. Each operand register has its own
+       5-to-1 select of the five bank buses (2,304 select bits at 6 entries, in the cell estimate).
+     - ``store_slice_tb +test=conflicts``, in which younger entries are granted together on one
+       operand position while older requests hold two banks, and
+       ``register_store_tb +test=conflicts``
+   * - 3
+     - Write-after-read holds lasted until retirement, 8 cycles plus the ALU latency, and a task
+       whose two-deep queue filled stopped the decoder for every task. One chained task among
+       eight limited issue to 8/(8+L) a cycle.
+     - medium
+     - Slices report reads on ``rd_``, which release write-after-read holds. The top has a shared
+       pool of 16 places and a registered ``dec_ready`` that needs two free places. The
+       specification states the ALU latency (4) and the mix.
+     - ``register_store_tb +test=workload``, whose mix has one fully dependent task in eight, and
+       ``register_store_tb +test=review`` with the same task among eight
+   * - 4
+     - An instruction that reads attribute row R was accepted and then stalled on a dependence. An
+       attribute write to R, accepted one cycle later, was written first, so the older instruction
+       read the next task's value.
+     - high
+     - Attribute writes and instructions are ordered by acceptance. A write waits for the earlier
+       readers of its row, and later readers wait for the write.
+     - ``register_store_tb +test=review``: the stalled reader gets the old value and the next
+       reader the new one
+   * - 5
+     - A next-tile result to a row not yet drained held ``ow_ready`` low. That blocked the last
+       result of the current tile, which the marker and so the drain waited for, and the store
+       deadlocked. Without the hold, the row was overwritten before it was drained.
+     - high
+     - Tiles are counted in decoder order (now modulo 32, case S3 below). An output write of a later
+       tile is not eligible until the drain has read its row, so ``ow_ready`` waits only for
+       arbitration of the macro.
+     - ``register_store_tb +test=tiles``: the order above, ``tile_ready`` low in mid-drain, and
+       random multi-tile traffic with a no-progress watchdog
+   * - 6
+     - The top and the slices left reset on different edges. After a one-cycle reset the top
+       counted a credit that a slice had sent before the reset, issued a seventh instruction into
+       six entries, and lost it.
+     - medium
+     - The core reset is stretched and reaches the top's logic and every slice through the same
+       number of register stages.
+     - ``register_store_tb +test=reset_core``: ``rst_n`` pulses at full issue rate, no credit
+       counter above its capacity, and an instruction and an attribute write in the first cycle
+       after reset
+   * - 7
+     - An APB access to a core-side register while ``rst_n`` was held low never got its
+       acknowledge, so ``pready`` stayed low and the bus hung. A toggle handshake repeated the last
+       command after reset.
+     - medium
+     - ``rst_n`` is synchronized into ``pclk``. A core-side access during core reset completes at
+       once with ``pslverr`` high and ``prdata`` zero. The handshakes are four-phase and return to
+       idle after either reset.
+     - ``register_store_tb +test=apb``: every register accessed with the core held in reset, and a
+       core reset while a command waits for its acknowledge. ``register_store_tb +test=reset_apb``:
+       ``presetn`` alone in mid-traffic.
+   * - 8
+     - A valid register behind a clock gate enabled by ``!valid | ready`` kept its power-up value
+       through reset while its ready input was low, because the closed gate blocked the synchronous
+       reset.
+     - medium
+     - The ``clock_gate`` wrapper opens while its domain's reset is asserted.
+     - ``store_slice_tb +test=reset``, the four-state reset simulation, and the gate-level runs of
+       the testbenches from random starts (``signoff run signoff/register_store.toml --only
+       gatesim``)
+   * - 9
+     - The plan gave the top 2.25% of IR drop, while the ASAP7 figures scaled to 2.5 to
+       3 W/mm\ :sup:`2` need about that much with pad-area sources. Dividing the limit by 1.25
+       treated the workload as the peak, so a workload near half the peak that read 1.8% is about
+       4.5% at 1.25 times peak.
+     - high
+     - The split is 0.5% for the slice and 2.5% for the top, with dense M8 and M9 meshes, bumps
+       given as pad areas and checkerboard bumps 71 um apart for each rail. The locked limits (0.4%
+       and 2.0%) are upper bounds, tightened by the measured ratio of workload to peak power once
+       the peak script has run.
+     - Planned, not yet run: the peak IR script at both levels in ``func`` and ``shift`` at 1.25
+       times peak, and ``signoff run signoff/store_slice.toml --only ir`` and
+       ``signoff run signoff/register_store.toml --only ir``. Both need routed layouts.
+   * - 10
+     - Hold buffers on the 1,290 macro input pins of a slice, about five a pin as seen on ASAP7
+       fakerams, take 10 to 14% of the cell area against the limit of 8%, and push utilization to
+       59 to 61%.
+     - medium
+     - The macros' clock pins are hung ahead of their launching registers, shared nets are buffered
+       once before they fan out, the kit's hold-buffer cells are allowed, and the outline is sized
+       from the repaired area.
+     - Planned, not yet run: the hold-buffer area script and the utilization script on the first
+       routed slice
+   * - 11
+     - A ``dec_ready`` that depended on the incoming instruction's task had a path from input to
+       output of 158 ps against the 375 ps budgets at both ends.
+     - medium
+     - ``dec_ready`` is registered and independent of the task (finding 3).
+     - ``signoff run signoff/register_store.toml --only timing``, mode ``func`` at SS
+   * - 12
+     - The top's own structures exceed the estimate of 16,000 cells. The port buffers alone are
+       about 3,400 cells, and the queues, in-flight table and comparators bring at least 24,000.
+     - medium
+     - The estimate stands until measured. The first synthesis and placement give the figure, which
+       the specification then states. The shared pool (finding 3) saves about 1,500 flip-flops.
+     - The top's cell count after synthesis and after placement, in the run table. The first
+       synthesis gave 44,159 cells. Placement has not run yet.
+   * - 13
+     - The kit's fakeregfile model has pins that match neither its LEF nor its Liberty, and the
+       kit's models OR the write data into the stored word, so March C- would fail on good macros.
+     - medium
+     - The project writes its own models of both macros, with the LEF's pin names.
+     - ``register_store_tb +test=bist``, ``register_store_tb +test=bist_fault`` with a stuck bit
+       in slice 2 and in the output store, and the macro views check of ``signoff run`` at both
+       levels
+   * - 14
+     - The staggered shift order was worked through every crossing between groups and holds: each
+       chain crosses from a later shift edge to an earlier one.
+     - none
+     - No change.
+     - The staggered scan-shift simulation through every chain, and
+       ``signoff run signoff/register_store.toml --only timing`` in ``shift`` at SS and FF
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - Task slot 2 still had an instruction in flight that reads temporary 70 when the decoder gave
+       register 70 to a new task in slot 5. The scheduler checks hazards only within a task, so slot
+       5's write could issue first, and slot 2 read the new value.
+     - high
+     - ``dec_task_idle[15:0]`` shows which slots have nothing in the pool or in flight. The decoder
+       may pass a register to another slot only while the old slot's bit is high and none of its
+       instructions is being sent.
+     - ``register_store_tb +test=review``: a register passed from slot 0 to slot 1 once slot 0 is
+       idle, with the bit checked low while slot 0 has an instruction in flight
+   * - S2
+     - Capture assumed that the tester pulses all five scan clocks together. A skew of more than
+       about 10 ps between two groups' clock pins breaks hold on paths between groups, which have
+       only the margin of a register-to-register path.
+     - medium
+     - The pattern rule pulses one group at a time. The capture constraints still time the five
+       scan clock ports as one clock, which also covers a pulse of every group together.
+     - ``signoff run signoff/register_store.toml --only timing`` in ``capture`` at SS and FF, and
+       the capture rule in the integration notes
+   * - S3
+     - With one tile bit, tile 0 still draining, tile 1 closed and waiting, and tile 2 open gave
+       tiles 0 and 2 the same bit. An output write of tile 2 to a row that tile 0's drain had not
+       read was then eligible and overwrote it.
+     - high
+     - The top counts tiles modulo 32, and an output write waits until the drains of every earlier
+       tile have read its row.
+     - ``register_store_tb +test=tiles``: next-tile writes to rows not yet drained, and
+       ``tile_ready`` low in mid-drain while they wait
+   * - S4
+     - A slice reported an output result on ``cmp_`` as it passed it on ``ow_``. The instruction
+       retired, the marker saw no output write pending and started the drain, which read the row
+       before the output store's read-modify-write had written it.
+     - high
+     - Output results are not reported on ``cmp_``. The top marks them written from ``ow_id`` once
+       the output store has written them, or found that an empty mask needs no write.
+     - ``register_store_tb +test=review``: the last result of a tile for row 0 behind two partial
+       writes, and partial writes of four slots to one output row back to back
+   * - S5
+     - A core reset of under one ``pclk`` period was stretched to only 8 ``clk`` cycles, so the
+       ``pclk`` side never saw it. The core side of a handshake returned to idle while the ``pclk``
+       side still held its request, and the core acted on it again, repeating a BIST start.
+     - medium
+     - The core reset is stretched to 64 cycles, six ``pclk`` periods, and the stretched reset is
+       synchronized into ``pclk``.
+     - ``register_store_tb +test=apb``: a core reset while a BIST command waits for its
+       acknowledge, and no second run after it
+   * - S6
+     - An attribute write to row 5 and an instruction that reads row 5 were accepted in the same
+       cycle. The plan ordered them by acceptance but gave no order within a cycle, so the RTL and
+       the reference model could differ.
+     - medium
+     - The instruction comes first and reads the old value.
+     - ``register_store_tb +test=review``: the same-cycle case, checked against the reference model

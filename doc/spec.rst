@@ -1,0 +1,547 @@
+Register store specification
+============================
+
+The register store holds the temporaries, primary attributes and outputs of the 16-pixel tasks that
+one shading cluster of the GPU runs. It is built in ASAP7 for a core clock of 1066 MHz as a top,
+``register_store``, and four instances of the hardened partition ``store_slice`` (``u_slice0`` to
+``u_slice3``). Slice k serves pixel lanes 4k to 4k+3 of every task and holds nine SRAM macros. The
+top schedules tasks, sequences operand fetch, writes attributes, holds the output store of four
+macros and drains it to tile write-back. The cluster has 40 macros in all.
+
+What is seen at the ports and in the APB registers is specified in the Register store interface
+document, which this specification does not repeat. The operand collectors follow the fan-in with a
+routing identifier, carried through the pipeline and used for the fan-out, of the ReservationStations2
+patch of nmutil ("bugfix new ReservationStations2"). The write-through follows the register file
+synchronous read-port patch, in which read data appears one cycle after the read enable and a write
+to the same register in that cycle is returned in its place.
+
+Function
+--------
+
+Top
+~~~
+
+The decoder sends one 96-bit decoded instruction a cycle on the ``dec_`` port. The register
+allocation is done by the decoder, so every operand specifier names a physical register. The top
+accepts instructions into a pool of 16 places shared by the 16 task slots and kept in order for
+each slot. ``dec_ready`` is registered and asserted while at least two places are free, so it does
+not depend on the incoming instruction and one waiting task does not stop the decoder.
+
+The task scheduler keeps up to four instructions in flight for each task slot, with their
+destination and sources. Each cycle it picks the oldest eligible task head by the rules of the
+Register store interface, section Order of instructions. The fetch sequencer sends the chosen
+instruction with its in-flight index to all four slices in the same cycle. It issues only while
+every slice holds a credit, counted for each slice, and a slice returns a credit when its issue
+queue hands an instruction to a collector entry.
+
+A slice reports the sources of an instruction as read on ``rd_`` when it dispatches it, and each
+result with a temporary destination or no destination as written on ``cmp_``. Output results go to
+the top on ``ow_``, and the top marks them written from ``ow_id`` once the output store has written
+them. The scheduler releases a write-after-read hold when all four slices have read the
+instruction, and retires it when all four have written it. ``dec_task_idle[15:0]`` tells the
+decoder which task slots hold nothing in the pool or in flight, so that a physical register can
+pass to another slot safely.
+
+Attribute writes arrive on the 512-bit ``attr_`` port. They are ordered against instructions by
+acceptance, and an instruction accepted in the same cycle as a write comes first. The write is
+registered in the top and sent to the four slices, 128 bits each.
+
+The output store is four fakeram_256x128 macros. Macro k holds slice k's four lanes, and a row holds
+one 32-bit output of 16 pixels, so the 256 rows hold four outputs of each of the 64 task positions
+of a 32x32 tile. The macros have no write mask, so a write with a partial lane mask is a
+read-modify-write. A tile marker waits until every earlier output write has been written, then the
+drain reads the 256 rows in order and sends each as two 256-bit beats on ``tile_``. The top counts
+tiles modulo 32, and an output write waits until the drains of every earlier tile have read its
+row, so ``ow_ready`` waits only for arbitration of the macro.
+
+The APB3 completer runs on ``pclk`` and holds identification, status, BIST control and results, and
+four event counters. Values cross between ``pclk`` and ``clk`` by two-stage synchronizers and
+four-phase request and acknowledge handshakes.
+
+Slice
+~~~~~
+
+Each slice has four temporary banks and one attribute bank. A temporary bank is two
+fakeregfile_128x64 macros, one for lanes 0 and 1 and one for lanes 2 and 3, so a row holds one
+32-bit register for the four lanes. Temporary register ``index`` lies in bank ``index[1:0]`` at row
+``index[8:2]``, which gives 512 registers for each pixel. A lane mask expands to the 32-bit write
+mask of each lane. The attribute bank is one fakeram_256x128.
+
+The instruction passes the following stages. Without bank conflicts the operands reach the ALU port
+register four cycles after the request at the slice port. If the pickers take an entry only from
+the cycle after its allocation, this takes five cycles, which is the requirement's limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - The instruction is registered at the slice port.
+   * - 1
+     - The issue queue of four places, bypassed when empty, hands the instruction to a free collector
+       entry. Each source of file temporary or attribute requests its bank. The picker of each bank
+       grants the oldest request, and the grant and read address are registered into the macro.
+   * - 2
+     - The macros are read. Each operand register selects one of the five 128-bit bank buses by its
+       own 5-to-1 select, the write-through merge replaces the lanes written in the two previous
+       cycles, and the operand register captures the value.
+   * - 3
+     - An entry with all sources present is dispatched, oldest first, into the ALU output register.
+   * - 4
+     - The operands are at the ALU port.
+
+A granted request is masked until its data is captured, so no read is granted twice. Since every
+operand register has its own select, several banks can deliver to one operand position in the same
+cycle. The crossbar therefore has 18 selects of 128 bits at 6 collector entries, or 2,304 select
+bits. The credit loop is four cycles long and the queue has four places, so the four credits of a
+slice cover the loop and do not limit issue.
+
+A result returns with its 17-bit tag, which carries the task slot, the in-flight index and the
+destination. A temporary result is written in the cycle after it is accepted. Attribute writes and
+reads share the single-port attribute macro. A write goes in when no read is granted, and reads and
+writes alternate when both wait.
+
+The number of collector entries is the parameter ``COLLECTOR_ENTRIES`` of ``store_slice``, planned
+at 6 and legal from 4 to 8. The throughput must reach at least 0.85 instructions a cycle at 6
+entries on the testbench's eight-task mix, with its ALU latency of 4 cycles, and about 0.75 at 4.
+
+The critical path lies in cycle 2. The 218 ps access of the macro, the 5-to-1 select, the
+write-through merge and the wire between the macros and the collector band must fit in the 938 ps
+period less 30 ps of uncertainty and the setup of the operand register.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - rising edge
+     - modes
+   * - ``clk``
+     - ``clk``
+     - 938 ps (1066 MHz)
+     - 0
+     - ``func``
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 0
+     - ``func``
+   * - ``scan_clk_top``
+     - ``scan_clk_top``
+     - 10 ns
+     - 0
+     - ``shift``
+   * - ``scan_clk_s0`` to ``scan_clk_s3``
+     - ``scan_clk_s0`` to ``scan_clk_s3``
+     - 10 ns
+     - 1.5, 3.0, 4.5 and 6.0 ns
+     - ``shift``
+   * - ``scan_clk``
+     - all five scan clock ports
+     - 10 ns
+     - 0
+     - ``capture``
+
+Every clock has a duty cycle of 50%. At the slice level the only clock is ``clk``, with a period of
+938 ps in ``func`` and 10 ns in ``shift`` and ``capture``.
+
+A ``clock_mux`` at the root of each of the five clock groups selects ``clk`` while ``test_mode`` is
+low and the group's scan clock while it is high. The groups are the four slices and the top's own
+logic. A sixth mux selects ``pclk`` or ``scan_clk_top`` for the ``pclk`` registers, which belong to
+the top group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks running
+     - clocks held low
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``, ``pclk``
+     - the five scan clocks
+   * - ``shift``
+     - 1
+     - 1
+     - the five scan clocks, staggered
+     - ``clk``, ``pclk``
+   * - ``capture``
+     - 1
+     - 0
+     - one scan clock at a time
+     - ``clk``, ``pclk``
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, in every mode. The uncertainty is
+30 ps for setup and 10 ps for hold on every clock. On-chip variation is 5% early and late on cells
+and nets, and 10% on the SRAM macros, which have only a typical view. Clock gating uses the kit's
+integrated clock gates behind the ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
+
+Resets
+------
+
+``rst_n`` resets the core side and ``presetn`` the APB side. Both are asynchronous at the ports and
+each passes through a two-stage synchronizer in the top. Every register has a synchronous reset,
+because the kit's scan flip-flops have none.
+
+The synchronized core reset is stretched so that the internal reset lasts 64 ``clk`` cycles after
+the synchronized pin rises. It then reaches the top's logic and each slice through its own chain of
+three register stages, so all five parts leave reset on the same edge. At the slice level ``rst_n``
+is a synchronous input, which the slice's registers take directly as their reset. The stretched
+reset is also synchronized into ``pclk``.
+
+A core reset alone empties the pool, the in-flight table, the credits and the drain, and keeps the
+contents of every macro. It holds ``dec_ready``, ``attr_ready``, ``res_ready``, ``alu_valid`` and
+``tile_valid`` low. During it, an APB access to a core-side register completes in its first access
+cycle with ``pslverr`` high. The 64-cycle stretch lasts six ``pclk`` periods (60 ns), so the
+``pclk`` side samples every core reset at least five times, however short the pulse at the pin.
+
+An APB reset alone resets the completer and the ``pclk`` side of the handshakes. The core keeps
+running, and a BIST run that was started goes on.
+
+Each side of a handshake returns to idle after its own reset and acts only on a rising request, so
+no command is repeated after either reset. A clock gate opens while its domain's reset is asserted,
+so that the synchronous reset reaches the registers behind it.
+
+Test and scan
+-------------
+
+Every flip-flop is a scan flip-flop on one of 16 chains. Chain i runs from ``scan_in[i]`` through
+slice 3, slice 2, slice 1 and slice 0 and then the top's own segment to ``scan_out[i]``. The kit's
+scan flip-flop has only an inverted output, so a chain inverts the data at some stages. The
+scan-shift simulation accounts for it.
+
+In ``shift`` the tester places the rising edges of the five scan clocks 1.5 ns apart to spread the
+shift current. A chain passes from each group to the group whose edge is 1.5 ns earlier, from slice 3
+at 6.0 ns down to the top at 0 ns. Each crossing therefore has 1.5 ns of hold margin and a setup
+window of 8.5 ns, and no lockup latch is needed. The tester drives ``scan_in`` as a further group
+after slice 3 would, and the timing budgets below give its window.
+
+In ``capture`` the tester pulses one group's scan clock at a time and keeps the other four low, so
+no path between two groups is launched and captured by one pulse. The constraints still time the
+five ports as the single clock ``scan_clk``, which is the stricter case.
+
+The macros' read and write enables are held off while ``scan_en`` and ``test_mode`` are both high,
+so shifting does not disturb their contents. The clock gates are forced open by ``scan_en`` during
+shift.
+
+The first synthesis gave 4,875 flip-flops in each slice and 9,167 in the top, so a chain holds
+about 1,800 flip-flops and takes about 18 us to load at 100 MHz.
+
+Memory BIST
+-----------
+
+A BIST controller in the top starts one March C- engine in each slice, over its nine macros, and one
+in the output store, over its four, at the same time. An engine walks 256 addresses, and the
+fakeregfile wrappers ignore the upper 128. March C- makes ten accesses to each address, so a run
+takes about 2,600 ``clk`` cycles. Each macro wrapper has a mux that selects the BIST or the
+functional access and compares read data against the expected value, with a sticky fail flag. The
+controller collects the 40 fail flags and reports them in the APB registers.
+
+The kit's fakeregfile model has pins that match neither its LEF nor its Liberty, and the kit's
+models OR the write data into the stored word, so March C- would fail on them. The project uses its
+own models of both macros, with the LEF's pin names.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle of 134 x 96 um, near 1.4:1. The four temporary banks stand as back-to-back
+pairs of fakeregfile_128x64 macros, with the second of each pair mirrored so that both pin edges
+face a channel. The four pairs form a row across the upper half. The attribute macro stands at the
+west edge, mirrored so that its pins face east.
+
+The collectors and crossbar fill the band below the macro row, where the five 128-bit bank buses
+meet. The ALU output and result registers line the south edge, and the issue, attribute and
+output-write registers line the north edge. The top-facing ports (``iss_``, ``rd_``, ``cmp_``,
+``aw_``, ``ow_``, ``bist_``, ``rst_n``, test and scan) are on the north edge and the ALU ports on the
+south edge.
+
+Each edge is divided into fifths from west to east: lane 0, lane 1, the narrow signals, lane 2 and
+lane 3. Within a lane's fifth the bits of every bus of that edge alternate in bit order, so bit b of
+lane j of every bus lies together. The 602 pins of the south edge fit in 116 um of the 134 um at
+four M5 tracks (0.192 um) apart. Signals route on M1 to M6, and the slice's supply straps end on M6.
+
+Top
+~~~
+
+The cluster is 280 x 296 um. The slices form a 2 by 2 array around a middle band. Slices 0 and 1
+form the lower row, slice 0 to the west, with their ALU ports on the cluster's south edge. Slices 3
+and 2 form the upper row, slice 3 to the west, mirrored about the x axis so that their ALU ports
+face north and their north edges face the band. Slices in a row stand 6 um apart, a plain channel
+within the limit of 10 um. The slices stand 3 um inside the west and east edges.
+
+The band is 96 um high and holds the four output-store macros, each next to its slice, the
+scheduler and fetch sequencer in the centre, and the attribute register at the east edge with the
+``attr_`` pins. The decoder, tile write-back, APB, reset, clock and test pins are on the west edge.
+A strip of 4 um along the north and south edges holds the buffers of the ALU ports. The height is
+therefore 4 + 96 + 96 + 96 + 4 = 296 um, and the width 3 + 134 + 6 + 134 + 3 = 280 um. The top
+routes signals to M7, and M8 and M9 carry only the supply.
+
+Power grid
+----------
+
+Bumps at 50 um pitch cover the whole cluster. All of them are supply bumps, VDD and VSS in a
+checkerboard, so the bumps of each rail are about 71 um apart. Each bump is given to sign-off as
+its pad area on M9.
+
+The top's grid has M9 and M8 as dense meshes over most of each layer, since these layers carry
+nothing else, and M7 straps down to the slices' M6 straps and to the band's own M6 and M5 straps. In
+each slice M5 straps cross the macros, whose supply pins are on M4, and M1 rails feed the rows.
+
+The peak density is about 1.2 W/mm\ :sup:`2` from a slice's macros at full access alone, and 2.5 to
+3 W/mm\ :sup:`2` with the flip-flops, logic and clock.
+
+IR-drop split
+~~~~~~~~~~~~~
+
+The static drop of the two levels adds, so the requirement's limit of 3% of the supply at 1.25
+times peak is shared between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at 1.25 times peak
+     - locked limit at the workload
+   * - ``store_slice``, own grid
+     - 0.5%
+     - 0.4%
+   * - ``register_store``, own grid
+     - 2.5%
+     - 2.0%
+
+The shares follow from the ASAP7 figures in the sign-off tool's closing notes. A grid to M9, fed at
+the pad areas of bumps 50 um apart for each rail, read 1.3% at 1.6 W/mm\ :sup:`2`, which scales to
+about 2.2% at 2.75 W/mm\ :sup:`2`. Here the bumps of a rail are 71 um apart, which would about
+double the drop of the same grid, so M8 and M9 are dense meshes over most of their area rather than
+straps, to hold the top within 2.5%. A block's own grid read 0.2% in the same notes, and a slice is
+given 0.5%. The split is a plan until the peak script has run at both levels.
+
+The binding check is the project's peak script at 1.25 times each peak. In ``func`` every slice
+issues every cycle, every macro is at full access (1.6 mW for a fakeregfile_128x64 and 2.4 mW for a
+fakeram_256x128, estimates) and the output store writes. In ``shift`` every flip-flop toggles at
+100 MHz. The sign-off tool measures drop at the workload's power, which is well below the peak. Its
+locked limit is at first the share divided by 1.25, an upper bound only. Once the peak script has
+run, the limit becomes the share times the workload's power over 1.25 times the peak power.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (estimate)
+     - macros
+     - macro area
+   * - ``store_slice``
+     - 23,000
+     - 8 fakeregfile_128x64 (8.36 x 33.6 um), 1 fakeram_256x128 (16.72 x 84.0 um)
+     - 3,652 um\ :sup:`2`
+   * - ``register_store``, own
+     - 16,000
+     - 4 fakeram_256x128
+     - 5,618 um\ :sup:`2`
+
+Slice
+~~~~~
+
+A slice has about 4,500 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+   * - operands, 6 entries of 3 x 128 bits
+     - 2,304
+   * - collector control and tags
+     - 500
+   * - slice port and issue queue, 5 x 98 bits
+     - 490
+   * - ALU output register, 3 x 128 + 48 + 17 + 1
+     - 450
+   * - result register and two write-through stages
+     - 430
+   * - attribute and output-write registers
+     - 280
+   * - pickers, grants and BIST engine
+     - 50
+
+At 0.36 um\ :sup:`2` for a scan flip-flop (SDFHx1) they take 1,620 um\ :sup:`2`. The other 18,500
+cells, the 2,304 crossbar select bits among them, take about 0.10 um\ :sup:`2` each, or
+1,850 um\ :sup:`2`. With 3,500 um\ :sup:`2` of cells and 3,652 um\ :sup:`2` of macros, the
+utilization target of 56% needs a core of 12,770 um\ :sup:`2`. At 1.4:1 this is 134 x 96 um, or
+12,864 um\ :sup:`2`, for a utilization of 55.6%.
+
+The macro row needs 8 x 8.36 = 67 um for the four pairs and 16.7 um for the attribute macro, which
+leaves 50 um of the 134 um for channels, and the 84 um attribute macro fits in the 96 um height.
+
+A slice has 1,290 macro input pins other than clocks. If each pin got its own hold buffers, about
+five as seen on the ASAP7 fakerams, they would take 6,450 x 0.07 = 450 um\ :sup:`2`, or 13% of the
+cell area, against the limit of 8% (280 um\ :sup:`2`). To avoid that, the macros' clock pins are
+hung on the tree ahead of their launching registers, a shared net (a lane-mask bit drives 32 mask
+pins, the result data feeds four banks) is buffered once before it fans out, and the kit's
+hold-buffer cells are allowed. The outline is fixed at RTL freeze from the placed and repaired scan
+netlist.
+
+The first synthesis of the slice gave 32,775 cells, 4,875 of them flip-flops, and about
+4,300 um\ :sup:`2` of cell area, a quarter more than planned. The flow therefore sizes the core at
+147 x 105 um for now. The cluster's
+outline below assumes the planned slice and grows with it.
+
+Top
+~~~
+
+The top's 16,000 cells are the requirement's estimate. The port buffers alone are about 3,400
+cells, and the pool, in-flight table and comparators were expected to bring the total to 24,000.
+The first synthesis gave 44,159 cells, 9,167 of them flip-flops, with about 6,000 um\ :sup:`2` of
+logic. The band of 26,880 um\ :sup:`2` then holds 5,618 um\ :sup:`2` of macros and the logic in
+44% of its area before scan, repair and the tree, so the slices need not move. The figure after
+placement replaces the estimate here once it is measured.
+
+Timing budgets
+--------------
+
+A port budget is the time that the outside of a level takes from the clock edge, counted from the
+mean clock arrival at the level's registers. What is left of the period, less the 30 ps setup
+uncertainty, belongs to the inside. The minimum delay outside is taken as 0, so hold is checked as
+if the outside added nothing. At both levels every input is driven by a BUFx4_ASAP7_75t_R and every
+output drives 10 fF, about 50 um of wire and the pin of the next cell.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside
+   * - ``dec_*``
+     - 375 ps
+     - 533 ps
+   * - ``attr_*``, ``tile_*``
+     - 420 ps
+     - 488 ps
+   * - ``alu_*``, ``res_*``
+     - 470 ps
+     - 438 ps
+   * - APB (``psel`` to ``pslverr``)
+     - 4,000 ps of ``pclk``
+     - 5,970 ps
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 375 ps
+     - 533 ps
+   * - ``scan_in``, ``scan_out`` in ``capture``
+     - 4,000 ps
+     - 5,970 ps
+
+The first three rows are the requirement's. The APB and test budgets are set here at 40% of the
+period of their clock. In ``shift`` and ``capture`` the functional ports keep their budgets in
+picoseconds, against the scan clock of the group that their registers belong to (``scan_clk_top``
+for the decoder, attribute, tile, APB and reset ports, ``scan_clk_sk`` for slice k's ALU bits).
+
+In ``shift`` the tester drives ``scan_in`` from 1.5 ns to 3.6 ns after the rising edge of
+``scan_clk_s3``, so the input delay is 1,500 ps at least and 3,600 ps at most against that clock.
+The tester samples ``scan_out`` 6.0 ns or more after the rising edge of ``scan_clk_top`` and before
+its next one, which is an output delay of 4,000 ps at most and 0 at least.
+
+Slice ports
+~~~~~~~~~~~
+
+The slice's own budgets follow from the top's.
+
+The top-facing ports (``iss_``, ``rd_``, ``cmp_``, ``aw_``, ``ow_``, ``bist_``) are registered on
+both sides. The path outside the slice runs from the top's launch register through its wire and
+buffers to the slice pin, or from the slice pin to the top's capture register. It is given 400 ps,
+which leaves 938 - 30 - 400 = 508 ps inside the slice for the path between the pin and its port
+register. ``rst_n`` comes from the last register of its chain in the top and gets the same 400 ps
+outside. It has no port register in the slice, so its 508 ps inside hold the buffer tree that takes
+it to every register of the slice.
+
+The ALU ports of the slice reach the cluster's edge through the top's port buffer and a short wire
+in the 4 um strip, which take 60 ps. The outside of the slice is therefore the top's 470 ps plus
+60 ps, or 530 ps, and the inside is 938 - 30 - 530 = 378 ps. The top's inside for the same port is
+then 378 + 60 = 438 ps, as in the table above.
+
+The scan ports are top-facing ports and take 400 ps in ``func`` and ``capture``. In ``shift`` the
+chain enters from a group whose edge is 1.5 ns later than the slice's own (the next slice, or the
+tester for slice 3) and leaves to one whose edge is 1.5 ns earlier (the previous slice or the top).
+``scan_in`` has an input delay of 1,500 ps at least and 4,000 ps at most, which covers the 3,600 ps
+of the tester and 400 ps of the top's wire. ``scan_out`` has an output delay of 1,900 ps at most
+(the 1.5 ns stagger and 400 ps outside) and 1,100 ps at least (the stagger less 400 ps that the
+receiver may need for hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - outside in every mode
+     - inside at 938 ps
+   * - top-facing, and scan ports in ``func`` and ``capture``
+     - 400 ps
+     - 508 ps
+   * - ``alu_*``, ``res_*``
+     - 530 ps
+     - 378 ps
+   * - ``scan_in`` in ``shift``
+     - 1,500 to 4,000 ps
+     -
+   * - ``scan_out`` in ``shift``
+     - 1,100 to 1,900 ps
+     -
+
+Crossings and asynchronous inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``pclk`` are asynchronous. Every path between them is a synchronized request or
+acknowledge, or data held stable by its four-phase handshake, so it is bounded to 938 ps (one
+``clk`` period) of data path, without clock latency, and its hold is not checked. ``rst_n`` and
+``presetn`` are asynchronous and enter two-stage synchronizers, and the path to the first stage is
+bounded the same way. Apart from the case analysis of each mode, the constraints have no other
+exception.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - utilization of each slice
+     - 56%, fixed at RTL freeze
+     - the project's utilization script
+   * - channel between slices
+     - 10 um or less
+     - the project's floorplan check
+   * - SLVT share
+     - 32% of cells at most
+     - the project's Vt script
+   * - hold-buffer area
+     - under 8% of cell area
+     - the project's hold-buffer script
+   * - static IR drop
+     - 3% at 1.25 times peak, shared as above
+     - the peak IR script, and the sign-off tool at the workload
+   * - latency, request to operands at the ALU port
+     - 5 cycles without conflicts
+     - the testbench
+   * - throughput
+     - 0.85 instructions a cycle at 6 entries
+     - the testbench's workload run
+   * - timing of the whole cluster
+     - every mode, slow and fast corners
+     - the sign-off tool at each level, and a flat timing script

@@ -1,0 +1,331 @@
+Register store verification
+===========================
+
+The register store is verified at two levels. The top testbench ``register_store_tb`` drives
+``register_store`` through its ports alone, and the slice testbench drives one ``store_slice``.
+Both are self-checking. They compute every operand delivered to the ALU, every result written and
+every drained beat from the interface specification, and compare them at the ports. Neither
+overrides a parameter, reaches inside the design, uses DPI or writes a file, so the same runs serve
+the RTL, the netlists, the coverage and the mutants. Each run ends with ``BENCH PASS`` or
+``BENCH FAIL`` and has a watchdog that fails it when no port makes progress. The runs of one
+testbench must take less than 40 seconds together, and a testbench has at most twelve runs.
+
+The Python model in ``model/`` is the reference for the workload. It holds the contents of the
+temporary, attribute and output stores, gives the operands of every instruction and the beats of
+every drained tile, generates the eight-task mix, and bounds its throughput with a cycle model of
+the scheduler and a slice.
+
+Testbench ALU
+-------------
+
+The ALU of both testbenches is a model at the ``alu_`` and ``res_`` ports of each slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - behaviour
+   * - latency
+     - ``res_valid`` rises 4 cycles after the ``alu_valid`` and ``alu_ready`` transfer
+   * - ``alu_ready``
+     - high, except in a run that applies backpressure
+   * - order
+     - results return in operand order within each slice
+   * - result of lane j
+     - ``src0_j + src1_j + (src2_j XOR ctrl[47:16])``, wrapping at 32 bits
+   * - lane mask
+     - ``ctrl[15:0]``, bit j for lane j, so slice k returns ``ctrl[4k+3:4k]``
+   * - tag
+     - returned unchanged
+
+Eight-task mix
+--------------
+
+The workload run and the model send the same stream, which this section defines.
+
+Eight tasks are live at once. A new task takes the lowest free task slot, that is a slot whose
+``dec_task_idle`` bit is high and of which no instruction is still being sent. Task slot s owns
+temporaries 32s to 32s+31, and local register r is temporary 32s+r. Tasks are numbered
+n = 0, 1, 2 and so on in the order in which they start. A tile holds 64 tasks, and task n has the
+position p = n mod 64 in its tile. After the last instruction of the tile's 64th task the decoder
+sends an end-of-tile marker (destination file 11) in the task slot of that task. No output
+instruction of a task of the next tile is sent before that marker. The workload run sends two
+tiles, 128 tasks in all.
+
+Task n runs the 24 instructions below in this order. K is the constant in ``ctrl[47:16]`` and the
+mask is ``ctrl[15:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instructions
+     - destination
+     - source 0
+     - source 1
+     - source 2
+     - mask
+     - K
+   * - interpolation, i = 0 to 3
+     - r_i
+     - attribute row 8(n mod 8) + i
+     - attribute row 8(n mod 8) + i + 4
+     - none
+     - 0xFFFF
+     - 0x100 n + i
+   * - arithmetic, k = 4 to 19
+     - r_k
+     - r_(k-2), or r_(k-1) when n mod 8 = 7
+     - r_(k-3)
+     - r_(k-4)
+     - 0x5A5A for k = 7 and 15, else 0xFFFF
+     - 0x1000 n + k
+   * - output, j = 0 to 3
+     - output row 4p + j
+     - r_(16+j)
+     - r_(19-j)
+     - none
+     - 0x0FF0 for j = 3, else 0xFFFF
+     - 0x10000 n + j
+
+One task in eight (n mod 8 = 7) is therefore a single dependent chain. The others have two chains
+that interleave.
+
+Attribute rows 0 to 63 are written on the ``attr_`` port before the first task, with lane j of row
+``row`` set to 0xA0000000 + 0x100 row + j. For every n of 8 or more, with m = n mod 8, rows 8m to
+8m+7 are written again just before task n starts, with lane j set to
+0xB0000000 + 0x10000 n + 0x100 row + j. In acceptance order these writes come after the last
+instruction of task n-8 and before the first instruction of task n.
+
+The workload run begins with a prologue that gives every store known contents, because some lanes
+are never written by the mix (lanes 0, 2, 5, 7, 8, 10, 13 and 15 of r_7 and r_15, and lanes 0 to 3
+and 12 to 15 of output row 4p+3). The prologue writes every attribute row with lane j set to
+0xC0000000 + 0x100 row + j. It then writes every temporary t (0 to 511) from task slot t div 32,
+with source 0 attribute row t mod 256, no other source, mask 0xFFFF and K = 0x50000000 + 0x11 t.
+It then writes every output row q (0 to 255) from task slot q mod 16, with source 0 attribute row q,
+source 1 temporary 32 (q mod 16) + q div 16, mask 0xFFFF and K = 0x60000000 + q, and closes with a
+marker in slot 0. The run therefore drains three tiles, the prologue's and the two of the mix.
+
+Throughput
+----------
+
+IPC is the number of instructions accepted by the slices, markers not counted, divided by the
+cycles from the first ``dec_`` transfer of the mix to the last ``cmp_`` or ``ow_`` completion. The
+workload run prints it as ``FIGURE ipc`` and the same cycle count as ``FIGURE cycles``.
+
+The conflict-free stream closes the ``conflicts`` run and prints ``FIGURE ipc_independent``. It has
+512 instructions, sent in task slots 0 to 15 in turn. Instruction i, in slot i mod 16, writes local
+register 16 + (i div 16) mod 16 from local registers 0 and 1, or 2 and 3 when i div 16 is odd, with
+mask 0xFFFF. No instruction depends on another and the two sources of each lie in different banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - collector entries
+     - required IPC
+   * - eight-task mix
+     - 6
+     - at least 0.85
+   * - eight-task mix
+     - 4
+     - about 0.75
+   * - conflict-free stream
+     - 6
+     - at least 0.95
+
+The workload run also prints the checksum of each drained tile, the 32-bit sum of the eight
+32-bit words of every beat of the tile, so that it can be compared with the model.
+
+Top testbench runs
+------------------
+
+Most runs start with the prologue of the workload run, or with its attribute and temporary part,
+so that every operand is known. The testbench checks every transfer against the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - The eight-task mix over two tiles, with every port ready. It prints the throughput, the
+       cycles and the tile checksums, and its activity gives the power figures.
+   * - ``conflicts``
+     - Several sources in one bank, three attribute sources, several banks that deliver to one
+       operand position, a reader behind its writer at distances of 0 to 5 other instructions with
+       partial and empty masks, reserved sources and instructions with no destination. The run
+       ends with the conflict-free stream and prints its throughput.
+   * - ``backpressure``
+     - Random gaps on ``dec_valid`` and ``attr_valid`` and random stalls on ``alu_ready`` and
+       ``tile_ready``, then long stalls of the ALU and of the drain. No transfer is lost or repeated
+       and a drain beat holds until it is taken.
+   * - ``tiles``
+     - A next tile that writes rows that the drain has not read, ``tile_ready`` low in mid-drain
+       while those writes wait, an empty tile between two, and random tiles under random
+       ``tile_ready``.
+   * - ``reset_core``
+     - ``rst_n`` pulses of 0.5 to 3 cycles and longer ones in mid-traffic at full issue rate. The
+       ready and valid outputs are low during reset, an APB access to a core-side register completes
+       with ``pslverr``, an instruction and an attribute write in the first cycle after reset are
+       taken once, and the store works from known contents afterwards.
+   * - ``reset_apb``
+     - ``presetn`` alone in mid-traffic. The completer takes no transfer while the core goes on, an
+       access right behind the reset completes normally, and a BIST run goes on through the reset.
+   * - ``apb``
+     - The ``pclk``-side registers, unmapped addresses, the counters against the testbench's own
+       count, every core-side register with the core held in reset, and a core reset while a BIST
+       command waits for its acknowledge, which must start one run at most.
+   * - ``bist``
+     - Two BIST runs over all 40 macros that end with no fail bit, with ``dec_ready`` and
+       ``attr_ready`` low while they run, then traffic from fresh contents.
+   * - ``bist_fault``
+     - A stuck bit in a temporary macro of slice 2 and in output-store macro 3, through the fault
+       package of the macro models, sets that macro's fail bit alone and the failure bit of
+       ``BIST_STATUS``. A run with no fault follows and passes.
+   * - ``review``
+     - The failing cases of the design review. An attribute write one cycle after a reader that
+       waits on a dependence, and in the same cycle as a reader. Latencies at the ports with an
+       idle store. A register passed from slot 0 to slot 1 once slot 0 is idle. Partial writes of
+       four slots to disjoint lanes of one output row. A fully dependent task among eight.
+   * - ``random``
+     - Random legal streams with attribute writes and markers under random backpressure, in four
+       epochs, with the registers of the task slots moved between slots from one epoch to the next.
+
+Slice testbench runs
+--------------------
+
+The slice testbench stands in for the top. It issues only what the top's eligibility rules allow,
+from the reports that the slice has made in earlier cycles, and returns credits and attribute
+writes as the top does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``latency``
+     - Without conflicts, the cycles from an instruction at the slice port to its operands
+       registered at the ALU port, printed as ``FIGURE latency_cycles``. The specification allows
+       at most 5.
+   * - ``conflicts``
+     - Three sources in one bank, one register read three times, two banks that deliver to one
+       operand position in one cycle, bursts on two banks and the attribute bank, and a full issue
+       queue. No request is granted twice and the oldest request of each bank wins.
+   * - ``writethrough``
+     - A reader issued in the cycle after its writer's ``cmp_``, for every partial lane mask, and
+       results to rows of one bank in consecutive cycles read straight after, so that the merge
+       takes the written lanes and the bank the others.
+   * - ``backpressure``
+     - ``alu_ready`` and ``ow_ready`` low in random patterns. ``iss_credit`` returns one credit for
+       each instruction, and the issue queue never holds more than four.
+   * - ``attributes``
+     - Attribute writes on ``aw_`` against reads of the same row. A reader before the write sees
+       the old row and a reader issued in the cycle after the transfer the new one. Writes to an
+       idle bank are taken promptly, and reads and writes alternate when both wait.
+   * - ``outputs``
+     - Results with an output destination leave on ``ow_`` with every mask and are never reported
+       on ``cmp_``. Results with no destination or an empty mask are reported on ``cmp_`` and leave
+       the register as it was.
+   * - ``bist``
+     - March C- over the nine macros passes, a stuck bit in a macro sets exactly its bit of
+       ``bist_fail``, and the slice works from the new contents afterwards.
+   * - ``reset``
+     - Reset in mid-traffic. The outputs are quiet during reset, nothing from before it is
+       reported, and the slice takes an instruction in the first cycle after it.
+   * - ``random``
+     - Random legal traffic over the whole slice, with random backpressure.
+
+Reference model
+---------------
+
+``python3 -m model`` prints the throughput that the cycle model predicts and the checksums of the
+tiles that the workload run drains. The functional part executes instructions in acceptance order,
+which gives the same operands as the store because each task issues in order, attribute writes are
+ordered by acceptance (an instruction accepted in the same cycle as a write comes before it), and
+the drain of a tile reads every output written before its marker. The cycle model sends the mix
+as the testbench does, from a decoder that takes the live tasks in turn by task number, one
+instruction a cycle. It passes over a task that waits for its attribute rows or for a free slot,
+and a task of the next tile whose next instruction is an output while the marker is still to be
+sent. The model assumes the latencies below, counted in ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - scheduler pick to a collector entry (``iss_`` register, slice port register)
+     - 2
+   * - bank grant to dispatch (macro read and operand capture)
+     - 2
+   * - dispatch to result at the slice (ALU output register and ALU latency)
+     - 5
+   * - result to ``cmp_`` (temporary write, then the report register)
+     - 2
+   * - ``rd_`` or ``cmp_`` to the scheduler's next pick
+     - 1
+   * - entry taken to a credit that the top can spend
+     - 2
+
+A dependent instruction can therefore be picked 12 cycles after the instruction that it waits for,
+a write-after-read hold ends 6 cycles after the pick of the reader, and a credit spent in one cycle
+can be spent again four cycles later. The drain uses each output macro in every other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - collector entries
+     - cycles
+     - predicted IPC
+   * - eight-task mix
+     - 4
+     - 3320
+     - 0.925
+   * - eight-task mix
+     - 6
+     - 3295
+     - 0.932
+   * - eight-task mix
+     - 8
+     - 3291
+     - 0.933
+   * - conflict-free stream
+     - 6
+     - 524
+     - 0.977
+
+The conflict-free figure falls short of 1 only by the pipeline's fill and drain over 512
+instructions. Every cycle added to the loop from a pick to its credit lowers the ceiling of issue
+to four credits over the length of the loop, so a loop of five cycles caps every stream at 0.8.
+
+The expected checksums of the three drained tiles of the workload run are listed below. They do not
+depend on the order in which the decoder interleaves the tasks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - checksum
+   * - prologue
+     - 0x107FE000
+   * - first tile of the mix
+     - 0x61CB98C0
+   * - second tile of the mix
+     - 0xF07AB2C0
+
+``tests/ipc_sweep.py`` builds the top testbench for 4, 6 and 8 collector entries, with the default of
+``COLLECTOR_ENTRIES`` set in a copy of the RTL, runs the workload and the conflict-free stream, and
+records the measured and predicted figures in the run records.
+
+Mutants and coverage
+--------------------
+
+Mutants are drawn from the first landing whose testbenches pass. The testbenches must catch 26 of 30
+mutants drawn over all modules and 14 of 20 more in control logic (state machines, counters,
+enables, resets and one-bit outputs). A mutant is caught when a run fails or hangs, and with no
+mutant every run must pass. A survivor is answered with a better test, not with an exclusion.
+
+Coverage is judged from RTL freeze. All runs of a level together must reach 90% of the lines and
+90% of the branches of its RTL, counting each module once however often it is placed. Code that can
+be reached by no input is excluded by name with its reason, and no coverage pragma is used.

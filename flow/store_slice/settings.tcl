@@ -1,0 +1,30 @@
+set clock_period_ps 938
+set macros {fakeregfile_128x64 fakeram_256x128}
+set blackboxes {}
+
+# synthesis
+# Logic and flops map to LVT, which also gives the clock buffers. SLVT is kept for timing repair on the
+# worst paths (at most 32% of cells) and RVT for leakage recovery where slack allows.
+set synth_vt LVT
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set abc_script {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
+
+# floorplan
+set target_utilization 0.56
+set aspect_ratio 1.4
+set growth_allowance 0.15
+set core_margin 0.54
+set macro_halo 2.0
+set north_band 10.8
+set pin_layer M5
+set signal_layers M2-M6
+set clock_layers M4-M6
+set strap_pitch 5.4
+
+# placement
+set place_density 0.62
+set max_utilization 0.70
+
+# scan
+set scan_chains 16
+set slvt_share_limit 0.32

@@ -1,0 +1,247 @@
+module output_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         test_hold,
+
+  input  logic [3:0]   ow_valid,
+  output logic [3:0]   ow_ready,
+  input  logic [31:0]  ow_addr,
+  input  logic [511:0] ow_data,
+  input  logic [15:0]  ow_mask,
+  input  logic [23:0]  ow_id,
+
+  output logic [3:0]   output_done,
+  output logic [23:0]  output_done_id,
+
+  input  logic         drain_request,
+  output logic         drain_active,
+  output logic [8:0]   drain_row,
+  output logic         drain_end,
+
+  output logic         tile_valid,
+  input  logic         tile_ready,
+  output logic [255:0] tile_data,
+  output logic [8:0]   tile_addr,
+  output logic         tile_last,
+
+  input  logic         bist_start,
+  output logic         bist_done,
+  output logic [3:0]   bist_fail
+);
+
+  logic         bist_busy;
+  logic         bist_active;
+  logic         bist_write;
+  logic         bist_read;
+  logic [7:0]   bist_addr;
+  logic         bist_data;
+  logic         bist_clear;
+
+  logic [3:0]   drains_waiting;
+  logic         drain_go;
+  logic         parked;
+  logic [7:0]   parked_row;
+  logic         capture;
+  logic         beat_taken;
+  logic         buffer_valid;
+  logic         buffer_beat;
+  logic [7:0]   buffer_row;
+  logic [255:0] buffer_high;
+  logic [255:0] beat_low;
+  logic [255:0] beat_high;
+
+  logic [3:0]   write_valid;
+  logic [3:0]   write_phase;
+  logic [7:0]   write_addr [4];
+  logic [127:0] write_data [4];
+  logic [3:0]   write_mask [4];
+  logic [5:0]   write_id [4];
+  logic [127:0] read_data [4];
+  logic [3:0]   write_finish;
+
+  // drain sequence
+  assign drain_go = drain_active & !drain_row[8] & !parked & !(|(write_valid & write_phase));
+  assign capture = parked & (!buffer_valid | (buffer_beat & tile_ready));
+  assign beat_taken = buffer_valid & tile_ready;
+  assign drain_end = beat_taken & buffer_beat & buffer_row == 8'd255;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drains_waiting <= '0;
+      drain_active <= 1'b0;
+      drain_row <= '0;
+      parked <= 1'b0;
+      buffer_valid <= 1'b0;
+      buffer_beat <= 1'b0;
+      buffer_row <= '0;
+    end
+    else begin
+      drains_waiting <= drains_waiting + 4'(drain_request) - 4'(!drain_active && drains_waiting != 4'd0);
+      if (!drain_active && drains_waiting != 4'd0) begin
+        drain_active <= 1'b1;
+        drain_row <= '0;
+      end
+      else if (drain_end) begin
+        drain_active <= 1'b0;
+      end
+      else if (drain_go) begin
+        drain_row <= drain_row + 9'd1;
+      end
+      parked <= drain_go | (parked & !capture);
+      if (capture) begin
+        buffer_valid <= 1'b1;
+        buffer_beat <= 1'b0;
+        buffer_row <= parked_row;
+      end
+      else if (beat_taken) begin
+        buffer_valid <= !buffer_beat;
+        buffer_beat <= 1'b1;
+      end
+    end
+  end
+
+  // beat b of a row carries lanes 2b and 2b+1 of every slice
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      beat_low[64 * k +: 64] = read_data[k][63:0];
+      beat_high[64 * k +: 64] = read_data[k][127:64];
+    end
+  end
+
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(capture | beat_taken),
+    .test_enable(scan_en),
+    .rst_n(rst_n),
+    .gated_clk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    tile_data <= capture ? beat_low : buffer_high;
+    buffer_high <= beat_high;
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_go) begin
+      parked_row <= drain_row[7:0];
+    end
+  end
+
+  assign tile_valid = buffer_valid;
+  assign tile_addr = {buffer_row, buffer_beat};
+  assign tile_last = buffer_valid & buffer_beat & buffer_row == 8'd255;
+
+  // macro and writer of each slice
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    logic         load;
+    logic         full;
+    logic         empty;
+    logic         write_now;
+    logic         read_now;
+    logic         macro_enable;
+    logic         macro_write;
+    logic [7:0]   macro_addr;
+    logic [127:0] merged;
+    logic [127:0] macro_data;
+    logic         gated_clk;
+
+    assign load = ow_valid[k] & ow_ready[k];
+    assign full = &write_mask[k];
+    assign empty = !(|write_mask[k]);
+    assign write_now = write_valid[k] & (write_phase[k] | (full & !drain_go));
+    assign read_now = write_valid[k] & !write_phase[k] & !full & !empty & !drain_go & !parked;
+    assign write_finish[k] = write_now | (write_valid[k] & !write_phase[k] & empty);
+
+    // a partial mask merges the row read in the previous cycle
+    always_comb begin
+      for (int l = 0; l < 4; l++) begin
+        merged[32 * l +: 32] = write_mask[k][l] ? write_data[k][32 * l +: 32] : read_data[k][32 * l +: 32];
+      end
+    end
+
+    assign macro_enable = drain_go | write_now | read_now;
+    assign macro_write = write_now;
+    assign macro_addr = drain_go ? drain_row[7:0] : write_addr[k];
+    assign macro_data = write_phase[k] ? merged : write_data[k];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_valid[k] <= 1'b0;
+        write_phase[k] <= 1'b0;
+        ow_ready[k] <= 1'b0;
+        output_done[k] <= 1'b0;
+      end
+      else begin
+        write_valid[k] <= (write_valid[k] & !write_finish[k]) | load;
+        write_phase[k] <= read_now | (write_phase[k] & !write_finish[k]);
+        ow_ready[k] <= !bist_busy & !((write_valid[k] & !write_finish[k]) | load);
+        output_done[k] <= write_finish[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      output_done_id[6 * k +: 6] <= write_id[k];
+    end
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
+      .gated_clk(gated_clk)
+    );
+
+    logic [7:0]   addr;
+    logic [127:0] data;
+    logic [3:0]   mask;
+    logic [5:0]   id;
+
+    always_ff @(posedge gated_clk) begin
+      addr <= ow_addr[8 * k +: 8];
+      data <= ow_data[128 * k +: 128];
+      mask <= ow_mask[4 * k +: 4];
+      id <= ow_id[6 * k +: 6];
+    end
+
+    assign write_addr[k] = addr;
+    assign write_data[k] = data;
+    assign write_mask[k] = mask;
+    assign write_id[k] = id;
+
+    ram_macro u_macro (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_hold(test_hold),
+      .enable(macro_enable),
+      .write_enable(macro_write),
+      .addr(macro_addr),
+      .write_data(macro_data),
+      .read_data(read_data[k]),
+      .bist_active(bist_active),
+      .bist_write(bist_write),
+      .bist_read(bist_read),
+      .bist_addr(bist_addr),
+      .bist_data(bist_data),
+      .bist_clear(bist_clear),
+      .bist_fail(bist_fail[k])
+    );
+  end
+
+  bist_engine u_bist (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(bist_start),
+    .busy(bist_busy),
+    .done(bist_done),
+    .bist_active(bist_active),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_clear(bist_clear)
+  );
+
+endmodule

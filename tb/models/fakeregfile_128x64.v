@@ -1,0 +1,37 @@
+module fakeregfile_128x64 (
+  input             rclk,
+  input             ren_in,
+  input      [6:0]  raddr_in,
+  output reg [63:0] rdata_out,
+  input             wclk,
+  input             wen_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in
+);
+
+  reg [63:0] memory [0:127];
+  string instance_name;
+
+  initial begin
+    instance_name = $sformatf("%m");
+  end
+
+  // read
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+      if (int'(raddr_in) == macro_fault::row && macro_fault::selects(instance_name)) begin
+        rdata_out <= memory[raddr_in] | (64'd1 << macro_fault::bit_index);
+      end
+    end
+  end
+
+  // masked write
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
