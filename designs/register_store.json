@@ -62,9 +62,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=backpressure",
+      "+test=tiles",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=apb",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -96,14 +96,10 @@ Attribute rows 0 to 63 are written on the ``attr_`` port before the first task, 
 0xB0000000 + 0x10000 n + 0x100 row + j. In acceptance order these writes come after the last
 instruction of task n-8 and before the first instruction of task n.
 
-The workload run begins with a prologue that gives every store known contents, because some lanes
-are never written by the mix (lanes 0, 2, 5, 7, 8, 10, 13 and 15 of r_7 and r_15, and lanes 0 to 3
-and 12 to 15 of output row 4p+3). The prologue writes every attribute row with lane j set to
-0xC0000000 + 0x100 row + j. It then writes every temporary t (0 to 511) from task slot t div 32,
-with source 0 attribute row t mod 256, no other source, mask 0xFFFF and K = 0x50000000 + 0x11 t.
-It then writes every output row q (0 to 255) from task slot q mod 16, with source 0 attribute row q,
-source 1 temporary 32 (q mod 16) + q div 16, mask 0xFFFF and K = 0x60000000 + q, and closes with a
-marker in slot 0. The run therefore drains three tiles, the prologue's and the two of the mix.
+The workload run begins with a prologue that writes zero to every temporary and every output row
+(instructions with no source, K = 0 and mask 0xFFFF) and drains that tile. Lanes that the mix never
+writes therefore read as zero. These are lanes 0, 2, 5, 7, 8, 10, 13 and 15 of r_7 and r_15, and
+lanes 0 to 3 and 12 to 15 of output row 4p+3.
 
 Throughput
 ----------
@@ -112,10 +108,11 @@ IPC is the number of instructions accepted by the slices, markers not counted, d
 cycles from the first ``dec_`` transfer of the mix to the last ``cmp_`` or ``ow_`` completion. The
 workload run prints it as ``FIGURE ipc`` and the same cycle count as ``FIGURE cycles``.
 
-The conflict-free stream closes the ``conflicts`` run and prints ``FIGURE ipc_independent``. It has
-512 instructions, sent in task slots 0 to 15 in turn. Instruction i, in slot i mod 16, writes local
-register 16 + (i div 16) mod 16 from local registers 0 and 1, or 2 and 3 when i div 16 is odd, with
-mask 0xFFFF. No instruction depends on another and the two sources of each lie in different banks.
+The conflict-free stream closes the ``conflicts`` run and prints ``FIGURE ipc_independent``. It is
+sent by the decoder of the mix, 128 tasks of 24 instructions with eight live at once, but with no
+attribute writes and no markers. Step q of every task writes local register 3 + 4 (q mod 8) from
+local registers 0, 1 and 2 with mask 0xFFFF. The three sources lie in three different banks, and
+no instruction reads a register that another writes.
 
 .. list-table::
    :header-rows: 1
@@ -133,14 +130,14 @@ mask 0xFFFF. No instruction depends on another and the two sources of each lie i
      - 6
      - at least 0.95
 
-The workload run also prints the checksum of each drained tile, the 32-bit sum of the eight
-32-bit words of every beat of the tile, so that it can be compared with the model.
+The workload run also prints the checksum of each tile of the mix, the 32-bit sum of the eight
+32-bit words of every beat of the tile, and compares it with the model's.
 
 Top testbench runs
 ------------------
 
-Most runs start with the prologue of the workload run, or with its attribute and temporary part,
-so that every operand is known. The testbench checks every transfer against the interface
+Most runs start by filling every attribute row and temporary, and often every output row, with
+known values, so that every operand is known. The testbench checks every transfer against the interface
 specification.
 
 .. list-table::
@@ -292,27 +289,14 @@ can be spent again four cycles later. The drain uses each output macro in every 
      - 0.933
    * - conflict-free stream
      - 6
-     - 524
-     - 0.977
+     - 3084
+     - 0.996
 
-The conflict-free figure falls short of 1 only by the pipeline's fill and drain over 512
-instructions. Every cycle added to the loop from a pick to its credit lowers the ceiling of issue
-to four credits over the length of the loop, so a loop of five cycles caps every stream at 0.8.
+Every cycle added to the loop from a pick to the return of its credit lowers the ceiling of issue to
+four credits over the length of the loop, so a loop of five cycles caps every stream at 0.8.
 
-The expected checksums of the three drained tiles of the workload run are listed below. They do not
-depend on the order in which the decoder interleaves the tasks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - tile
-     - checksum
-   * - prologue
-     - 0x107FE000
-   * - first tile of the mix
-     - 0x61CB98C0
-   * - second tile of the mix
-     - 0xF07AB2C0
+The expected checksums of the two tiles of the mix are 0xE59E6BE0 and 0x4D436BE0. They do not depend
+on the order in which the decoder interleaves the tasks.
 
 ``tests/ipc_sweep.py`` builds the top testbench for 4, 6 and 8 collector entries, with the default of
 ``COLLECTOR_ENTRIES`` set in a copy of the RTL, runs the workload and the conflict-free stream, and

@@ -8,7 +8,7 @@ from .workload import (
     TASKS,
     TILE_TASKS,
     block_rewrite,
-    free_stream,
+    free_program,
     initial_attributes,
     task_program,
 )
@@ -111,13 +111,12 @@ class CycleModel:
         self.attribute_port = deque()
         self.marker_due = deque()
         self.tile_finished = {}
+        self.program = task_program if stream == "mix" else free_program
         self.initial_done = NEVER
-        self.flat = deque()
         if stream == "mix":
             self.attribute_port.extend((write, None) for write in initial_attributes())
         else:
-            self.waiting_tasks.clear()
-            self.flat.extend(free_stream())
+            self.initial_done = -1
         self.instruction_log = []
         self.attribute_log = []
         self.decoder_stalls = 0
@@ -166,7 +165,7 @@ class CycleModel:
         )
 
     def done(self):
-        if self.waiting_tasks or self.live or self.flat or self.held_instruction or self.marker_due:
+        if self.waiting_tasks or self.live or self.held_instruction or self.marker_due:
             return False
         if self.pool or self.issue_queue or self.collector:
             return False
@@ -212,7 +211,7 @@ class CycleModel:
         while self.waiting_tasks and len(self.live) < LIVE_TASKS:
             self.live.append(LiveTask(self.waiting_tasks.popleft()))
         for task in self.live:
-            if task.number < LIVE_TASKS:
+            if task.number < LIVE_TASKS or self.stream != "mix":
                 task.block_done = self.initial_done
             elif not task.block_queued and task.number - LIVE_TASKS in self.finished:
                 writes = block_rewrite(task.number)
@@ -221,10 +220,6 @@ class CycleModel:
                 self.attribute_port.extend((write, task) for write in writes)
 
     def choose(self, t):
-        if self.flat:
-            self.held_instruction = self.flat.popleft()
-            self.held_task = None
-            return
         if self.marker_due:
             self.held_instruction = marker(self.marker_due.popleft())
             self.held_task = None
@@ -243,7 +238,7 @@ class CycleModel:
                 if not free:
                     continue
                 task.slot = free[0]
-                task.program = task_program(task.number, task.slot)
+                task.program = self.program(task.number, task.slot)
             self.held_instruction = task.program[task.next]
             self.held_task = task
             self.last_sent = task.number
@@ -269,15 +264,13 @@ class CycleModel:
             self.open_tile += 1
             return
         self.records.append(record)
-        if task is None:
-            return
         task.next += 1
         if task.next == len(task.program):
             self.live.remove(task)
             self.finished[task.number] = t
             tile = task.number // TILE_TASKS
             self.tile_finished[tile] = self.tile_finished.get(tile, 0) + 1
-            if self.tile_finished[tile] == TILE_TASKS:
+            if self.tile_finished[tile] == TILE_TASKS and self.stream == "mix":
                 self.marker_due.append(task.slot)
 
     def next_sequence(self):

@@ -14,6 +14,7 @@ TASKS = 128
 TILE_TASKS = 64
 LIVE_TASKS = 8
 TASK_REGISTERS = 32
+PROGRAM_LENGTH = 24
 FULL_MASK = 0xFFFF
 
 
@@ -49,20 +50,20 @@ def task_program(number, slot):
     return program
 
 
-def free_stream(count=512):
-    # the last part of the conflicts run: two sources in one pair of banks, no register read that is written
-    stream = []
-    for i in range(count):
-        slot = i % 16
-        pair = 2 * ((i // 16) % 2)
-        sources = (local(slot, pair), local(slot, pair + 1), NO_OPERAND)
-        destination = local(slot, 16 + (i // 16) % 16)
-        stream.append(Instruction(slot, destination, sources, control(FULL_MASK, 0x888 + (i << 12))))
-    return stream
+def free_program(number, slot):
+    # three sources in three banks, results to a fourth bank that no instruction reads
+    program = []
+    sources = (local(slot, 0), local(slot, 1), local(slot, 2))
+    for step in range(PROGRAM_LENGTH):
+        destination = local(slot, 3 + 4 * (step % 8))
+        program.append(Instruction(slot, destination, sources, control(FULL_MASK, 0x1000 * number + step)))
+    return program
 
 
-def attribute_lanes(row, number=None, base=0xA000_0000):
-    if number is not None:
+def attribute_lanes(row, number=None):
+    if number is None:
+        base = 0xA000_0000
+    else:
         base = 0xB000_0000 + 0x10000 * number
     return tuple((base + 0x100 * row + lane) & WORD for lane in range(16))
 
@@ -77,17 +78,13 @@ def block_rewrite(number):
 
 
 def bench_prologue():
-    # the workload run fills every store first, so lanes that the mix never writes are known
-    stream = [AttributeWrite(row, attribute_lanes(row, base=0xC000_0000)) for row in range(256)]
+    # the workload run clears every temporary and output row first, so lanes that the mix never writes are zero
+    stream = []
     for register in range(512):
         slot = register // TASK_REGISTERS
-        sources = (attribute(register % 256), NO_OPERAND, NO_OPERAND)
-        constant = 0x5000_0000 + 0x11 * register
-        stream.append(Instruction(slot, temporary(register), sources, control(FULL_MASK, constant)))
+        stream.append(Instruction(slot, temporary(register), control=control(FULL_MASK, 0)))
     for row in range(256):
-        slot = row % 16
-        sources = (attribute(row), local(slot, row // 16), NO_OPERAND)
-        stream.append(Instruction(slot, output(row), sources, control(FULL_MASK, 0x6000_0000 + row)))
+        stream.append(Instruction(row % 16, output(row), control=control(FULL_MASK, 0)))
     stream.append(marker(0))
     return stream
 

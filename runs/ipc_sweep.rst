@@ -1,12 +1,12 @@
 Throughput sweep of the collector entries
 =========================================
 
-Written by tests/ipc_sweep.py on 2026-12-20 05:05 UTC, commit none (no commit yet), with uncommitted changes.
+Written by tests/ipc_sweep.py on 2026-12-20 06:00 UTC, commit c54d8e3, with uncommitted changes, sources 9d3ca27990d9.
 
 The top testbench was built with Verilator for each collector count, with the default of
 ``COLLECTOR_ENTRIES`` set in a copy of the RTL. The workload run measures the eight-task mix, and
-the conflicts run ends with a conflict-free stream of 512 instructions that gives the second
-figure. The model column is the prediction of the cycle model (``python3 -m model``).
+the conflicts run ends with the conflict-free stream. The model column is the prediction of the
+cycle model (``python3 -m model``).
 
 .. list-table::
    :header-rows: 1
@@ -20,28 +20,26 @@ figure. The model column is the prediction of the cycle model (``python3 -m mode
    * - 4
      - eight-task mix
      - ``+test=workload``
-     - 0.7634
+     - 0.7649
      - 0.925
      - BENCH PASS
    * - 6
      - eight-task mix
      - ``+test=workload``
-     - 0.7647
+     - 0.7661
      - 0.932
      - BENCH PASS
    * - 6
      - conflict-free
      - ``+test=conflicts``
-     - not printed
-     - 0.977
-     - failed
+     - 0.7975
+     - 0.996
+     - BENCH PASS
    * - 8
      - eight-task mix
      - ``+test=workload``
-     - 0.7661
+     - 0.7653
      - 0.933
      - BENCH PASS
 
-The conflict-free run at 6 entries failed, see build/model/ipc_sweep/entries_6/free.log.
-
-At 4 and 6 and 8 entries the run printed no tile checksum to compare with the model.
+At 4, 6 and 8 entries the tile checksums match the model.

@@ -25,3 +25,7 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+[power]
+workload = "test=workload"
+from_ns = "mix_start_ns"

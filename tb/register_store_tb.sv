@@ -139,14 +139,19 @@ module register_store_tb;
   // architectural state in acceptance order
   logic [31:0] temp_value [512][16];
   bit          temp_known [512][16];
+  int          temp_writer [512][16];
+  longint      temp_checked [512];
   logic [31:0] attr_value [256][16];
   bit          attr_known [256][16];
-  longint      attr_written_cycle [256];
+  int          attr_reader_cut [256];
+  bit          attr_confirmed [256];
   logic [31:0] out_value [256][16];
   bit          out_known [256][16];
+  int          out_writer [256][16];
 
   // instruction records
   record_t records [MaxRecords];
+  longint  reset_pin_cycles [$];
   longint  accept_cycle [MaxRecords];
   longint  return_cycle [MaxRecords][4];
   longint  dispatch_cycle [MaxRecords];
@@ -156,6 +161,7 @@ module register_store_tb;
   int      alive [16][4];
   int      outstanding [16];
   longint  slot_accept_cycle [16];
+  longint  slot_idle_cycle [16];
 
   // tiles awaiting their drain
   logic [31:0] snap_value [SnapshotPlaces][256][16];
@@ -186,7 +192,7 @@ module register_store_tb;
   int tile_stall_pct = 0;
   bit tile_hold = 0;
 
-  // counters the registers are compared with
+  // bench counts for the counter registers
   int     issued_count = 0;
   int     stall_count = 0;
   longint last_progress = 0;
@@ -194,6 +200,7 @@ module register_store_tb;
   longint last_dec_cycle = 0;
   longint last_attr_cycle = 0;
   int     operand_errors = 0;
+  int     transfer_count = 0;
 
   // core reset tracking
   bit     reset_episode = 1;
@@ -313,7 +320,7 @@ module register_store_tb;
     slot_accept_cycle[slot] = cycle;
     last_dec_cycle = cycle;
 
-    // marker: the tile is what the output store holds now
+    // a marker freezes the tile as the output store holds it now
     if (destination[10:9] == FileMarker) begin
       if (snap_count == SnapshotPlaces) begin
         fail("more tile markers outstanding than the bench holds");
@@ -349,10 +356,12 @@ module register_store_tb;
       if (mask[lane]) begin
         case (destination[10:9])
           FileTemp: begin
+            temp_writer[destination[8:0]][lane] = record_count - 1;
             temp_value[destination[8:0]][lane] = result;
             temp_known[destination[8:0]][lane] = known0[lane] & known1[lane] & known2[lane];
           end
           FileOutput: begin
+            out_writer[destination[7:0]][lane] = record_count - 1;
             out_value[destination[7:0]][lane] = result;
             out_known[destination[7:0]][lane] = known0[lane] & known1[lane] & known2[lane];
           end
@@ -366,6 +375,9 @@ module register_store_tb;
     records[serial].slot = slot;
     records[serial].destination = destination;
     records[serial].control = word[47:0];
+    records[serial].source0 = word[58:48];
+    records[serial].source1 = word[69:59];
+    records[serial].source2 = word[80:70];
     records[serial].expect0 = value0;
     records[serial].expect1 = value1;
     records[serial].expect2 = value2;
@@ -397,7 +409,8 @@ module register_store_tb;
       attr_value[row][lane] = data[32*lane+:32];
       attr_known[row][lane] = 1;
     end
-    attr_written_cycle[row] = cycle;
+    attr_reader_cut[row] = record_count;
+    attr_confirmed[row] = 0;
     last_attr_cycle = cycle;
     if (last_dec_cycle == cycle) begin
       same_cycle_pairs++;
@@ -411,6 +424,7 @@ module register_store_tb;
     logic [3:0]   slot;
     logic [1:0]   index;
     logic [10:0]  destination;
+    logic [10:0]  source;
     logic [127:0] operand [3];
     logic [127:0] result;
     int           serial;
@@ -460,8 +474,20 @@ module register_store_tb;
         fail($sformatf("slice %0d tag index %0d differs from the other slices' %0d", k, index, records[serial].index));
       end
 
+      // a reader accepted after an attribute write has seen that write land
+      for (int i = 0; i < 3; i++) begin
+        source = i == 0 ? records[serial].source0 : i == 1 ? records[serial].source1 : records[serial].source2;
+        if (source[10:9] == FileAttr && serial >= attr_reader_cut[source[7:0]]) begin
+          attr_confirmed[source[7:0]] = 1;
+        end
+      end
+
       // operands against acceptance order
       for (int i = 0; i < 3; i++) begin
+        source = i == 0 ? records[serial].source0 : i == 1 ? records[serial].source1 : records[serial].source2;
+        if (source[10:9] == FileTemp) begin
+          temp_checked[source[8:0]] = cycle;
+        end
         expected = i == 0 ? records[serial].expect0 : i == 1 ? records[serial].expect1 : records[serial].expect2;
         known = i == 0 ? records[serial].known0 : i == 1 ? records[serial].known1 : records[serial].known2;
         for (int l = 0; l < 4; l++) begin
@@ -470,6 +496,11 @@ module register_store_tb;
             fail($sformatf("slot %0d destination %03h control %012h: source %0d lane %0d is %08h, expected %08h (accepted in cycle %0d)",
                            slot, destination, control, i, 4 * k + l, operand[i][32*l+:32], expected[32*(4*k+l)+:32],
                            accept_cycle[serial]));
+            source = i == 0 ? records[serial].source0 : i == 1 ? records[serial].source1 : records[serial].source2;
+            if (operand_errors <= 2 && source[10:9] == FileTemp) begin
+              report_writer(temp_writer[source[8:0]][4*k+l]);
+              $display("state: temporary %0d was read before, last in cycle %0d", source[8:0], temp_checked[source[8:0]]);
+            end
           end
         end
       end
@@ -531,6 +562,9 @@ module register_store_tb;
           beat_errors++;
           fail($sformatf("tile %0d row %0d lane %0d drained %08h, expected %08h", tiles_drained, drain_row, lane,
                          lane_value, snap_value[place][drain_row][lane]));
+          if (beat_errors <= 2) begin
+            report_writer(out_writer[drain_row][lane]);
+          end
         end
       end
     end
@@ -549,7 +583,7 @@ module register_store_tb;
     end
   endfunction
 
-  // core reset taken: whatever was not settled before the pin fell is lost or unknown
+  // core reset taken, so whatever had not settled before the pin fell is unknown
   function automatic void flush_for_reset();
     longint pin_low;
     logic [15:0] mask;
@@ -560,10 +594,16 @@ module register_store_tb;
       if (records[serial].abandoned) begin
         continue;
       end
+      // A temporary is written in the cycle after its result. An output write has no such bound and counts as
+      // written only once its slot was seen idle.
       mask = records[serial].control[15:0];
       for (int k = 0; k < 4; k++) begin
-        settled = records[serial].returned[k] &&
-                  return_cycle[serial][k] + (records[serial].destination[10:9] == FileOutput ? 40 : 3) < pin_low;
+        if (records[serial].destination[10:9] == FileOutput) begin
+          settled = slot_idle_cycle[records[serial].slot] > accept_cycle[serial] + 1;
+        end
+        else begin
+          settled = records[serial].returned[k] && return_cycle[serial][k] + 3 < pin_low;
+        end
         if (settled) begin
           continue;
         end
@@ -584,7 +624,7 @@ module register_store_tb;
     end
     flush_base = record_count;
     for (int row = 0; row < row_count; row++) begin
-      if (attr_written_cycle[row] + 400 > pin_low) begin
+      if (!attr_confirmed[row]) begin
         for (int lane = 0; lane < 16; lane++) begin
           attr_known[row][lane] = 0;
         end
@@ -606,6 +646,15 @@ module register_store_tb;
     tile_checksum = '0;
     reset_flushed = 1;
     first_attr_pending = 1;
+  endfunction
+
+  function automatic void report_writer(int serial);
+    $display("state: last writer accepted in cycle %0d, operands in cycle %0d, results in cycles %0d %0d %0d %0d, returned %04b, mask %04h, last core reset pin low in cycle %0d",
+             accept_cycle[serial], dispatch_cycle[serial], return_cycle[serial][0], return_cycle[serial][1],
+             return_cycle[serial][2], return_cycle[serial][3], records[serial].returned, records[serial].control[15:0],
+             reset_first_low);
+    $display("state: writer slot %0d destination %03h, core reset pins fell in cycles %p", records[serial].slot,
+             records[serial].destination, reset_pin_cycles);
   endfunction
 
   function automatic void report_state();
@@ -813,9 +862,11 @@ module register_store_tb;
       end
       outstanding[s] = 0;
       slot_accept_cycle[s] = -100;
+      slot_idle_cycle[s] = -100;
     end
     for (int row = 0; row < row_count; row++) begin
-      attr_written_cycle[row] = -1000;
+      attr_reader_cut[row] = 0;
+      attr_confirmed[row] = 1;
       for (int lane = 0; lane < 16; lane++) begin
         attr_known[row][lane] = 0;
         out_known[row][lane] = 0;
@@ -828,7 +879,7 @@ module register_store_tb;
     end
   end
 
-  // monitor, scoreboard and drivers, all on the sampled values of one edge
+  // monitor, scoreboard and drivers on the values sampled at one edge
   always @(posedge clk) begin
     bit progress;
     bit sure_in_reset;
@@ -844,6 +895,7 @@ module register_store_tb;
         reset_flushed = 0;
         reset_first_low = cycle;
         reset_count++;
+        reset_pin_cycles.push_back(cycle);
       end
       reset_last_low = cycle;
     end
@@ -867,6 +919,9 @@ module register_store_tb;
     // dec_task_idle, from the state of earlier edges
     if (!reset_episode) begin
       for (int s = 0; s < 16; s++) begin
+        if (dec_task_idle[s]) begin
+          slot_idle_cycle[s] = cycle;
+        end
         if (dec_task_idle[s] && (outstanding[s] != 0 || slot_accept_cycle[s] == cycle - 1)) begin
           fail($sformatf("dec_task_idle[%0d] high with an instruction of the slot in the pool or in flight", s));
         end
@@ -964,6 +1019,9 @@ module register_store_tb;
     previous_dec_ready = dec_ready;
 
     // progress watchdog
+    if (progress) begin
+      transfer_count++;
+    end
     if (progress || reset_episode || low_run || !work_pending()) begin
       last_progress = cycle;
     end
@@ -1059,7 +1117,7 @@ module register_store_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // quiet: nothing queued, nothing outstanding, every drain done, every slot idle
+  // wait until every queue, result and drain is done and every slot idle
   task automatic wait_quiet();
     int waited;
     do begin
@@ -1091,7 +1149,7 @@ module register_store_tb;
     end
   endtask
 
-  // known contents: every attribute row, every temporary, optionally every output row and one drain
+  // known contents in every row
   task automatic prologue(bit outputs);
     for (int row = 0; row < row_count; row++) begin
       push_attribute(row, row_lanes(32'hC000_0000, row), 1);
@@ -1112,7 +1170,7 @@ module register_store_tb;
     wait_quiet();
   endtask
 
-  // random legal instruction of one slot: own temporaries and output rows, any attribute row
+  // random legal traffic
   function automatic logic [15:0] random_mask();
     int pick;
     pick = $urandom_range(99);
@@ -1244,7 +1302,7 @@ module register_store_tb;
     end
   endtask
 
-  // core-side access in core reset: first access cycle, pslverr, zero data
+  // core-side access in core reset
   task automatic apb_core_in_reset(bit write, logic [11:0] address);
     logic [31:0] data;
     bit error;
@@ -1428,7 +1486,7 @@ module register_store_tb;
     end
     wait_quiet();
 
-    // write-through: the reader right behind its writer, at distances of 0 to 5 other instructions
+    // reader right behind its writer, 0 to 5 instructions apart
     for (int distance = 0; distance < 6; distance++) begin
       for (int variant = 0; variant < 6; variant++) begin
         slot = (distance * 6 + variant) % 16;
@@ -1459,7 +1517,7 @@ module register_store_tb;
     random_stream(400, 0, 0, 12, 32, 0);
     wait_quiet();
 
-    // conflict-free stream: three sources in three banks, results to a fourth bank that nothing reads
+    // conflict-free stream
     mix_start(128, 1);
     wait_quiet();
     start = mix_first_cycle;
@@ -1612,11 +1670,11 @@ module register_store_tb;
     random_stream(2500, 10, 2, 16, 32, 0);
     clocks(200);
 
-    // presetn low: the completer takes nothing while the core goes on
+    // presetn low with the core running
     @(posedge pclk);
     #1;
     presetn = 1'b0;
-    transfers = dec_count;
+    transfers = transfer_count;
     repeat (3) @(posedge pclk);
     psel <= 1'b1;
     pwrite <= 1'b1;
@@ -1634,8 +1692,8 @@ module register_store_tb;
     penable <= 1'b0;
     pwrite <= 1'b0;
     @(posedge pclk);
-    if (dec_count == transfers) begin
-      fail("no instruction accepted while presetn was low");
+    if (transfer_count == transfers) begin
+      fail("no transfer on any core port while presetn was low");
     end
     #1;
     presetn = 1'b1;
@@ -1839,6 +1897,7 @@ module register_store_tb;
   endtask
 
   // one stuck bit in slice 2 and one in the output store
+  // The targets name RTL instances, so they must follow a rename in the slice or the output store.
   string fault_target [3] = '{"u_slice2.g_temp[1].u_bank.u_lanes23.", "u_output_store.g_slice[3].u_macro.", ""};
   int    fault_bit [3] = '{21, 39, -1};
 
@@ -2002,7 +2061,7 @@ module register_store_tb;
              last_result_cycle + 2 - mix_first_cycle);
   endtask
 
-  // random legal stream; between epochs every register block moves to another slot once both slots are idle
+  // random legal stream, with register blocks moved between slots once all slots are idle
   task automatic test_random();
     int shift;
     int moved [16];

@@ -15,6 +15,9 @@ package register_store_tb_pkg;
   typedef struct packed {
     logic [3:0]   slot;
     logic [10:0]  destination;
+    logic [10:0]  source0;
+    logic [10:0]  source1;
+    logic [10:0]  source2;
     logic [47:0]  control;
     logic         marker;
     logic [511:0] expect0;

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import datetime
+import hashlib
 import json
 import re
 import shutil
@@ -75,18 +76,36 @@ def sources():
     return files, [], BENCH_TOP, "1ns/1ps"
 
 
-def free_run():
+def free_run(source):
     # the conflicts run ends with a conflict-free stream and prints its own figure
-    if f"FIGURE {FREE_FIGURE}" in (ROOT / BENCH).read_text():
+    if f"FIGURE {FREE_FIGURE}" in (source / BENCH).read_text():
         return FREE_RUN
     return None
 
 
-def prepare(entries, files):
+def snapshot(files):
+    # every build of the sweep reads one copy of the sources, taken while others may be editing them
+    source = BUILD / "source"
+    if source.exists():
+        shutil.rmtree(source)
+    digest = hashlib.sha256()
+    for name in files:
+        target = source / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(ROOT / name, target)
+        digest.update(name.encode() + b"\0" + target.read_bytes())
+    return source, digest.hexdigest()
+
+
+def prepare(entries, files, source, digest):
     folder = BUILD / f"entries_{entries}"
+    stamp = f"{digest} {entries}\n"
+    binary = folder / "obj" / BENCH_TOP
+    if (folder / "stamp").exists() and (folder / "stamp").read_text() == stamp and binary.exists():
+        return folder, False
     if folder.exists():
         shutil.rmtree(folder)
-    shutil.copytree(ROOT / "rtl", folder / "rtl")
+    shutil.copytree(source / "rtl", folder / "rtl")
 
     # the bench takes no parameter override, so the default is set in the copy
     slice_file = folder / SLICE
@@ -98,13 +117,14 @@ def prepare(entries, files):
 
     for name in files:
         if name.startswith("rtl/") and name != SLICE:
-            if re.search(r"\.COLLECTOR_ENTRIES\s*\(", (ROOT / name).read_text()):
+            if re.search(r"\.COLLECTOR_ENTRIES\s*\(", (source / name).read_text()):
                 raise RuntimeError(f"{name} overrides COLLECTOR_ENTRIES, so the default would not reach the bench")
-    return folder
+    (folder / "stamp").write_text(stamp)
+    return folder, True
 
 
-def build(folder, files, include, top, timescale):
-    paths = [str(folder / name) if name.startswith("rtl/") else str(ROOT / name) for name in files]
+def build(folder, source, files, include, top, timescale):
+    paths = [str(folder / name) if name.startswith("rtl/") else str(source / name) for name in files]
     text = "\n".join(Path(path).read_text() for path in paths)
     for cell, model in KIT_CELLS.items():
         if re.search(rf"\b{cell}\b", text) and not re.search(rf"^\s*module\s+{cell}\b", text, re.MULTILINE):
@@ -127,6 +147,8 @@ def build(folder, files, include, top, timescale):
     log = folder / "build.log"
     with log.open("w") as handle:
         completed = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
+    if completed.returncode != 0:
+        (folder / "stamp").unlink()
     return completed.returncode == 0, log
 
 
@@ -165,7 +187,7 @@ def expected_checksums():
 def compare_checksums(lines, expected):
     printed = []
     for line in lines:
-        printed += [int(value, 16) for value in re.findall(r"0x([0-9a-fA-F]{8})\b", line)]
+        printed += [int(value, 16) for value in re.findall(r"\b(?:0x)?([0-9a-fA-F]{8})\b", line)]
     if not printed:
         return None, "the run printed no tile checksum to compare with the model"
     if printed in (expected, expected[1:]):
@@ -183,18 +205,18 @@ def revision():
     return commit
 
 
-def write_record(rows, notes):
+def write_record(rows, notes, digest):
     date = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = [
         "Throughput sweep of the collector entries",
         "=========================================",
         "",
-        f"Written by tests/ipc_sweep.py on {date}, commit {revision()}.",
+        f"Written by tests/ipc_sweep.py on {date}, commit {revision()}, sources {digest[:12]}.",
         "",
         "The top testbench was built with Verilator for each collector count, with the default of",
         "``COLLECTOR_ENTRIES`` set in a copy of the RTL. The workload run measures the eight-task mix, and",
-        "the conflicts run ends with a conflict-free stream of 512 instructions that gives the second",
-        "figure. The model column is the prediction of the cycle model (``python3 -m model``).",
+        "the conflicts run ends with the conflict-free stream. The model column is the prediction of the",
+        "cycle model (``python3 -m model``).",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -233,16 +255,20 @@ def main():
     if missing:
         print("missing sources: " + ", ".join(missing))
         return 1
-    free = free_run()
 
     rows = []
     notes = []
     failed = False
     checksums = expected_checksums()
     comparisons = {}
+    source, digest = snapshot(files)
+    free = free_run(source)
     for entries in ENTRIES:
-        folder = prepare(entries, files)
-        built, log = build(folder, files, include, top, timescale)
+        folder, fresh = prepare(entries, files, source, digest)
+        log = folder / "build.log"
+        built = True
+        if fresh:
+            built, log = build(folder, source, files, include, top, timescale)
         runs = [("eight-task mix", "mix", WORKLOAD, "ipc")]
         if entries == 6:
             runs.append(("conflict-free", "free", free, FREE_FIGURE))
@@ -276,7 +302,7 @@ def main():
         listed = counts[0] if len(counts) == 1 else ", ".join(counts[:-1]) + " and " + counts[-1]
         notes.append(f"At {listed} entries {comparison}.")
     if not arguments.no_record:
-        write_record(rows, notes)
+        write_record(rows, notes, digest)
     return 1 if failed else 0
 
 

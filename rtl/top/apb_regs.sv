@@ -30,7 +30,7 @@ module apb_regs (
   } state_t;
 
   state_t      state;
-  logic        setup;
+  logic        start;
   logic        aligned;
   logic        local_access;
   logic        core_access;
@@ -44,8 +44,11 @@ module apb_regs (
   logic        acknowledge_synced;
   logic [31:0] response_data;
 
+  // A transfer whose setup phase fell in the completer's last reset cycles is still waiting in its
+  // access phase, so a transfer starts on any selected cycle that is not already being completed.
+  assign start = psel & (!penable | !pready);
+
   // address decode
-  assign setup = psel & !penable;
   assign aligned = paddr[1:0] == 2'd0 && paddr[11:6] == 6'd0;
   assign local_access = aligned && paddr[5:4] == 2'd0 && paddr[3:2] != 2'd3;
   assign core_access = aligned && paddr[5:2] >= 4'h4 && paddr[5:2] <= 4'hC;
@@ -75,14 +78,14 @@ module apb_regs (
       prdata <= 32'd0;
       case (state)
         Idle: begin
-          if (setup && core_access && !core_reset_pclk && acknowledge_synced) begin
+          if (start && core_access && !core_reset_pclk && acknowledge_synced) begin
             state <= Pending;
           end
-          else if (setup && core_access && !core_reset_pclk) begin
+          else if (start && core_access && !core_reset_pclk) begin
             request <= 1'b1;
             state <= Requesting;
           end
-          else if (setup) begin
+          else if (start) begin
             pready <= 1'b1;
             pslverr <= !local_access;
             if (local_access && !pwrite) begin
@@ -129,7 +132,7 @@ module apb_regs (
   // The command is loaded while the request is low and held until the acknowledge returns,
   // so the core side samples it stable on the request edge.
   always_ff @(posedge pclk) begin
-    if (state == Idle && setup) begin
+    if (state == Idle && start) begin
       command_addr <= paddr[5:2];
       command_write <= pwrite;
       command_data <= pwdata[0];
