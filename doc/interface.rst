@@ -198,8 +198,9 @@ the testbench uses an ALU with a latency of 4 cycles.
 Slice ports
 -----------
 
-The slice's ports carry the same prefixes. Every slice input is registered at the port and every
-output comes from a register.
+The slice's ports carry the same prefixes. Every slice data input is registered at the port and
+every output comes from a register. The ready inputs ``alu_ready`` and ``ow_ready`` drive only
+register and clock-gate enables, through at most three gates, and the test inputs are static.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +212,8 @@ output comes from a register.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - clock; reset, active low, synchronous at the slice
+     - clock; reset, active low, synchronous, registered at the port, so the slice enters and
+       leaves reset one cycle after ``rst_n``
    * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``
      - in
      -
@@ -293,8 +295,9 @@ in cycle 4, and in cycle 5 at most without bank conflicts.
 A credit is returned on ``iss_credit`` when the queue hands an instruction to an entry. The top
 starts with four credits for each slice.
 
-A result accepted on ``res_`` with a temporary destination is written in the next cycle, with the
-lane mask, and reported on ``cmp_``. A result with no destination, or an empty mask, is reported on
+A result accepted on ``res_`` with a temporary destination is reported on ``cmp_`` in the next
+cycle and written with its lane mask one cycle later. The write-through merge covers the cycle
+between. A result with no destination, or an empty mask, is reported on
 ``cmp_`` too. A result with an output destination is passed on ``ow_`` and is never reported on
 ``cmp_``: the top marks it written itself, from ``ow_id``, when the output store has written it or
 found that no write is needed (an empty mask).

@@ -33,6 +33,7 @@ module store_slice_tb;
 
   logic clk;
   logic rst_n;
+  logic slice_rst_n = 1'b0;
   logic test_mode;
   logic scan_en;
   logic [15:0] scan_in;
@@ -422,7 +423,7 @@ module store_slice_tb;
     logic [10:0] destination;
     logic [10:0] source;
 
-    if (credits == 0 || !rst_n || reset_edges != 0) begin
+    if (credits == 0 || !rst_n || !slice_rst_n || reset_edges != 0) begin
       return 0;
     end
     if (free_id(int'(instr[95:92])) < 0) begin
@@ -531,7 +532,7 @@ module store_slice_tb;
     int pick;
 
     alu_ready = chance(alu_ready_percent);
-    if (!rst_n && reset_port_cycles > 0) begin
+    if (!slice_rst_n && reset_port_cycles > 0) begin
       // the alu is outside the slice, so it keeps offering a stale result in reset
       if (!res_active) begin
         res_active = 1;
@@ -565,7 +566,7 @@ module store_slice_tb;
   endfunction
 
   function automatic void drive_aw();
-    if (!rst_n && reset_port_cycles > 0) begin
+    if (!slice_rst_n && reset_port_cycles > 0) begin
       if (!aw_active) begin
         aw_active = 1;
         aw_current.row = 8'(random32());
@@ -573,7 +574,7 @@ module store_slice_tb;
         aw_raise_cycle = cycle;
       end
     end
-    else if (!aw_active && aw_queue.size() != 0 && rst_n && reset_edges == 0) begin
+    else if (!aw_active && aw_queue.size() != 0 && rst_n && slice_rst_n && reset_edges == 0) begin
       // wait for earlier readers of the row
       if (attr_readers[aw_queue[0].row] == 0) begin
         aw_current = aw_queue.pop_front();
@@ -870,7 +871,7 @@ module store_slice_tb;
       end
     end
 
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       if (reset_port_cycles == 0) begin
         enter_reset();
       end
@@ -883,6 +884,11 @@ module store_slice_tb;
     end
   endfunction
 
+  // rst_n is registered at the slice port, so the slice enters and leaves reset one edge after it
+  always @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
   // The sequence drives its issue at the falling edge, and this process completes the inputs a quarter period later,
   // so nothing races the clock gates inside the slice.
   always begin
@@ -890,7 +896,7 @@ module store_slice_tb;
     #(period_ns / 4.0);
 
     // drop offers made in reset
-    if (rst_n && reset_port_cycles > 0) begin
+    if (slice_rst_n && reset_port_cycles > 0) begin
       res_active = 0;
       aw_active = 0;
     end
@@ -1620,7 +1626,8 @@ module store_slice_tb;
       alu_ready_percent = 70;
       ow_ready_percent = 70;
 
-      // first cycle after reset
+      // first cycle after reset, which the slice leaves one edge after rst_n
+      step();
       instr = make_instr(next_task(), temp_spec(temp_pool[round]), temp_spec(temp_pool[10 + round]),
                          attr_spec(attr_pool[round]), temp_spec(temp_pool[20 + round]), 4'hF);
       attr_write(attr_pool[round + 3], random128());

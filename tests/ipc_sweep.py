@@ -269,9 +269,7 @@ def main():
         built = True
         if fresh:
             built, log = build(folder, source, files, include, top, timescale)
-        runs = [("eight-task mix", "mix", WORKLOAD, "ipc")]
-        if entries == 6:
-            runs.append(("conflict-free", "free", free, FREE_FIGURE))
+        runs = [("eight-task mix", "mix", WORKLOAD, "ipc"), ("conflict-free", "free", free, FREE_FIGURE)]
         for stream, kind, plusargs, figure in runs:
             model = predict(entries, kind).ipc
             row = {"entries": entries, "stream": stream, "plusargs": plusargs, "model": model}

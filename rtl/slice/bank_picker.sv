@@ -2,9 +2,12 @@ module bank_picker #(
   parameter int ENTRIES  = 6,
   parameter int ROW_BITS = 7
 ) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
   input  logic [ENTRIES-1:0][2:0]                request,
   input  logic [ENTRIES-1:0][2:0][ROW_BITS-1:0]  row,
   input  logic [ENTRIES-1:0][ENTRIES-1:0]        older,
+  input  logic [ENTRIES-1:0]                     allocate_entry,
   input  logic [2:0]                             incoming_request,
   input  logic [2:0][ROW_BITS-1:0]               incoming_row,
   input  logic                                   enable,
@@ -14,41 +17,29 @@ module bank_picker #(
   output logic [ROW_BITS-1:0]                    read_row
 );
 
-  logic [ENTRIES-1:0]      entry_request;
-  logic [ENTRIES-1:0]      entry_winner;
   logic [ENTRIES-1:0][2:0] choice;
-  logic                    entry_requested;
+  logic                    busy;
   logic [2:0]              incoming_choice;
+  logic [ENTRIES-1:0][2:0] survivor;
+  logic [ENTRIES-1:0]      survivor_entry;
+  logic [ENTRIES-1:0]      survivor_winner;
+  logic                    survivor_any;
+  logic [ENTRIES-1:0][2:0] survivor_choice;
+  logic [2:0]              fresh;
+  logic [2:0]              fresh_choice;
+  logic [ENTRIES-1:0][2:0] next_choice;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    assign entry_request[e] = |request[e];
-  end
-
-  assign entry_requested = |entry_request;
-  assign requested       = entry_requested | |incoming_request;
-
-  oldest_pick #(
-    .ENTRIES(ENTRIES)
-  ) u_oldest (
-    .request(entry_request),
-    .older  (older),
-    .grant  (entry_winner)
-  );
-
-  // lowest operand first within the winning entry
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_choice
-    assign choice[e][0] = entry_winner[e] & request[e][0];
-    assign choice[e][1] = entry_winner[e] & request[e][1] & ~request[e][0];
-    assign choice[e][2] = entry_winner[e] & request[e][2] & ~request[e][1] & ~request[e][0];
-  end
+  // grant of this cycle
+  // The choice among the entries is made a cycle ahead and registered one-hot, so only the instruction
+  // being allocated and the row select stand between the registers and the macro address.
+  assign grant     = enable ? choice : '0;
+  assign requested = busy | |incoming_request;
 
   // the instruction being allocated is younger than every entry
-  assign incoming_choice[0] = ~entry_requested & incoming_request[0];
-  assign incoming_choice[1] = ~entry_requested & incoming_request[1] & ~incoming_request[0];
-  assign incoming_choice[2] = ~entry_requested & incoming_request[2] & ~incoming_request[1] & ~incoming_request[0];
-
-  assign grant          = enable ? choice : '0;
-  assign incoming_grant = enable ? incoming_choice : '0;
+  assign incoming_choice[0] = ~busy & incoming_request[0];
+  assign incoming_choice[1] = ~busy & incoming_request[1] & ~incoming_request[0];
+  assign incoming_choice[2] = ~busy & incoming_request[2] & ~incoming_request[1] & ~incoming_request[0];
+  assign incoming_grant     = enable ? incoming_choice : '0;
 
   // the address does not wait for enable
   logic [ROW_BITS-1:0] row_term [ENTRIES*3 + 3];
@@ -69,5 +60,52 @@ module bank_picker #(
       read_row = read_row | row_term[i];
     end
   end
+
+  // requests left for the next cycle
+  // Entries present now keep their age order, and the instruction allocated now is younger than all
+  // of them, so it is chosen only when none of them still requests this bank.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_survivor
+    assign survivor[e]       = request[e] & ~grant[e];
+    assign survivor_entry[e] = |survivor[e];
+  end
+
+  assign survivor_any = |survivor_entry;
+
+  oldest_pick #(
+    .ENTRIES(ENTRIES)
+  ) u_oldest (
+    .request(survivor_entry),
+    .older  (older),
+    .grant  (survivor_winner)
+  );
+
+  // lowest operand first within an entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_choice
+    assign survivor_choice[e][0] = survivor_winner[e] & survivor[e][0];
+    assign survivor_choice[e][1] = survivor_winner[e] & survivor[e][1] & ~survivor[e][0];
+    assign survivor_choice[e][2] = survivor_winner[e] & survivor[e][2] & ~survivor[e][1] & ~survivor[e][0];
+  end
+
+  assign fresh           = incoming_request & ~incoming_grant;
+  assign fresh_choice[0] = fresh[0];
+  assign fresh_choice[1] = fresh[1] & ~fresh[0];
+  assign fresh_choice[2] = fresh[2] & ~fresh[1] & ~fresh[0];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_next
+    assign next_choice[e] = survivor_any ? survivor_choice[e] : {3{allocate_entry[e]}} & fresh_choice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice <= '0;
+      busy   <= 1'b0;
+    end else begin
+      choice <= next_choice;
+      busy   <= survivor_any | |fresh;
+    end
+  end
+
+  // one read a cycle
+  a_one_grant : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({grant, incoming_grant}));
 
 endmodule

@@ -5,7 +5,7 @@ module collector_entry (
   input  logic                  allocate,
   input  logic [2:0]            allocate_used,
   input  logic [2:0][4:0]       allocate_bank,
-  input  logic [2:0][7:0]       allocate_row,
+  input  logic [2:0][8:0]       allocate_index,
   input  logic [47:0]           allocate_control,
   input  logic [16:0]           allocate_tag,
   input  logic [2:0][4:0]       grant,
@@ -15,7 +15,7 @@ module collector_entry (
   output logic [2:0]            pending,
   output logic [2:0]            used,
   output logic [2:0][4:0]       bank,
-  output logic [2:0][7:0]       row,
+  output logic [2:0][8:0]       index,
   output logic [47:0]           control,
   output logic [16:0]           tag,
   output logic [2:0][127:0]     operand
@@ -47,6 +47,9 @@ module collector_entry (
         capture[o] <= grant[o];
       end
     end
+
+    // never read twice
+    a_single_read : assert property (@(posedge clk) disable iff (!rst_n) |grant[o] |=> !(|grant[o]));
   end
 
   // instruction fields
@@ -61,7 +64,7 @@ module collector_entry (
   always_ff @(posedge static_clock) begin
     used    <= allocate_used;
     bank    <= allocate_bank;
-    row     <= allocate_row;
+    index   <= allocate_index;
     control <= allocate_control;
     tag     <= allocate_tag;
   end

@@ -10,7 +10,7 @@ module issue_queue (
   output logic            allocate,
   output logic [2:0]      allocate_used,
   output logic [2:0][4:0] allocate_bank,
-  output logic [2:0][7:0] allocate_row,
+  output logic [2:0][8:0] allocate_index,
   output logic [47:0]     allocate_control,
   output logic [16:0]     allocate_tag
 );
@@ -30,12 +30,16 @@ module issue_queue (
   logic                    queued;
   logic                    push;
   logic                    pop;
-  logic [97:0]             incoming;
-  logic [95:0]             instr;
-  logic [1:0]              index;
+  logic [1:0][97:0]        candidate;
+  logic [1:0][2:0]         candidate_used;
+  logic [1:0][2:0][4:0]    candidate_bank;
+  logic [1:0][16:0]        candidate_tag;
+  logic [1:0][47:0]        candidate_control;
+  logic [16:0]             tag;
+  logic [47:0]             control;
   logic [2:0]              used;
   logic [2:0][4:0]         bank;
-  logic [2:0][7:0]         row;
+  logic [2:0][8:0]         index;
 
   // queue control
   // An issued instruction goes straight into the head register when nothing waits ahead of it, so the
@@ -88,26 +92,46 @@ module issue_queue (
   end
 
   // decode into the head register
-  assign incoming       = queued ? place[first] : {iss_index, iss_instr};
-  assign {index, instr} = incoming;
+  // The issued instruction and the queued one are decoded apart and selected last, so an issued
+  // instruction meets only its bank decode and one 2:1 select before the head register.
+  assign candidate[0] = {iss_index, iss_instr};
+  assign candidate[1] = place[first];
 
-  for (genvar o = 0; o < 3; o++) begin : g_source
-    logic [10:0] source;
-    logic        temporary;
-    logic        attribute;
+  for (genvar c = 0; c < 2; c++) begin : g_candidate
+    for (genvar o = 0; o < 3; o++) begin : g_source
+      logic [1:0] file;
+      logic [1:0] low;
+      logic       temporary;
+      logic       attribute;
 
-    assign source    = instr[48 + 11*o +: 11];
-    assign temporary = source[10:9] == 2'b01;
-    assign attribute = source[10:9] == 2'b10;
+      assign file      = candidate[c][48 + 11*o + 9 +: 2];
+      assign low       = candidate[c][48 + 11*o +: 2];
+      assign temporary = file == 2'b01;
+      assign attribute = file == 2'b10;
 
-    assign used[o]    = temporary | attribute;
-    assign bank[o][0] = temporary & (source[1:0] == 2'd0);
-    assign bank[o][1] = temporary & (source[1:0] == 2'd1);
-    assign bank[o][2] = temporary & (source[1:0] == 2'd2);
-    assign bank[o][3] = temporary & (source[1:0] == 2'd3);
-    assign bank[o][4] = attribute;
-    assign row[o]     = attribute ? source[7:0] : {1'b0, source[8:2]};
+      assign candidate_used[c][o]    = temporary | attribute;
+      assign candidate_bank[c][o][0] = temporary & (low == 2'd0);
+      assign candidate_bank[c][o][1] = temporary & (low == 2'd1);
+      assign candidate_bank[c][o][2] = temporary & (low == 2'd2);
+      assign candidate_bank[c][o][3] = temporary & (low == 2'd3);
+      assign candidate_bank[c][o][4] = attribute;
+    end
   end
+
+  for (genvar c = 0; c < 2; c++) begin : g_fields
+    assign candidate_tag[c]     = {candidate[c][95:92], candidate[c][97:96], candidate[c][91:81]};
+    assign candidate_control[c] = candidate[c][47:0];
+  end
+
+  // the index goes undecoded, as a temporary row is index[8:2] and an attribute row index[7:0]
+  for (genvar o = 0; o < 3; o++) begin : g_index
+    assign index[o] = queued ? candidate[1][48 + 11*o +: 9] : candidate[0][48 + 11*o +: 9];
+  end
+
+  assign tag     = queued ? candidate_tag[1] : candidate_tag[0];
+  assign control = queued ? candidate_control[1] : candidate_control[0];
+  assign used    = queued ? candidate_used[1] : candidate_used[0];
+  assign bank    = queued ? candidate_bank[1] : candidate_bank[0];
 
   clock_gate u_head_gate (
     .clk        (clk),
@@ -120,9 +144,9 @@ module issue_queue (
   always_ff @(posedge head_clock) begin
     allocate_used    <= used;
     allocate_bank    <= bank;
-    allocate_row     <= row;
-    allocate_control <= instr[47:0];
-    allocate_tag     <= {instr[95:92], index, instr[91:81]};
+    allocate_index   <= index;
+    allocate_control <= control;
+    allocate_tag     <= tag;
   end
 
 endmodule

@@ -27,109 +27,99 @@ module result_path (
   output logic [127:0] last_data
 );
 
-  localparam int RESULT = 17 + 4 + 128;
+  logic         accept;
+  logic         incoming_output;
+  logic         port_clock;
+  logic [16:0]  port_tag;
+  logic [3:0]   port_mask;
+  logic [127:0] port_data;
+  logic         output_valid;
+  logic         output_waits;
+  logic         ow_blocked;
+  logic         ow_load;
+  logic         ow_clock;
+  logic         write_clock;
+  logic         last_clock;
 
-  logic              accept;
-  logic              skid_valid;
-  logic              skid_clock;
-  logic [RESULT-1:0] skid;
-  logic [RESULT-1:0] incoming;
-  logic [5:0]        incoming_id;
-  logic [1:0]        incoming_file;
-  logic [8:0]        incoming_register;
-  logic [3:0]        incoming_mask;
-  logic              incoming_output;
-  logic              result_valid;
-  logic              result_output;
-  logic              result_advance;
-  logic              result_free;
-  logic              result_load;
-  logic              result_clock;
-  logic [RESULT-1:0] result;
-  logic [16:0]       result_tag;
-  logic [3:0]        result_mask;
-  logic [127:0]      result_data;
-  logic              ow_free;
-  logic              ow_load;
-  logic              ow_clock;
-  logic              last_clock;
+  assign accept          = res_valid & res_ready;
+  assign incoming_output = res_tag[10:9] == 2'b10;
 
-  assign accept            = res_valid & res_ready;
-  assign incoming          = skid_valid ? skid : {res_tag, res_mask, res_data};
-  assign incoming_id       = incoming[RESULT-1 -: 6];
-  assign incoming_file     = incoming[RESULT-7 -: 2];
-  assign incoming_register = incoming[RESULT-9 -: 9];
-  assign incoming_mask     = incoming[128 +: 4];
-  assign incoming_output   = incoming_file == 2'b10;
-
-  // only an output result can wait, for the output-write register
-  assign ow_free        = ~ow_valid | ow_ready;
-  assign result_advance = ~result_output | ow_free;
-  assign result_free    = ~result_valid | result_advance;
-  assign result_load    = result_free & (skid_valid | accept);
-
-  // skid buffer at the port, so res_ready comes from a register
-  clock_gate u_skid_gate (
+  // port register
+  clock_gate u_port_gate (
     .clk        (clk),
-    .enable     (accept & ~result_free),
+    .enable     (accept),
     .test_enable(scan_en),
     .rst_n      (rst_n),
-    .gated_clk  (skid_clock)
+    .gated_clk  (port_clock)
   );
 
-  always_ff @(posedge skid_clock) begin
-    skid <= {res_tag, res_mask, res_data};
+  always_ff @(posedge port_clock) begin
+    port_tag  <= res_tag;
+    port_mask <= res_mask;
+    port_data <= res_data;
   end
 
-  // result register
-  clock_gate u_result_gate (
-    .clk        (clk),
-    .enable     (result_load),
-    .test_enable(scan_en),
-    .rst_n      (rst_n),
-    .gated_clk  (result_clock)
-  );
+  assign cmp_id = port_tag[16:11];
 
-  always_ff @(posedge result_clock) begin
-    result <= incoming;
-  end
-
-  assign {result_tag, result_mask, result_data} = result;
+  // port control
+  // A temporary or empty result leaves the port register in the cycle after it was accepted, and only an
+  // output result can wait there for the output-write register. res_ready is high only when the port
+  // register will be free at the next edge whatever ow_ready does, so while res_ready is high no output
+  // waits, and ow_ready reaches only the valid bits and the output-write clock gate.
+  assign ow_blocked   = ow_valid & ~ow_ready;
+  assign ow_load      = output_valid & ~ow_blocked;
+  assign output_waits = output_valid & ow_blocked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_valid    <= 1'b0;
-      res_ready     <= 1'b0;
-      result_valid  <= 1'b0;
-      result_output <= 1'b0;
-      cmp_valid     <= 1'b0;
+      cmp_valid    <= 1'b0;
+      output_valid <= 1'b0;
+      ow_valid     <= 1'b0;
+      res_ready    <= 1'b0;
     end else begin
-      skid_valid    <= (skid_valid | accept) & ~result_free;
-      res_ready     <= ~((skid_valid | accept) & ~result_free);
-      result_valid  <= result_load | (result_valid & ~result_advance);
-      result_output <= result_load ? incoming_output : result_output & ~ow_free;
-      cmp_valid     <= result_load & ~incoming_output;
+      cmp_valid    <= accept & ~incoming_output;
+      output_valid <= (accept & incoming_output) | output_waits;
+      ow_valid     <= ow_load | ow_blocked;
+      res_ready    <= ~((accept & incoming_output & (output_valid | ow_blocked)) | output_waits);
     end
   end
 
-  // reported in the cycle of the bank write
-  always_ff @(posedge clk) begin
-    cmp_id <= incoming_id;
+  // no result overwritten
+  a_port_free : assert property (@(posedge clk) disable iff (!rst_n) res_ready |-> !output_waits);
+
+  // temporary write, two cycles after acceptance
+  // The write register behind the port register lets the write-through compare of the read cycle see
+  // the next write from registers. cmp_ still comes in the cycle after acceptance, one cycle ahead of
+  // the write. That is safe because an instruction issued after the cmp_ cycle reads its bank one edge
+  // after the write at the earliest, and the merge covers it in any case.
+  assign next_valid = cmp_valid & (port_tag[10:9] == 2'b01) & |port_mask;
+  assign next_bank  = port_tag[1:0];
+  assign next_row   = port_tag[8:2];
+  assign next_mask  = port_mask;
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (next_valid),
+    .test_enable(scan_en),
+    .rst_n      (rst_n),
+    .gated_clk  (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_bank <= next_bank;
+    write_row  <= next_row;
+    write_mask <= next_mask;
+    write_data <= port_data;
   end
 
-  // temporary write, next cycle after acceptance
-  assign write_valid = result_valid & ~result_output & (result_tag[10:9] == 2'b01) & |result_mask;
-  assign write_bank  = result_tag[1:0];
-  assign write_row   = result_tag[8:2];
-  assign write_mask  = result_mask;
-  assign write_data  = result_data;
+  // A result reported on cmp_ is written even when reset starts in the cycle of the report, because the
+  // banks keep their contents through reset. write_valid is low from the second reset cycle on, as
+  // cmp_valid is reset.
+  always_ff @(posedge clk) begin
+    write_valid <= next_valid;
+  end
 
-  // write of the next cycle and data of the previous one, for the write-through merge
-  assign next_valid = result_load & (incoming_file == 2'b01) & |incoming_mask;
-  assign next_bank  = incoming_register[1:0];
-  assign next_row   = incoming_register[8:2];
-  assign next_mask  = incoming_mask;
-
+  // data of the previous write, for the write-through merge
   clock_gate u_last_gate (
     .clk        (clk),
     .enable     (write_valid),
@@ -143,8 +133,6 @@ module result_path (
   end
 
   // output write register
-  assign ow_load = result_output & ow_free;
-
   clock_gate u_ow_gate (
     .clk        (clk),
     .enable     (ow_load),
@@ -154,18 +142,10 @@ module result_path (
   );
 
   always_ff @(posedge ow_clock) begin
-    ow_id   <= result_tag[16:11];
-    ow_addr <= result_tag[7:0];
-    ow_mask <= result_mask;
-    ow_data <= result_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ow_valid <= 1'b0;
-    end else begin
-      ow_valid <= ow_load | (ow_valid & ~ow_ready);
-    end
+    ow_id   <= port_tag[16:11];
+    ow_addr <= port_tag[7:0];
+    ow_mask <= port_mask;
+    ow_data <= port_data;
   end
 
 endmodule

@@ -1,5 +1,5 @@
 module store_slice #(
-  parameter int COLLECTOR_ENTRIES = 6
+  parameter int COLLECTOR_ENTRIES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -44,16 +44,25 @@ module store_slice #(
   input  logic [16:0]  res_tag
 );
 
+  logic reset_n;
+
+  // reset port register, the third stage of the top's reset distribution
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int ENTRIES = COLLECTOR_ENTRIES;
 
   logic                            test_hold;
   logic                            allocate;
   logic [2:0]                      allocate_used;
   logic [2:0][4:0]                 allocate_bank;
-  logic [2:0][7:0]                 allocate_row;
+  logic [2:0][8:0]                 allocate_index;
   logic [47:0]                     allocate_control;
   logic [16:0]                     allocate_tag;
   logic [ENTRIES-1:0]              entry_free;
+  logic                            entry_available;
+  logic                            free_left;
   logic [ENTRIES-1:0]              entry_allocate;
   logic [ENTRIES-1:0]              entry_dispatch;
   logic [ENTRIES-1:0]              entry_valid;
@@ -61,8 +70,9 @@ module store_slice #(
   logic [ENTRIES-1:0][2:0]         entry_pending;
   logic [ENTRIES-1:0][2:0]         entry_used;
   logic [ENTRIES-1:0][2:0][4:0]    entry_bank;
-  logic [ENTRIES-1:0][2:0][7:0]    entry_row;
+  logic [ENTRIES-1:0][2:0][8:0]    entry_index;
   logic [ENTRIES-1:0][2:0][6:0]    entry_temp_row;
+  logic [ENTRIES-1:0][2:0][7:0]    entry_attribute_row;
   logic [ENTRIES-1:0][47:0]        entry_control;
   logic [ENTRIES-1:0][16:0]        entry_tag;
   logic [ENTRIES-1:0][2:0][127:0]  entry_operand;
@@ -71,6 +81,7 @@ module store_slice #(
   logic [4:0][ENTRIES-1:0][2:0]    bank_grant;
   logic [4:0][2:0]                 incoming_grant;
   logic [2:0][6:0]                 allocate_temp_row;
+  logic [2:0][7:0]                 allocate_attribute_row;
   logic [2:0]                      attribute_incoming;
   logic [4:0][127:0]               bank_data;
   logic [ENTRIES-1:0][2:0]         attribute_request;
@@ -105,17 +116,17 @@ module store_slice #(
   // issue queue
   issue_queue u_issue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .iss_valid       (iss_valid),
     .iss_instr       (iss_instr),
     .iss_index       (iss_index),
     .iss_credit      (iss_credit),
-    .entry_available (|entry_free),
+    .entry_available (entry_available),
     .allocate        (allocate),
     .allocate_used   (allocate_used),
     .allocate_bank   (allocate_bank),
-    .allocate_row    (allocate_row),
+    .allocate_index  (allocate_index),
     .allocate_control(allocate_control),
     .allocate_tag    (allocate_tag)
   );
@@ -124,11 +135,27 @@ module store_slice #(
   assign entry_free     = ~entry_valid;
   assign entry_allocate = allocate ? entry_free & (~entry_free + 1'b1) : '0;
 
+  // free entry in this cycle
+  // An entry is free when the last allocation left one free or one was dispatched in the last cycle
+  // (rd_valid). Both are registers, so allocation and the pickers' incoming requests start two gates
+  // from registers instead of behind the OR of every valid bit.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_left <= 1'b1;
+    end else begin
+      free_left <= |(entry_free & ~entry_allocate);
+    end
+  end
+
+  assign entry_available = free_left | rd_valid;
+
+  a_free_entry : assert property (@(posedge clk) disable iff (!reset_n) entry_available == |entry_free);
+
   age_matrix #(
     .ENTRIES(ENTRIES)
   ) u_age (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .valid   (entry_valid),
     .allocate(entry_allocate),
     .older   (older)
@@ -138,12 +165,12 @@ module store_slice #(
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     collector_entry u_entry (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (reset_n),
       .scan_en         (scan_en),
       .allocate        (entry_allocate[e]),
       .allocate_used   (allocate_used),
       .allocate_bank   (allocate_bank),
-      .allocate_row    (allocate_row),
+      .allocate_index  (allocate_index),
       .allocate_control(allocate_control),
       .allocate_tag    (allocate_tag),
       .grant           (entry_grant[e]),
@@ -153,7 +180,7 @@ module store_slice #(
       .pending         (entry_pending[e]),
       .used            (entry_used[e]),
       .bank            (entry_bank[e]),
-      .row             (entry_row[e]),
+      .index           (entry_index[e]),
       .control         (entry_control[e]),
       .tag             (entry_tag[e]),
       .operand         (entry_operand[e])
@@ -162,7 +189,8 @@ module store_slice #(
     assign entry_ready[e] = entry_valid[e] & ~|entry_pending[e];
 
     for (genvar o = 0; o < 3; o++) begin : g_operand
-      assign entry_temp_row[e][o] = entry_row[e][o][6:0];
+      assign entry_temp_row[e][o]      = entry_index[e][o][8:2];
+      assign entry_attribute_row[e][o] = entry_index[e][o][7:0];
 
       for (genvar b = 0; b < 5; b++) begin : g_bank
         assign entry_grant[e][o][b] = bank_grant[b][e][o] | (entry_allocate[e] & incoming_grant[b][o]);
@@ -171,7 +199,8 @@ module store_slice #(
   end
 
   for (genvar o = 0; o < 3; o++) begin : g_allocate_row
-    assign allocate_temp_row[o]  = allocate_row[o][6:0];
+    assign allocate_temp_row[o]      = allocate_index[o][8:2];
+    assign allocate_attribute_row[o] = allocate_index[o][7:0];
     assign attribute_incoming[o] = allocate & allocate_bank[o][4];
   end
 
@@ -196,9 +225,12 @@ module store_slice #(
       .ENTRIES (ENTRIES),
       .ROW_BITS(7)
     ) u_picker (
+      .clk             (clk),
+      .rst_n           (reset_n),
       .request         (request),
       .row             (entry_temp_row),
       .older           (older),
+      .allocate_entry  (entry_allocate),
       .incoming_request(incoming),
       .incoming_row    (allocate_temp_row),
       .enable          (1'b1),
@@ -212,7 +244,7 @@ module store_slice #(
       .BANK(2'(b))
     ) u_bank (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_n),
       .test_hold  (test_hold),
       .read_enable(requested),
       .read_row   (read_row),
@@ -248,11 +280,14 @@ module store_slice #(
     .ENTRIES (ENTRIES),
     .ROW_BITS(8)
   ) u_attribute_picker (
+    .clk             (clk),
+    .rst_n           (reset_n),
     .request         (attribute_request),
-    .row             (entry_row),
+    .row             (entry_attribute_row),
     .older           (older),
+    .allocate_entry  (entry_allocate),
     .incoming_request(attribute_incoming),
-    .incoming_row    (allocate_row),
+    .incoming_row    (allocate_attribute_row),
     .enable          (attribute_allowed),
     .grant           (bank_grant[4]),
     .incoming_grant  (incoming_grant[4]),
@@ -262,7 +297,7 @@ module store_slice #(
 
   attribute_bank u_attribute (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .test_hold     (test_hold),
     .aw_valid      (aw_valid),
@@ -287,7 +322,7 @@ module store_slice #(
     .ENTRIES(ENTRIES)
   ) u_dispatch (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .scan_en  (scan_en),
     .ready    (entry_ready),
     .older    (older),
@@ -310,7 +345,7 @@ module store_slice #(
   // results
   result_path u_result (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .res_valid  (res_valid),
     .res_ready  (res_ready),
@@ -339,7 +374,7 @@ module store_slice #(
 
   // memory bist
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       bist_start_q <= 1'b0;
     end else begin
       bist_start_q <= bist_start;
@@ -348,7 +383,7 @@ module store_slice #(
 
   bist_engine u_bist (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .start      (bist_start_q),
     /* verilator lint_off PINCONNECTEMPTY */
     .busy       (),
@@ -364,7 +399,7 @@ module store_slice #(
 
   // done falls in the cycle after the registered start, ahead of the engine's own done
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       bist_done <= 1'b0;
       bist_fail <= '0;
     end else begin

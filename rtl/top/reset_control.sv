@@ -38,18 +38,19 @@ module reset_control (
   end
 
   // Every part gets its own chain of three stages so that each can stand next to its loads,
-  // and all five parts leave reset on the same edge. keep stops synthesis from merging the equal chains.
+  // and all five parts leave reset on the same edge. A slice's third stage is its own port
+  // register. keep stops synthesis from merging the equal chains.
   (* keep *) always_ff @(posedge clk) begin
     core_stages <= {core_stages[0], !stretch_active};
     core_rst_n <= core_stages[1];
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_slice
-    logic [1:0] slice_stages;
+    logic slice_stage;
 
     (* keep *) always_ff @(posedge clk) begin
-      slice_stages <= {slice_stages[0], !stretch_active};
-      slice_rst_n[k] <= slice_stages[1];
+      slice_stage <= !stretch_active;
+      slice_rst_n[k] <= slice_stage;
     end
   end
 
