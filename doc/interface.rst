@@ -339,8 +339,11 @@ Tiles. Each tile marker closes a tile and ends it in acceptance order. An instru
 the tile that is open when it is accepted. A marker is taken when it is its task's head and every
 output write accepted before it has been written. It then starts the drain of the output store,
 once the previous drain has ended. An output write of a tile waits until the drain of every earlier
-tile has read its row. The top counts tiles modulo 32, which covers every marker that the pool and
-the drain can hold.
+tile has taken its row into the drain's beat buffer. A partial-mask write may read its macro while
+the drain waits for ``tile_ready``, and the drain then reads that row again, so ``ow_ready`` waits
+only for arbitration of the macro. The top counts tiles modulo 32. At most 15 drains can be taken
+and not yet ended, and a further marker waits as its task's head, so the count of open tiles less
+drained tiles never exceeds 31.
 
 Register reuse across task slots. ``dec_task_idle[s]`` is low from the cycle after an instruction
 of slot s is accepted until slot s has nothing in the pool and nothing in flight. The decoder may

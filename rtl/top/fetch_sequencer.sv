@@ -15,17 +15,18 @@ module fetch_sequencer (
 );
 
   logic [2:0] credits [4];
-  logic [3:0] slice_ok;
+  logic [2:0] credits_next [4];
+  logic [3:0] slice_two;
+  logic [3:0] slice_one;
   logic       gated_clk;
 
-  // an issue being registered still holds a credit that the counters take at the next edge
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slice_ok[k] = issue_valid ? credits[k] >= 3'd2 : credits[k] >= 3'd1;
+      credits_next[k] = credits[k] - 3'(iss_valid) + 3'(iss_credit[k]);
+      slice_two[k] = credits_next[k] >= 3'd2;
+      slice_one[k] = credits_next[k] >= 3'd1;
     end
   end
-
-  assign credit_ok = &slice_ok;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -33,8 +34,19 @@ module fetch_sequencer (
         credits[k] <= 3'd4;
       end
       else begin
-        credits[k] <= credits[k] - 3'(issue_valid) + 3'(iss_credit[k]);
+        credits[k] <= credits_next[k];
       end
+    end
+  end
+
+  // credit_ok is registered. An issue chosen in this cycle is on the slice port in the next one and
+  // still holds its credit there, so the next pick needs a second credit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_ok <= 1'b0;
+    end
+    else begin
+      credit_ok <= issue_valid ? &slice_two : &slice_one;
     end
   end
 

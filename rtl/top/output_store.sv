@@ -42,7 +42,9 @@ module output_store (
   logic         drain_go;
   logic         parked;
   logic [7:0]   parked_row;
+  logic [8:0]   read_row;
   logic         capture;
+  logic         unpark;
   logic         beat_taken;
   logic         buffer_valid;
   logic         buffer_beat;
@@ -59,10 +61,15 @@ module output_store (
   logic [5:0]   write_id [4];
   logic [127:0] read_data [4];
   logic [3:0]   write_finish;
+  logic [3:0]   read_start;
 
   // drain sequence
-  assign drain_go = drain_active & !drain_row[8] & !parked & !(|(write_valid & write_phase));
+  // A partial-mask write may read its macro while a drained row waits there for the beat buffer, so
+  // ow_ready never waits for tile_ready. The row is then read again, and the scheduler counts a row
+  // as drained only once it is captured.
+  assign drain_go = drain_active & !read_row[8] & !parked & !(|(write_valid & write_phase));
   assign capture = parked & (!buffer_valid | (buffer_beat & tile_ready));
+  assign unpark = parked & !capture & (|read_start);
   assign beat_taken = buffer_valid & tile_ready;
   assign drain_end = beat_taken & buffer_beat & buffer_row == 8'd255;
 
@@ -71,32 +78,45 @@ module output_store (
       drains_waiting <= '0;
       drain_active <= 1'b0;
       drain_row <= '0;
+      read_row <= '0;
       parked <= 1'b0;
       buffer_valid <= 1'b0;
       buffer_beat <= 1'b0;
       buffer_row <= '0;
+      tile_last <= 1'b0;
     end
     else begin
       drains_waiting <= drains_waiting + 4'(drain_request) - 4'(!drain_active && drains_waiting != 4'd0);
       if (!drain_active && drains_waiting != 4'd0) begin
         drain_active <= 1'b1;
         drain_row <= '0;
+        read_row <= '0;
       end
       else if (drain_end) begin
         drain_active <= 1'b0;
       end
-      else if (drain_go) begin
-        drain_row <= drain_row + 9'd1;
+      else begin
+        if (drain_go) begin
+          read_row <= read_row + 9'd1;
+        end
+        else if (unpark) begin
+          read_row <= {1'b0, parked_row};
+        end
+        if (capture) begin
+          drain_row <= {1'b0, parked_row} + 9'd1;
+        end
       end
-      parked <= drain_go | (parked & !capture);
+      parked <= drain_go | (parked & !capture & !unpark);
       if (capture) begin
         buffer_valid <= 1'b1;
         buffer_beat <= 1'b0;
         buffer_row <= parked_row;
+        tile_last <= 1'b0;
       end
       else if (beat_taken) begin
         buffer_valid <= !buffer_beat;
         buffer_beat <= 1'b1;
+        tile_last <= !buffer_beat & buffer_row == 8'd255;
       end
     end
   end
@@ -126,13 +146,12 @@ module output_store (
 
   always_ff @(posedge clk) begin
     if (drain_go) begin
-      parked_row <= drain_row[7:0];
+      parked_row <= read_row[7:0];
     end
   end
 
   assign tile_valid = buffer_valid;
   assign tile_addr = {buffer_row, buffer_beat};
-  assign tile_last = buffer_valid & buffer_beat & buffer_row == 8'd255;
 
   // macro and writer of each slice
   for (genvar k = 0; k < 4; k++) begin : g_slice
@@ -152,7 +171,8 @@ module output_store (
     assign full = &write_mask[k];
     assign empty = !(|write_mask[k]);
     assign write_now = write_valid[k] & (write_phase[k] | (full & !drain_go));
-    assign read_now = write_valid[k] & !write_phase[k] & !full & !empty & !drain_go & !parked;
+    assign read_now = write_valid[k] & !write_phase[k] & !full & !empty & !drain_go;
+    assign read_start[k] = read_now;
     assign write_finish[k] = write_now | (write_valid[k] & !write_phase[k] & empty);
 
     // a partial mask merges the row read in the previous cycle
@@ -164,7 +184,7 @@ module output_store (
 
     assign macro_enable = drain_go | write_now | read_now;
     assign macro_write = write_now;
-    assign macro_addr = drain_go ? drain_row[7:0] : write_addr[k];
+    assign macro_addr = drain_go ? read_row[7:0] : write_addr[k];
     assign macro_data = write_phase[k] ? merged : write_data[k];
 
     always_ff @(posedge clk) begin

@@ -221,6 +221,7 @@ module register_store (
     .issue_valid(issue_valid),
     .issue_instr(issue_instr),
     .issue_index(issue_index),
+    .issued_fields(iss_instr[91:48]),
     .drain_request(drain_request),
     .drain_active(drain_active),
     .drain_row(drain_row),

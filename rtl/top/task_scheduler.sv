@@ -26,6 +26,7 @@ module task_scheduler (
   output logic        issue_valid,
   output logic [95:0] issue_instr,
   output logic [1:0]  issue_index,
+  input  logic [43:0] issued_fields,
 
   output logic        drain_request,
   input  logic        drain_active,
@@ -57,7 +58,7 @@ module task_scheduler (
 
   // task heads
   logic [15:0] head_valid;
-  logic [3:0]  head_entry [16];
+  logic [15:0] head_entry [16];
   logic [43:0] head_fields [16];
   logic [4:0]  head_tile [16];
   logic [1:0]  head_block [16];
@@ -76,6 +77,7 @@ module task_scheduler (
   logic [15:0] pick_task;
   logic [3:0]  pick_task_code;
   logic        pick_marker;
+  logic [1:0]  pick_index;
   logic [15:0] pick_task_last;
 
   // counters
@@ -90,33 +92,56 @@ module task_scheduler (
   logic [63:0] wait_flight [2];
 
   logic        accept;
+  logic        in_valid;
+  logic [95:0] in_instr;
   logic [3:0]  in_task;
   logic        in_marker;
   logic [1:0]  in_block;
   logic [15:0] alloc_entry;
-  logic [3:0]  alloc_index;
 
-  // acceptance
+  // port register, which holds one of the pool's places
   assign accept = dec_valid & dec_ready;
-  assign in_task = dec_instr[95:92];
-  assign in_marker = dec_instr[91:90] == FileMarker;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end
+    else begin
+      in_valid <= accept;
+    end
+  end
+
+  logic in_clk;
+
+  clock_gate u_in_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .rst_n(rst_n),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_instr <= dec_instr;
+  end
+
+  assign in_task = in_instr[95:92];
+  assign in_marker = in_instr[91:90] == FileMarker;
 
   always_comb begin
     alloc_entry = '0;
-    alloc_index = '0;
     for (int e = 15; e >= 0; e--) begin
       if (!pool_valid[e]) begin
         alloc_entry = 16'd1 << e;
-        alloc_index = 4'(e);
       end
     end
   end
 
-  // Compare with the writes already queued only. A write accepted in the same cycle is ordered
-  // after the instruction.
+  // Compare with the writes queued before the instruction's transfer. A write accepted in the same
+  // cycle as the instruction is ordered after it.
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      in_block[q] = write_pending[q] & reads_row(dec_instr, write_row[8 * q +: 8]);
+      in_block[q] = write_pending[q] & !order_pending[q] & reads_row(in_instr, write_row[8 * q +: 8]);
     end
   end
 
@@ -148,7 +173,6 @@ module task_scheduler (
   logic [43:0] refill_fields;
   logic [4:0]  refill_tile;
   logic [1:0]  refill_block;
-  logic [3:0]  refill_entry;
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
@@ -161,13 +185,11 @@ module task_scheduler (
     refill_fields = '0;
     refill_tile = '0;
     refill_block = '0;
-    refill_entry = '0;
     for (int e = 0; e < 16; e++) begin
       if (next_head[e]) begin
         refill_fields = refill_fields | pool_instr[e][91:48];
         refill_tile = refill_tile | pool_tile[e];
         refill_block = refill_block | pool_block[e];
-        refill_entry = refill_entry | 4'(e);
       end
     end
   end
@@ -176,7 +198,7 @@ module task_scheduler (
   logic [15:0] refill_head;
   logic [15:0] input_head;
 
-  assign input_to_head = accept & (!head_valid[in_task] | (pick_valid & pick_task_code == in_task & !has_remaining));
+  assign input_to_head = in_valid & (!head_valid[in_task] | (pick_valid & pick_task_code == in_task & !has_remaining));
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
@@ -185,39 +207,20 @@ module task_scheduler (
     end
   end
 
-  // issue of the picked head
+  // in-flight place, chosen with the pick
   logic        issue_now;
-  logic [3:0]  task_places;
   logic [3:0]  place_select;
   logic [63:0] alloc_place;
 
   assign issue_now = pick_valid & !pick_marker;
+  assign place_select = 4'd1 << pick_index;
 
   always_comb begin
-    issue_instr = '0;
-    for (int e = 0; e < 16; e++) begin
-      if (pick_entry[e]) begin
-        issue_instr = issue_instr | pool_instr[e];
-      end
-    end
-  end
-
-  always_comb begin
-    task_places = flight_valid[4 * pick_task_code +: 4];
-    place_select = '0;
-    issue_index = '0;
-    for (int p = 3; p >= 0; p--) begin
-      if (!task_places[p]) begin
-        place_select = 4'd1 << p;
-        issue_index = 2'(p);
-      end
-    end
     for (int g = 0; g < 64; g++) begin
       alloc_place[g] = issue_now & pick_task[g / 4] & place_select[g % 4];
     end
   end
 
-  assign issue_valid = issue_now;
   assign drain_request = pick_valid & pick_marker;
 
   // pool state
@@ -232,7 +235,7 @@ module task_scheduler (
       dec_ready <= 1'b0;
     end
     else begin
-      pool_valid <= (pool_valid & ~dequeue_entry) | (accept ? alloc_entry : 16'd0);
+      pool_valid <= (pool_valid & ~dequeue_entry) | (in_valid ? alloc_entry : 16'd0);
       occupancy <= occupancy + 5'(accept) - 5'(pick_valid);
       dec_ready <= !intake_hold & (occupancy <= 5'd14);
     end
@@ -243,7 +246,7 @@ module task_scheduler (
       if (!rst_n) begin
         pool_block[e] <= '0;
       end
-      else if (accept && alloc_entry[e]) begin
+      else if (in_valid && alloc_entry[e]) begin
         pool_block[e] <= in_block & ~write_done;
       end
       else begin
@@ -255,10 +258,10 @@ module task_scheduler (
   // every entry valid at allocation is older than the new one
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
-      if (accept && alloc_entry[e]) begin
+      if (in_valid && alloc_entry[e]) begin
         older_than[e] <= pool_valid;
       end
-      else if (accept) begin
+      else if (in_valid) begin
         older_than[e] <= older_than[e] & ~alloc_entry;
       end
     end
@@ -269,7 +272,7 @@ module task_scheduler (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(accept & alloc_entry[e]),
+      .enable(in_valid & alloc_entry[e]),
       .test_enable(scan_en),
       .rst_n(rst_n),
       .gated_clk(gated_clk)
@@ -279,7 +282,7 @@ module task_scheduler (
     logic [4:0]  tile;
 
     always_ff @(posedge gated_clk) begin
-      instr <= dec_instr;
+      instr <= in_instr;
       tile <= open_tile;
     end
 
@@ -296,12 +299,12 @@ module task_scheduler (
       end
       else if (refill_head[s]) begin
         head_block[s] <= refill_block & ~write_done;
-        head_entry[s] <= refill_entry;
+        head_entry[s] <= next_head;
       end
       else if (input_head[s]) begin
         head_valid[s] <= 1'b1;
         head_block[s] <= in_block & ~write_done;
-        head_entry[s] <= alloc_index;
+        head_entry[s] <= alloc_entry;
       end
       else begin
         if (pick_valid && pick_task[s]) begin
@@ -327,7 +330,7 @@ module task_scheduler (
     logic [4:0]  tile;
 
     always_ff @(posedge gated_clk) begin
-      fields <= refill_head[s] ? refill_fields : dec_instr[91:48];
+      fields <= refill_head[s] ? refill_fields : in_instr[91:48];
       tile <= refill_head[s] ? refill_tile : open_tile;
     end
 
@@ -371,7 +374,7 @@ module task_scheduler (
     logic [43:0] fields;
 
     always_ff @(posedge gated_clk) begin
-      fields <= issue_instr[91:48];
+      fields <= issued_fields;
     end
 
     assign flight_fields[g] = fields;
@@ -387,7 +390,7 @@ module task_scheduler (
       tiles_done <= '0;
     end
     else begin
-      if (accept && in_marker) begin
+      if (in_valid && in_marker) begin
         open_tile <= open_tile + 5'd1;
       end
       if (pick_valid && pick_marker) begin
@@ -446,34 +449,66 @@ module task_scheduler (
   end
 
   // oldest eligible head
+  // The pick works on pool entries, so that the winner's instruction and in-flight place come from
+  // one select of the entry and are registered on the slice port together with the pick.
   logic [15:0] blocked_task;
   logic [15:0] ready_task;
   logic [15:0] ready_entry;
+  logic [15:0] marker_entry;
+  logic [1:0]  free_place [16];
+  logic [1:0]  entry_place [16];
   logic [15:0] win_entry;
   logic [15:0] win_task;
   logic [3:0]  win_task_code;
+  logic        win_marker;
 
   assign blocked_task = (pick_valid ? pick_task : 16'd0) | pick_task_last;
 
   always_comb begin
-    ready_entry = '0;
     for (int s = 0; s < 16; s++) begin
       ready_task[s] = eligible[s] & !blocked_task[s] & (head_marker[s] | credit_ok);
-      if (ready_task[s]) begin
-        ready_entry = ready_entry | (16'd1 << head_entry[s]);
+      free_place[s] = '0;
+      for (int p = 3; p >= 0; p--) begin
+        if (!flight_valid[4 * s + p]) begin
+          free_place[s] = 2'(p);
+        end
       end
+    end
+    for (int e = 0; e < 16; e++) begin
+      ready_entry[e] = 1'b0;
+      entry_place[e] = '0;
+      for (int s = 0; s < 16; s++) begin
+        ready_entry[e] = ready_entry[e] | (ready_task[s] & head_entry[s][e]);
+        entry_place[e] = entry_place[e] | (head_valid[s] & head_entry[s][e] ? free_place[s] : 2'd0);
+      end
+      marker_entry[e] = pool_instr[e][91:90] == FileMarker;
     end
     for (int e = 0; e < 16; e++) begin
       win_entry[e] = ready_entry[e] & !(|(ready_entry & older_than[e]));
     end
     win_task_code = '0;
     for (int s = 0; s < 16; s++) begin
-      win_task[s] = ready_task[s] & win_entry[head_entry[s]];
+      win_task[s] = ready_task[s] & (|(win_entry & head_entry[s]));
       if (win_task[s]) begin
         win_task_code = win_task_code | 4'(s);
       end
     end
+    win_marker = |(win_entry & marker_entry);
   end
+
+  // the winning head leaves for the slices at the edge that registers the pick
+  always_comb begin
+    issue_instr = '0;
+    issue_index = '0;
+    for (int e = 0; e < 16; e++) begin
+      if (win_entry[e]) begin
+        issue_instr = issue_instr | pool_instr[e];
+        issue_index = issue_index | entry_place[e];
+      end
+    end
+  end
+
+  assign issue_valid = |(win_entry & ~marker_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -488,23 +523,32 @@ module task_scheduler (
       pick_valid <= |ready_task;
       pick_task <= win_task;
       pick_task_last <= pick_valid ? pick_task : 16'd0;
-      pick_marker <= |(win_task & head_marker);
+      pick_marker <= win_marker;
     end
   end
 
   always_ff @(posedge clk) begin
     pick_entry <= win_entry;
     pick_task_code <= win_task_code;
+    pick_index <= issue_index;
   end
 
   // task idle
+  logic [15:0] arriving;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      arriving[s] = (accept & dec_instr[95:92] == 4'(s)) | (in_valid & in_task == 4'(s));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 16; s++) begin
       if (!rst_n) begin
         dec_task_idle[s] <= 1'b1;
       end
       else begin
-        dec_task_idle[s] <= !(accept && in_task == 4'(s)) & !head_valid[s] & !(|flight_valid[4 * s +: 4]);
+        dec_task_idle[s] <= !arriving[s] & !head_valid[s] & !(|flight_valid[4 * s +: 4]);
       end
     end
   end
@@ -513,12 +557,25 @@ module task_scheduler (
   logic [7:0]  order_row;
   logic [15:0] pool_reader;
   logic [63:0] flight_reader;
+  logic        in_reader;
 
   assign order_row = order_pending[1] ? write_row[15:8] : write_row[7:0];
 
+  // the instruction in the port register was accepted in the cycle of the write, so it comes first
+  assign in_reader = in_valid & reads_row(in_instr, order_row);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_pending <= '0;
+    end
+    else begin
+      order_pending <= write_accept;
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      pool_reader[e] = pool_valid[e] & reads_row(pool_instr[e], order_row);
+      pool_reader[e] = pool_valid[e] & reads_row(pool_instr[e], order_row) | in_reader & alloc_entry[e];
     end
     for (int g = 0; g < 64; g++) begin
       flight_reader[g] = 1'b0;
@@ -528,15 +585,6 @@ module task_scheduler (
         end
       end
       flight_reader[g] = flight_reader[g] & flight_valid[g] & !read_all[g];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      order_pending <= '0;
-    end
-    else begin
-      order_pending <= write_accept;
     end
   end
 
