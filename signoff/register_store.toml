@@ -18,6 +18,50 @@ sdc = ["constraints/register_store/shift.sdc"]
 name = "capture"
 sdc = ["constraints/register_store/capture.sdc"]
 
+# budgets that the specification sets beyond the locked ones (Register store specification, Timing budgets)
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [1.5, 3.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "dec_*"
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "attr_*"
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "tile_*"
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "alu_*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
@@ -29,3 +73,6 @@ model = ["tb/models/fakeregfile_128x64.v"]
 [power]
 workload = "test=workload"
 from_ns = "mix_start_ns"
+
+[[macro]]
+name = "store_slice"

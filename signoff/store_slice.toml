@@ -18,6 +18,34 @@ sdc = ["constraints/store_slice/shift.sdc"]
 name = "capture"
 sdc = ["constraints/store_slice/capture.sdc"]
 
+# port budgets derived from the top's (Register store specification, Timing budgets)
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [1.5, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [1.1, 1.9]
+
+[[timing.port]]
+name = "alu_*"
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]

@@ -1,0 +1,131 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Times are slack at the SS corner
+in ``func`` mode with 5% OCV, the 10% SRAM derate and 30 ps of setup uncertainty, from the flow's
+own reports (not from ``signoff``). Area is standard-cell area without macros and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - ``slice-place-1``
+     - c54d8e3
+     - ``store_slice``, 6 entries
+     - placement
+     - +3.5
+     - 0
+     - not run
+     - 0 (estimate)
+     - not run
+     - 4,362.8
+     - slice_first_placement
+   * - ``collector-sweep-1``
+     - c54d8e3
+     - ``store_slice``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,874 / 33,319 / 41,590 cells at 4 / 6 / 8 entries
+     - collector_entries
+   * - ``top-synth-1``
+     - c54d8e3
+     - ``register_store``, slices as black boxes
+     - synthesis
+     - +79.8 (no wires)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 5,975 (44,151 cells)
+     - top_synthesis
+   * - ``ipc-sweep-1``
+     - c54d8e3 and later
+     - both, top testbench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - IPC 0.765 / 0.766 / 0.765 at 4 / 6 / 8 entries
+     - credit_loop
+   * - ``slice-place-2``
+     - between 7dd98c4 and 92ce436 (uncommitted RTL)
+     - ``store_slice``, 6 entries
+     - placement
+     - +119.5
+     - 0
+     - not run
+     - 0 (estimate)
+     - not run
+     - 4,337.6
+     - slice_timing_rework
+   * - ``slice-route-1``
+     - between 59f0230 and 92ce436 (uncommitted RTL)
+     - ``store_slice``, 6 entries
+     - global route
+     - -17.8
+     - -17.8
+     - +1.4 (FF)
+     - see record
+     - not run
+     - 4,735.7
+     - slice_first_route
+   * - ``collector-sweep-2``
+     - 92ce436
+     - ``store_slice``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,497 / 33,233 / 41,595 cells at 4 / 6 / 8 entries
+     - collector_entries
+   * - ``slice-place-4``
+     - 92ce436
+     - ``store_slice``, 4 entries
+     - placement
+     - +173.8
+     - 0
+     - not run
+     - 0 (estimate)
+     - not run
+     - 3,236.8
+     - slice_timing_rework
+   * - ``top-synth-2``
+     - 7dd98c4
+     - ``register_store``, slices as black boxes
+     - synthesis
+     - +127.1 (no wires)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - see record (46,421 cells)
+     - top_synthesis
+   * - ``ipc-sweep-2``
+     - 7dd98c4
+     - both, top testbench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see ``ipc_sweep.rst``
+     - credit_loop

@@ -1,0 +1,74 @@
+# Register store of a shading cluster
+
+This repository holds the unified register store of one shading cluster of a mobile GPU: the
+temporaries, primary attributes and outputs of sixteen 16-pixel tasks, with operand collection,
+write-through, attribute writes, an output store that drains a 32x32 tile, APB3 registers and a
+memory BIST over its 40 SRAM macros. It is built in ASAP7 for 1066 MHz as a top level,
+`register_store`, and four instances of the hardened partition `store_slice`, each serving four of
+the 16 pixel lanes. RTL is SystemVerilog; the flow is the project's own Yosys and OpenROAD Tcl,
+driven by make.
+
+![store_slice after placement](doc/store_slice_placed.png)
+
+*`store_slice` after global and detailed placement (run `slice-place-4`): the temporary-bank
+macro pairs across the upper half, the attribute macro at the west edge, the collectors and
+crossbar below.*
+
+## Documents
+
+| document | content |
+| --- | --- |
+| `doc/spec.rst` | the specification: function, pipeline, clocks and modes, resets, test, BIST, floorplan, power, sizes and budgets |
+| `doc/interface.rst` | every port and register, the ordering rules and what is seen wherever requests meet |
+| `doc/integration.rst` | views, pin order, clock, reset and scan hook-up, tester rules |
+| `doc/verification.rst` | the testbench ALU, the eight-task mix, the runs of both testbenches |
+| `doc/design_review.rst` | the design review table and the test or run that covers each finding |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Targets and results
+
+Every figure names the run that produced it; `runs/runs.rst` lists the runs with their commits.
+
+| target | specification | measured | run | state |
+| --- | --- | --- | --- | --- |
+| throughput, eight-task mix | at least 0.85 IPC | see `runs/runs.rst` | `ipc-sweep-2` | see below |
+| latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice bench `+test=latency` | met |
+| slice cells | about 23,000 | 24,497 (4 collector entries, synthesis) | `collector-sweep-2` | nearest count in the 4 to 8 range |
+| top's own cells | about 16,000 (estimate) | 46,657 (synthesis, slices as black boxes) | `top-synth-2` | estimate replaced by the measured figure |
+| slice setup at SS after placement | within 5% of the period (-47 ps) | see `runs/runs.rst` | `slice-place-4` | |
+| SLVT share | at most 32% of cells | see `runs/runs.rst` | `slice-place-4` | |
+| slice utilization | 56% | see `runs/runs.rst` | `slice-place-4` | |
+| hold buffers | under 8% of cell area | not yet measured on a routed slice | | open |
+| static IR drop | 3% per rail at 1.25 times peak | not run | | open |
+| channels between slices | at most 10 um | not yet placed | | open |
+| hold in `func` and `shift` at SS and FF | no violation | not yet routed | | open |
+
+## What is closed and what is open
+
+Closed: the interface, the full-size RTL of both levels, both testbenches from the specification,
+the Python model, the constraints of both levels in the three modes, synthesis of both levels and
+the slice through placement on its floorplan. Open items are listed in `signoff/pending` with
+their figures; the design is not signed off.
+
+## Tools
+
+`signoff` (the installed sign-off command, version 1.6 or later) is required: it is the project's
+sign-off, and only its verdict SIGNOFF PASS counts as signed off. The flow also needs Yosys with
+`read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3 with pytest,
+and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Use
+
+The test command, which continuous integration runs:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the model's tests, the
+slice flow through global and detailed placement with its constraint, macro and supply checks,
+the floorplan check, and `signoff run --early` on the placed slice and on the top's synthesized
+netlist.
+
+Other targets: `make LEVEL=store_slice place` (and `synth`, `floorplan`, `tapcell`, `pdn`, `scan`),
+`make LEVEL=register_store synth`, `make collector-sweep`, `python3 tests/ipc_sweep.py`,
+`python3 -m model`. `build/` holds every result; a stage is redone when the content of one of its
+inputs changes.
