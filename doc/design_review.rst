@@ -6,8 +6,9 @@ cases through it and recomputing its budgets. Every finding was accepted and the
 A second review of the corrected plan found six more cases, which were fixed in the interface as it
 now stands. The table gives each case, its severity, the fix and the test or run that covers it.
 Runs named ``register_store_tb +test=NAME`` and ``store_slice_tb +test=NAME`` are runs of the
-top-level and slice testbenches. Rows 9 and 10 need a routed slice and row 12 a placed top, and
-those runs have not been made yet.
+top-level and slice testbenches, and every one of them passes on the RTL as it stands. Names in
+backquotes without a testbench, such as ``top-synth-2``, are rows of the run table under ``runs/``.
+The column says where a check has not run yet.
 
 Review of the plan
 ------------------
@@ -28,11 +29,13 @@ Review of the plan
        4, below both targets.
      - high
      - Each slice has an issue queue of four places, bypassed when empty. Credits count queue places
-       and return when the queue hands an instruction to an entry, a four-cycle loop.
-     - ``register_store_tb +test=workload`` (0.85 at 6 entries) and
-       ``register_store_tb +test=conflicts``, whose conflict-free stream must sustain 0.95. The
-       workload at 4 and 8 entries needs a build of the testbench with those sizes and has not run
-       yet.
+       and return when the queue hands an instruction to an entry. The top registers its pick
+       straight into the ``iss_`` registers, so the loop is four cycles.
+     - ``register_store_tb +test=workload`` and ``+test=conflicts`` at 4, 6 and 8 entries. The RTL
+       brought the fault back with a pick register that made the loop five cycles, and
+       ``ipc-sweep-1`` measured 0.765 on the mix. After the fix (``ipc-sweep-2``, record Credit
+       loop and throughput) the mix reads 0.919, 0.918 and 0.911 at 4, 6 and 8 entries, and the
+       conflict-free stream 0.996 at 6 entries, against 0.85 and 0.95.
    * - 2
      - A granted read stayed pending until its data was captured and won its bank again in the next
        cycle, so each read held the bank for two cycles (0.67 a cycle at most). With one crossbar
@@ -40,10 +43,12 @@ Review of the plan
        one read.
      - medium
      - A granted request is masked until its data is captured. Each operand register has its own
-       5-to-1 select of the five bank buses (2,304 select bits at 6 entries, in the cell estimate).
-     - ``store_slice_tb +test=conflicts``, in which younger entries are granted together on one
-       operand position while older requests hold two banks, and
-       ``register_store_tb +test=conflicts``
+       5-to-1 select of the five bank buses (1,536 select bits at the 4 entries built).
+     - The assertions ``a_one_grant`` (one grant for each bank and cycle, in ``bank_picker``) and
+       ``a_single_read`` (no operand granted in two consecutive cycles, in ``collector_entry``),
+       which hold in every run of both testbenches. ``store_slice_tb +test=conflicts``, in which
+       younger entries are granted together on one operand position while older requests hold two
+       banks, and ``register_store_tb +test=conflicts``.
    * - 3
      - Write-after-read holds lasted until retirement, 8 cycles plus the ALU latency, and a task
        whose two-deep queue filled stopped the decoder for every task. One chained task among
@@ -69,17 +74,19 @@ Review of the plan
        deadlocked. Without the hold, the row was overwritten before it was drained.
      - high
      - Tiles are counted in decoder order (now modulo 32, case S3 below). An output write of a later
-       tile is not eligible until the drain has read its row, so ``ow_ready`` waits only for
-       arbitration of the macro.
+       tile is not eligible until the drain has taken its row into its beat buffer. A partial-mask
+       write may read its macro while the drain waits for ``tile_ready``, so ``ow_ready`` waits only
+       for arbitration of the macro.
      - ``register_store_tb +test=tiles``: the order above, ``tile_ready`` low in mid-drain, and
-       random multi-tile traffic with a no-progress watchdog
+       random multi-tile traffic with a no-progress watchdog. The run hung until the partial-mask
+       read was allowed during a drain stall (commit 7dd98c4).
    * - 6
      - The top and the slices left reset on different edges. After a one-cycle reset the top
        counted a credit that a slice had sent before the reset, issued a seventh instruction into
        six entries, and lost it.
      - medium
-     - The core reset is stretched and reaches the top's logic and every slice through the same
-       number of register stages.
+     - The core reset is stretched and reaches the top's logic through three register stages and
+       every slice through two, the third being the slice's own port register on ``rst_n``.
      - ``register_store_tb +test=reset_core``: ``rst_n`` pulses at full issue rate, no credit
        counter above its capacity, and an instruction and an attribute write in the first cycle
        after reset
@@ -100,9 +107,9 @@ Review of the plan
        reset.
      - medium
      - The ``clock_gate`` wrapper opens while its domain's reset is asserted.
-     - ``store_slice_tb +test=reset``, the four-state reset simulation, and the gate-level runs of
-       the testbenches from random starts (``signoff run signoff/register_store.toml --only
-       gatesim``)
+     - ``store_slice_tb +test=reset`` and ``register_store_tb +test=reset_core``. Not run yet: the
+       four-state reset simulation and the gate-level runs of the testbenches from random starts
+       (``signoff run signoff/register_store.toml --only gatesim``).
    * - 9
      - The plan gave the top 2.25% of IR drop, while the ASAP7 figures scaled to 2.5 to
        3 W/mm\ :sup:`2` need about that much with pad-area sources. Dividing the limit by 1.25
@@ -113,9 +120,10 @@ Review of the plan
        given as pad areas and checkerboard bumps 71 um apart for each rail. The locked limits (0.4%
        and 2.0%) are upper bounds, tightened by the measured ratio of workload to peak power once
        the peak script has run.
-     - Planned, not yet run: the peak IR script at both levels in ``func`` and ``shift`` at 1.25
-       times peak, and ``signoff run signoff/store_slice.toml --only ir`` and
-       ``signoff run signoff/register_store.toml --only ir``. Both need routed layouts.
+     - Not run yet: the peak IR script at both levels in ``func`` and ``shift`` at 1.25 times peak,
+       and ``signoff run signoff/store_slice.toml --only ir`` and
+       ``signoff run signoff/register_store.toml --only ir``. A routed run of the slice at 4
+       entries is in progress, and the top has not been placed.
    * - 10
      - Hold buffers on the 1,290 macro input pins of a slice, about five a pin as seen on ASAP7
        fakerams, take 10 to 14% of the cell area against the limit of 8%, and push utilization to
@@ -124,37 +132,41 @@ Review of the plan
      - The macros' clock pins are hung ahead of their launching registers, shared nets are buffered
        once before they fan out, the kit's hold-buffer cells are allowed, and the outline is sized
        from the repaired area.
-     - Planned, not yet run: the hold-buffer area script and the utilization script on the first
-       routed slice
+     - A routed run of the slice at 4 entries is in progress. After global route its hold buffers
+       took 5.06% of the cell area, and its utilization was 58.4%. The project's hold-buffer and
+       utilization scripts have not run on it.
    * - 11
      - A ``dec_ready`` that depended on the incoming instruction's task had a path from input to
        output of 158 ps against the 375 ps budgets at both ends.
      - medium
-     - ``dec_ready`` is registered and independent of the task (finding 3).
-     - ``signoff run signoff/register_store.toml --only timing``, mode ``func`` at SS
+     - ``dec_ready`` is registered and independent of the task (finding 3). The ``dec_`` port is
+       also registered, so no path runs from ``dec_instr`` into the pool.
+     - Synthesis ``top-synth-2`` shows no ``dec_`` path among the worst. Not run yet:
+       ``signoff run signoff/register_store.toml --only timing``, mode ``func`` at SS, which needs a
+       routed top.
    * - 12
      - The top's own structures exceed the estimate of 16,000 cells. The port buffers alone are
        about 3,400 cells, and the queues, in-flight table and comparators bring at least 24,000.
      - medium
      - The estimate stands until measured. The first synthesis and placement give the figure, which
        the specification then states. The shared pool (finding 3) saves about 1,500 flip-flops.
-     - The top's cell count after synthesis and after placement, in the run table. The first
-       synthesis gave 44,159 cells. Placement has not run yet.
+     - ``top-synth-1`` gave 44,151 cells and ``top-synth-2`` 46,421 (9,465 flip-flops), which
+       replace the estimate in the specification. No placement of the top has been recorded yet.
    * - 13
      - The kit's fakeregfile model has pins that match neither its LEF nor its Liberty, and the
        kit's models OR the write data into the stored word, so March C- would fail on good macros.
      - medium
      - The project writes its own models of both macros, with the LEF's pin names.
      - ``register_store_tb +test=bist``, ``register_store_tb +test=bist_fault`` with a stuck bit
-       in slice 2 and in the output store, and the macro views check of ``signoff run`` at both
-       levels
+       in slice 2 and in the output store, and ``store_slice_tb +test=bist``. Not run yet: the
+       macro views check of ``signoff run`` at both levels.
    * - 14
      - The staggered shift order was worked through every crossing between groups and holds: each
        chain crosses from a later shift edge to an earlier one.
      - none
      - No change.
-     - The staggered scan-shift simulation through every chain, and
-       ``signoff run signoff/register_store.toml --only timing`` in ``shift`` at SS and FF
+     - Not run yet: the staggered scan-shift simulation through every chain, and
+       ``signoff run signoff/register_store.toml --only timing`` in ``shift`` at SS and FF.
 
 Second review
 -------------
@@ -185,8 +197,9 @@ Second review
      - medium
      - The pattern rule pulses one group at a time. The capture constraints still time the five
        scan clock ports as one clock, which also covers a pulse of every group together.
-     - ``signoff run signoff/register_store.toml --only timing`` in ``capture`` at SS and FF, and
-       the capture rule in the integration notes
+     - The pattern rule stands in the specification, section Test and scan, and in the integration
+       notes. Not run yet: its timing check, hold in ``capture`` at SS and FF with the groups
+       clocked apart, on the routed top.
    * - S3
      - With one tile bit, tile 0 still draining, tile 1 closed and waiting, and tile 2 open gave
        tiles 0 and 2 the same bit. An output write of tile 2 to a row that tile 0's drain had not

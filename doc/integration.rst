@@ -2,7 +2,8 @@ Register store integration notes
 ================================
 
 The register store of one shading cluster is delivered as the hard macro ``register_store``, a
-280 x 296 um block in ASAP7 that contains four instances of the hardened partition ``store_slice``.
+block in ASAP7, planned at 280 x 296 um, that contains four instances of the hardened partition
+``store_slice``.
 It runs at 1066 MHz on ``clk`` with an APB3 completer on ``pclk`` at 100 MHz. The GPU places eight
 such clusters. The ports and registers are specified in the Register store interface document, and
 the design, floorplan and budgets in the Register store specification.
@@ -42,7 +43,7 @@ Pin order
 
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply. The middle band of the
 cluster, from y = 100 um to y = 196 um, carries the pins of the west and east edges, so that no
-signal has to cross a slice.
+signal has to cross a slice. The spans below are planned and hold until the top has been placed.
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +95,9 @@ Scan hook-up
 ------------
 
 The cluster has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Each chain passes
-through slices 3, 2, 1 and 0 and then the top, and holds about 1,800 flip-flops (from the first
-synthesis, before scan insertion). The kit's scan flip-flop has only an inverted output, so the data is inverted at
-some stages, which the test patterns must allow for.
+through slices 3, 2, 1 and 0 and then the top, and holds about 1,550 flip-flops, as derived in the
+specification, section Test and scan. The kit's scan flip-flop has only an inverted output, so the
+data is inverted at some stages, which the test patterns must allow for.
 
 The test controller of the chip must keep these levels:
 
@@ -176,13 +177,13 @@ while the cluster is idle, with the pool and in-flight table empty and no drain 
 after reset and before the first instruction), and write the attributes again afterwards.
 
 1. Write 1 to bit 0 of ``BIST_CTRL``.
-2. Poll ``BIST_STATUS`` until bit 1 (done) is set. A run takes about 2,600 ``clk`` cycles, under
-   3 us, while ``dec_ready`` and ``attr_ready`` stay low.
+2. Poll ``BIST_STATUS`` until bit 1 (done) is set. A run takes about 2.4 us (2,567 ``clk``
+   cycles in the top testbench), while ``dec_ready`` and ``attr_ready`` stay low.
 3. Read bit 2 of ``BIST_STATUS`` for the overall result, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``
    for the macro that failed, as the interface document maps them.
 
-``presetn`` does not stop a run. ``rst_n`` resets the engines and ends a run, which must then be
-started again.
+``presetn`` does not stop a run. ``rst_n`` resets the engines and ends a run. ``BIST_STATUS`` then
+reads 0, and the run must be started again.
 
 Known limits
 ------------
@@ -199,5 +200,7 @@ Known limits
   through the integrated clock gates, so the registers behind them show as unconstrained there. The
   sign-off tool times them. An integrator who times the cluster in ``shift`` with a tool of its own
   should check how it treats the clock gates' test enable.
-- No view has been built yet, and the figures in these notes are planned values until the first
-  routed run. The run table under ``runs/`` records the measured ones.
+- No view has been built yet. The slice has been placed (run ``slice-place-4``), and a routed
+  run of it is in progress. The top has been synthesized but not placed in a recorded run, so its
+  outline and pin spans here are planned values. The run table under ``runs/`` records the measured
+  figures.

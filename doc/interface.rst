@@ -287,20 +287,20 @@ places, which is bypassed when empty. It takes a free collector entry (cycle 1),
 of file temporary or attribute becomes a read request to its bank. The five banks (four temporary,
 one attribute) each have a priority picker that grants the oldest request. A granted request is
 masked until its data is captured. The macro is read in cycle 2, and each operand register selects
-one of the five bank buses. The write-through merge replaces the lanes of a result that was written
-to the same register in the two previous cycles. An entry whose sources are all present is
-dispatched, oldest first, to the ALU output register (cycle 3), so the operands are at the ALU port
-in cycle 4, and in cycle 5 at most without bank conflicts.
+one of the five bank buses. The write-through merge supplies the lanes of a result whose write
+reaches the macro too late for the read. An entry whose sources are all present is dispatched,
+oldest first, to the ALU output register (cycle 3), so without bank conflicts the operands are at
+the ALU port in cycle 4.
 
 A credit is returned on ``iss_credit`` when the queue hands an instruction to an entry. The top
 starts with four credits for each slice.
 
-A result accepted on ``res_`` with a temporary destination is reported on ``cmp_`` in the next
-cycle and written with its lane mask one cycle later. The write-through merge covers the cycle
-between. A result with no destination, or an empty mask, is reported on
-``cmp_`` too. A result with an output destination is passed on ``ow_`` and is never reported on
-``cmp_``: the top marks it written itself, from ``ow_id``, when the output store has written it or
-found that no write is needed (an empty mask).
+A result accepted on ``res_`` is taken into a port register. A result with a temporary destination
+is reported on ``cmp_`` in the next cycle and written with its lane mask one cycle later. The
+write-through merge covers the cycle between. A result with no destination, or an empty mask, is
+reported on ``cmp_`` too. A result with an output destination is passed on ``ow_`` and is never
+reported on ``cmp_``: the top marks it written itself, from ``ow_id``, when the output store has
+written it or found that no write is needed (an empty mask).
 
 An attribute write accepted on ``aw_`` is seen by every instruction issued to the slice after the
 cycle of the transfer. Attribute reads and writes share the single-port attribute macro. The slice
@@ -309,9 +309,10 @@ writes when no read is granted, and alternates reads and writes when both wait.
 Order of instructions
 ---------------------
 
-The top keeps a pool of 16 places in acceptance order. Each task slot issues in order. The
-scheduler holds up to four instructions in flight for each task. The oldest eligible task head is
-issued in each cycle, to all four slices together, when every slice holds a credit.
+The top keeps a pool of 16 places in acceptance order, one of which is the register of the
+``dec_`` port. Each task slot issues in order. The scheduler holds up to four instructions in flight
+for each task. The oldest eligible task head is issued in each cycle, to all four slices together,
+when every slice holds a credit.
 
 A task head is eligible when
 
@@ -367,14 +368,15 @@ Reset
 
 ``rst_n`` and ``presetn`` are asynchronous at the ports. Each passes through a two-stage
 synchronizer. The synchronized core reset is stretched so that the internal reset lasts at least
-64 ``clk`` cycles, and reaches the top's logic and each slice through the same number of register
-stages, so all five parts leave reset on the same edge. The stretched core reset, not the pin, is
-synchronized into ``pclk``.
+64 ``clk`` cycles. It reaches the top's logic through three register stages and each slice through
+two, and the slice's port register on ``rst_n`` is the third, so all five parts enter and leave
+reset on the same edge. The stretched core reset, not the pin, is synchronized into ``pclk``.
 
 While the core is in reset, ``dec_ready``, ``attr_ready``, ``res_ready``, ``alu_valid`` and
 ``tile_valid`` are low and the pool, the in-flight table and the drain are empty. The output store
-and the temporary and attribute banks keep their contents. An APB access to a core-side register
-completes in its first access cycle with ``pslverr`` high and ``prdata`` zero.
+and the temporary and attribute banks keep their contents. A BIST run ends (see Memory BIST). An
+APB access to a core-side register completes in its first access cycle with ``pslverr`` high and
+``prdata`` zero.
 
 While ``presetn`` is low the APB completer takes no transfer and the core keeps running. A BIST run
 that was started goes on.
@@ -385,9 +387,13 @@ acts on a request only on its rising edge, so no command is repeated after eithe
 APB registers
 -------------
 
-Addresses are byte addresses of 32-bit words. An access to an unmapped address completes with
-``pslverr`` high. Core-side registers take a request and acknowledge across the clock domains and
-complete in 4 to 12 ``pclk`` cycles.
+Addresses are byte addresses of 32-bit words. A ``pclk``-side register completes in the first
+access cycle. Core-side registers take a request and acknowledge across the clock domains and
+complete in 4 to 12 ``pclk`` cycles. An access to an unmapped or unaligned address (``paddr[1:0]``
+not zero) completes with ``pslverr`` high. A write to a read-only register is ignored and completes
+without error, and a read of a write-only register returns 0. A transfer whose setup phase fell in
+the completer's last reset cycles is started in its access phase and completes one cycle later
+than usual.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +422,7 @@ complete in 4 to 12 ``pclk`` cycles.
      - ``BIST_CTRL``
      - core
      - WO
-     - writing 1 to bit 0 starts a BIST run of all 40 macros; reads as 0
+     - writing 1 to bit 0 starts a BIST run of all 40 macros
    * - 0x014
      - ``BIST_STATUS``
      - core
@@ -467,6 +473,9 @@ Memory BIST
 A BIST run starts March C- in every slice and in the output store at once, and overwrites every
 macro. While it runs, ``dec_ready`` and ``attr_ready`` are low. It must be started only with the
 pool and the in-flight table empty and no drain active.
+
+A core reset ends a run. ``BIST_STATUS`` and the fail bits then read 0, the macros hold what the run
+had written so far, and the run must be started again.
 
 Test
 ----

@@ -24,15 +24,18 @@ Top
 The decoder sends one 96-bit decoded instruction a cycle on the ``dec_`` port. The register
 allocation is done by the decoder, so every operand specifier names a physical register. The top
 accepts instructions into a pool of 16 places shared by the 16 task slots and kept in order for
-each slot. ``dec_ready`` is registered and asserted while at least two places are free, so it does
-not depend on the incoming instruction and one waiting task does not stop the decoder.
+each slot. The ``dec_`` port is registered, and its register holds one of the 16 places.
+``dec_ready`` is registered and asserted while at least two places are free, so it does not depend
+on the incoming instruction and one waiting task does not stop the decoder.
 
 The task scheduler keeps up to four instructions in flight for each task slot, with their
 destination and sources. Each cycle it picks the oldest eligible task head by the rules of the
-Register store interface, section Order of instructions. The fetch sequencer sends the chosen
-instruction with its in-flight index to all four slices in the same cycle. It issues only while
-every slice holds a credit, counted for each slice, and a slice returns a credit when its issue
-queue hands an instruction to a collector entry.
+Register store interface, section Order of instructions. The pick is registered straight into the
+``iss_`` registers, which send the instruction with its in-flight index to all four slices in the
+same cycle. The fetch sequencer issues only while every slice holds a credit, counted for each
+slice, and a slice returns a credit when its issue queue hands an instruction to a collector entry.
+A credit spent in one cycle can therefore be spent again four cycles later, and a ``cmp_`` report
+raises a dependent instruction's ``iss_valid`` two cycles after it.
 
 A slice reports the sources of an instruction as read on ``rd_`` when it dispatches it, and each
 result with a temporary destination or no destination as written on ``cmp_``. Output results go to
@@ -50,9 +53,11 @@ The output store is four fakeram_256x128 macros. Macro k holds slice k's four la
 one 32-bit output of 16 pixels, so the 256 rows hold four outputs of each of the 64 task positions
 of a 32x32 tile. The macros have no write mask, so a write with a partial lane mask is a
 read-modify-write. A tile marker waits until every earlier output write has been written, then the
-drain reads the 256 rows in order and sends each as two 256-bit beats on ``tile_``. The top counts
-tiles modulo 32, and an output write waits until the drains of every earlier tile have read its
-row, so ``ow_ready`` waits only for arbitration of the macro.
+drain reads the 256 rows in order into its beat buffer and sends each as two 256-bit beats on
+``tile_``. The scheduler holds an output write of a later tile until the drain has taken its row
+into the beat buffer, by the tile rule of the interface document. A partial-mask write may read its
+macro while the drain waits for ``tile_ready``, and the drain then reads that row again, so
+``ow_ready`` waits only for arbitration of the macro.
 
 The APB3 completer runs on ``pclk`` and holds identification, status, BIST control and results, and
 four event counters. Values cross between ``pclk`` and ``clk`` by two-stage synchronizers and
@@ -68,8 +73,7 @@ fakeregfile_128x64 macros, one for lanes 0 and 1 and one for lanes 2 and 3, so a
 mask of each lane. The attribute bank is one fakeram_256x128.
 
 The instruction passes the following stages. Without bank conflicts the operands reach the ALU port
-register four cycles after the request at the slice port. If the pickers take an entry only from
-the cycle after its allocation, this takes five cycles, which is the requirement's limit.
+register four cycles after the request at the slice port, which the slice testbench measures.
 
 .. list-table::
    :header-rows: 1
@@ -81,34 +85,46 @@ the cycle after its allocation, this takes five cycles, which is the requirement
    * - 1
      - The issue queue of four places, bypassed when empty, hands the instruction to a free collector
        entry. Each source of file temporary or attribute requests its bank. The picker of each bank
-       grants the oldest request, and the grant and read address are registered into the macro.
+       grants the oldest request, and the read address is registered into the macro.
    * - 2
      - The macros are read. Each operand register selects one of the five 128-bit bank buses by its
-       own 5-to-1 select, the write-through merge replaces the lanes written in the two previous
-       cycles, and the operand register captures the value.
+       own 5-to-1 select, the write-through merge replaces the lanes of a write that the macro did
+       not return, and the operand register captures the value.
    * - 3
      - An entry with all sources present is dispatched, oldest first, into the ALU output register.
    * - 4
      - The operands are at the ALU port.
 
-A granted request is masked until its data is captured, so no read is granted twice. Since every
-operand register has its own select, several banks can deliver to one operand position in the same
-cycle. The crossbar therefore has 18 selects of 128 bits at 6 collector entries, or 2,304 select
-bits. The credit loop is four cycles long and the queue has four places, so the four credits of a
-slice cover the loop and do not limit issue.
+Each picker decides a cycle ahead. Its choice among the requests of entries already present is
+made from the requests left over in the previous cycle and registered one-hot. The instruction
+being allocated is granted at once only when no older request for the bank is left, so only its
+request and an AND-OR row select lie between registers and the macro address. A granted request is
+masked until its data is captured, so no read is granted twice. Since every operand register has
+its own select, several banks can deliver to one operand position in the same cycle. The crossbar
+therefore has 12 selects of 128 bits at 4 collector entries, or 1,536 select bits. The credit loop
+is four cycles long and the queue has four places, so the four credits of a slice cover the loop
+and do not limit issue.
 
 A result returns with its 17-bit tag, which carries the task slot, the in-flight index and the
-destination. A temporary result is written in the cycle after it is accepted. Attribute writes and
-reads share the single-port attribute macro. A write goes in when no read is granted, and reads and
-writes alternate when both wait.
+destination, and is taken into a port register. A temporary result is reported on ``cmp_`` in the
+cycle after it is accepted and written one cycle later. The macro returns the old row when a write
+meets a read on the same edge, and a write on the edge after the read lands too late for it, so the
+write-through merge takes the written lanes of both from registers. This covers the cycle between
+the report and the write. Attribute writes and reads share the single-port attribute macro. A write
+goes in when no read is granted, and reads and writes alternate when both wait.
 
-The number of collector entries is the parameter ``COLLECTOR_ENTRIES`` of ``store_slice``, planned
-at 6 and legal from 4 to 8. The throughput must reach at least 0.85 instructions a cycle at 6
-entries on the testbench's eight-task mix, with its ALU latency of 4 cycles, and about 0.75 at 4.
+The number of collector entries is the parameter ``COLLECTOR_ENTRIES`` of ``store_slice``, legal
+from 4 to 8, and it is 4. Trial synthesis gave 24,497 cells at 4 entries, 33,233 at 6 and 41,595 at
+8 (run ``collector-sweep-2``), and 4 comes nearest the planned 23,000. Throughput does not depend on
+the count, because the collectors do not limit the eight-task mix (Register store verification,
+section Throughput). The throughput must reach at least 0.85 instructions a cycle at 6 entries on
+the testbench's eight-task mix, with its ALU latency of 4 cycles, and about 0.75 at 4.
 
-The critical path lies in cycle 2. The 218 ps access of the macro, the 5-to-1 select, the
+The planned critical path lies in cycle 2. The 218 ps access of the macro, the 5-to-1 select, the
 write-through merge and the wire between the macros and the collector band must fit in the 938 ps
-period less 30 ps of uncertainty and the setup of the operand register.
+period less 30 ps of uncertainty and the setup of the operand register. After placement with ideal
+clocks (run ``slice-place-4``) the slice's worst path is instead the ALU output register to
+``alu_src0`` against its output budget, with 173.8 ps of slack.
 
 Clocks and modes
 ----------------
@@ -192,16 +208,18 @@ each passes through a two-stage synchronizer in the top. Every register has a sy
 because the kit's scan flip-flops have none.
 
 The synchronized core reset is stretched so that the internal reset lasts 64 ``clk`` cycles after
-the synchronized pin rises. It then reaches the top's logic and each slice through its own chain of
-three register stages, so all five parts leave reset on the same edge. At the slice level ``rst_n``
-is a synchronous input, which the slice's registers take directly as their reset. The stretched
-reset is also synchronized into ``pclk``.
+the synchronized pin rises. It then reaches the top's logic through its own chain of three register
+stages and each slice through a chain of two. At the slice level ``rst_n`` is a synchronous input
+that is registered at the port, so a slice enters and leaves reset one cycle after its ``rst_n``.
+That port register is the third stage of the slice's chain, so all five parts enter and leave reset
+on the same edge. The stretched reset is also synchronized into ``pclk``.
 
 A core reset alone empties the pool, the in-flight table, the credits and the drain, and keeps the
-contents of every macro. It holds ``dec_ready``, ``attr_ready``, ``res_ready``, ``alu_valid`` and
-``tile_valid`` low. During it, an APB access to a core-side register completes in its first access
-cycle with ``pslverr`` high. The 64-cycle stretch lasts six ``pclk`` periods (60 ns), so the
-``pclk`` side samples every core reset at least five times, however short the pulse at the pin.
+contents of every macro. It also ends a BIST run. It holds ``dec_ready``, ``attr_ready``,
+``res_ready``, ``alu_valid`` and ``tile_valid`` low. During it, an APB access to a core-side
+register completes in its first access cycle with ``pslverr`` high. The 64-cycle stretch lasts six
+``pclk`` periods (60 ns), so the ``pclk`` side samples every core reset at least five times, however
+short the pulse at the pin.
 
 An APB reset alone resets the completer and the ``pclk`` side of the handshakes. The core keeps
 running, and a BIST run that was started goes on.
@@ -232,18 +250,24 @@ The macros' read and write enables are held off while ``scan_en`` and ``test_mod
 so shifting does not disturb their contents. The clock gates are forced open by ``scan_en`` during
 shift.
 
-The first synthesis gave 4,875 flip-flops in each slice and 9,167 in the top, so a chain holds
-about 1,800 flip-flops and takes about 18 us to load at 100 MHz.
+A slice has 3,813 flip-flops, 238 or 239 on each chain (run ``slice-place-4``), and the top's own
+synthesis has 9,465 (run ``top-synth-2``). A chain therefore holds about
+(4 x 3,813 + 9,465) / 16 = 1,545 flip-flops and takes about 15.5 us to load at 100 MHz.
 
 Memory BIST
 -----------
 
 A BIST controller in the top starts one March C- engine in each slice, over its nine macros, and one
 in the output store, over its four, at the same time. An engine walks 256 addresses, and the
-fakeregfile wrappers ignore the upper 128. March C- makes ten accesses to each address, so a run
-takes about 2,600 ``clk`` cycles. Each macro wrapper has a mux that selects the BIST or the
-functional access and compares read data against the expected value, with a sticky fail flag. The
-controller collects the 40 fail flags and reports them in the APB registers.
+fakeregfile wrappers ignore the upper 128. March C- makes ten accesses to each address, 2,560 in
+all, and a slice's run takes 2,563 ``clk`` cycles from ``bist_start`` to ``bist_done`` at its ports
+(slice testbench). In the top, ``dec_ready`` and ``attr_ready`` stay low for 2,567 cycles of a run
+(top testbench). Each macro wrapper has a mux that selects the BIST or the functional access and
+compares read data against the expected value, with a sticky fail flag. The controller collects the
+40 fail flags and reports them in the APB registers.
+
+A core reset stops the engines and clears the controller's status and the fail flags, so a run that
+it cuts short must be started again.
 
 The kit's fakeregfile model has pins that match neither its LEF nor its Liberty, and the kit's
 models OR the write data into the stored word, so March C- would fail on them. The project uses its
@@ -255,7 +279,8 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle of 134 x 96 um, near 1.4:1. The four temporary banks stand as back-to-back
+The slice's core is 132.25 x 94.23 um (1.40:1) and its die 133.33 x 95.31 um, sized as in section
+Sizes. The four temporary banks stand as back-to-back
 pairs of fakeregfile_128x64 macros, with the second of each pair mirrored so that both pin edges
 face a channel. The four pairs form a row across the upper half. The attribute macro stands at the
 west edge, mirrored so that its pins face east.
@@ -268,17 +293,20 @@ south edge.
 
 Each edge is divided into fifths from west to east: lane 0, lane 1, the narrow signals, lane 2 and
 lane 3. Within a lane's fifth the bits of every bus of that edge alternate in bit order, so bit b of
-lane j of every bus lies together. The 602 pins of the south edge fit in 116 um of the 134 um at
-four M5 tracks (0.192 um) apart. Signals route on M1 to M6, and the slice's supply straps end on M6.
+lane j of every bus lies together. The 602 pins of the south edge fit in 116 um of the 133 um width
+at four M5 tracks (0.192 um) apart. Signals route on M1 to M6, and the slice's supply straps end on
+M6.
 
 Top
 ~~~
 
-The cluster is 280 x 296 um. The slices form a 2 by 2 array around a middle band. Slices 0 and 1
-form the lower row, slice 0 to the west, with their ALU ports on the cluster's south edge. Slices 3
-and 2 form the upper row, slice 3 to the west, mirrored about the x axis so that their ALU ports
-face north and their north edges face the band. Slices in a row stand 6 um apart, a plain channel
-within the limit of 10 um. The slices stand 3 um inside the west and east edges.
+The top is planned for a slice of 134 x 96 um, which the placed slice fits, and its figures are the
+plan's until the top has been placed. The cluster is 280 x 296 um. The slices form a 2 by 2 array
+around a middle band. Slices 0 and 1 form the lower row, slice 0 to the west, with their ALU ports
+on the cluster's south edge. Slices 3 and 2 form the upper row, slice 3 to the west, mirrored about
+the x axis so that their ALU ports face north and their north edges face the band. Slices in a row
+stand 6 um apart, a plain channel within the limit of 10 um. The slices stand 3 um inside the west
+and east edges.
 
 The band is 96 um high and holds the four output-store macros, each next to its slice, the
 scheduler and fetch sequencer in the centre, and the attribute register at the east edge with the
@@ -341,74 +369,60 @@ Sizes
    :header-rows: 1
 
    * - level
-     - cells (estimate)
+     - cells
+     - flip-flops
      - macros
      - macro area
-   * - ``store_slice``
-     - 23,000
+   * - ``store_slice``, 4 collector entries
+     - 24,280 after placement (run ``slice-place-4``)
+     - 3,813
      - 8 fakeregfile_128x64 (8.36 x 33.6 um), 1 fakeram_256x128 (16.72 x 84.0 um)
      - 3,652 um\ :sup:`2`
    * - ``register_store``, own
-     - 16,000
+     - 46,421 after synthesis (run ``top-synth-2``)
+     - 9,465
      - 4 fakeram_256x128
      - 5,618 um\ :sup:`2`
+
+The requirement estimated about 23,000 cells for a slice and 16,000 for the top's own logic. The
+measured figures above replace both estimates.
 
 Slice
 ~~~~~
 
-A slice has about 4,500 flip-flops.
+A slice at 6 entries was first estimated at about 4,500 flip-flops. Synthesis gives 4,902 at 6
+entries and 3,813 at 4, of which the operand registers of the collectors are 4 x 3 x 128 = 1,536.
+Each further entry adds about 4,400 cells (run ``collector-sweep-2``), most of them in its three
+128-bit 5-to-1 selects and write-through merges, which synthesis builds from two-input gates.
 
-.. list-table::
-   :header-rows: 1
-
-   * - registers
-     - bits
-   * - operands, 6 entries of 3 x 128 bits
-     - 2,304
-   * - collector control and tags
-     - 500
-   * - slice port and issue queue, 5 x 98 bits
-     - 490
-   * - ALU output register, 3 x 128 + 48 + 17 + 1
-     - 450
-   * - result register and two write-through stages
-     - 430
-   * - attribute and output-write registers
-     - 280
-   * - pickers, grants and BIST engine
-     - 50
-
-At 0.36 um\ :sup:`2` for a scan flip-flop (SDFHx1) they take 1,620 um\ :sup:`2`. The other 18,500
-cells, the 2,304 crossbar select bits among them, take about 0.10 um\ :sup:`2` each, or
-1,850 um\ :sup:`2`. With 3,500 um\ :sup:`2` of cells and 3,652 um\ :sup:`2` of macros, the
-utilization target of 56% needs a core of 12,770 um\ :sup:`2`. At 1.4:1 this is 134 x 96 um, or
-12,864 um\ :sup:`2`, for a utilization of 55.6%.
+The floorplan sizes the core from the synthesized cell area of 2,893.2 um\ :sup:`2` with 15% added
+for scan and repair, and the 3,651.6 um\ :sup:`2` of macros, at the utilization target of 56% and
+an aspect ratio of 1.4:1. This gives a core of 132.25 x 94.23 um, or 12,461.5 um\ :sup:`2`. After
+placement and repair the slice has 3,236.8 um\ :sup:`2` of cells, which with 65.9 um\ :sup:`2` of
+tap cells and the macros fill 55.8% of the core (run ``slice-place-4``).
 
 The macro row needs 8 x 8.36 = 67 um for the four pairs and 16.7 um for the attribute macro, which
-leaves 50 um of the 134 um for channels, and the 84 um attribute macro fits in the 96 um height.
+leaves about 48 um of the 132.25 um core width for channels, and the 84 um attribute macro fits in
+the 94.23 um height.
 
 A slice has 1,290 macro input pins other than clocks. If each pin got its own hold buffers, about
-five as seen on the ASAP7 fakerams, they would take 6,450 x 0.07 = 450 um\ :sup:`2`, or 13% of the
-cell area, against the limit of 8% (280 um\ :sup:`2`). To avoid that, the macros' clock pins are
-hung on the tree ahead of their launching registers, a shared net (a lane-mask bit drives 32 mask
-pins, the result data feeds four banks) is buffered once before it fans out, and the kit's
+five as seen on the ASAP7 fakerams, they would take 6,450 x 0.07 = 450 um\ :sup:`2`, or 14% of the
+placed cell area, against the limit of 8% (259 um\ :sup:`2`). To avoid that, the macros' clock pins
+are hung on the tree ahead of their launching registers, a shared net (a lane-mask bit drives 32
+mask pins, the result data feeds four banks) is buffered once before it fans out, and the kit's
 hold-buffer cells are allowed. The outline is fixed at RTL freeze from the placed and repaired scan
-netlist.
-
-The first synthesis of the slice gave 32,775 cells, 4,875 of them flip-flops, and about
-4,300 um\ :sup:`2` of cell area, a quarter more than planned. The flow therefore sizes the core at
-147 x 105 um for now. The cluster's
-outline below assumes the planned slice and grows with it.
+netlist. The design review, finding 10, gives the state of this check.
 
 Top
 ~~~
 
-The top's 16,000 cells are the requirement's estimate. The port buffers alone are about 3,400
-cells, and the pool, in-flight table and comparators were expected to bring the total to 24,000.
-The first synthesis gave 44,159 cells, 9,167 of them flip-flops, with about 6,000 um\ :sup:`2` of
-logic. The band of 26,880 um\ :sup:`2` then holds 5,618 um\ :sup:`2` of macros and the logic in
-44% of its area before scan, repair and the tree, so the slices need not move. The figure after
-placement replaces the estimate here once it is measured.
+The top's own logic, synthesized with the slices and the output-store macros as black boxes, has
+46,421 cells (run ``top-synth-2``). The largest parts are the 64 in-flight places (about 3,100
+flip-flops), the pool (about 1,600), the attribute write queue (about 1,000) and the eligibility
+compares of the 16 task heads against their four in-flight places (about 8,800 cells), as counted
+in run ``top-synth-1``. The band of 26,880 um\ :sup:`2` holds the 5,618 um\ :sup:`2` of macros and
+the synthesized logic in about 44% of its area before scan, repair and the tree, so the slices need
+not move. No placement of the top has been recorded yet.
 
 Timing budgets
 --------------
@@ -466,14 +480,18 @@ The top-facing ports (``iss_``, ``rd_``, ``cmp_``, ``aw_``, ``ow_``, ``bist_``) 
 both sides. The path outside the slice runs from the top's launch register through its wire and
 buffers to the slice pin, or from the slice pin to the top's capture register. It is given 400 ps,
 which leaves 938 - 30 - 400 = 508 ps inside the slice for the path between the pin and its port
-register. ``rst_n`` comes from the last register of its chain in the top and gets the same 400 ps
-outside. It has no port register in the slice, so its 508 ps inside hold the buffer tree that takes
-it to every register of the slice.
+register. ``ow_ready`` is the exception. It is not registered in the slice and drives only register
+and clock-gate enables, through at most three gates, within those 508 ps. ``rst_n`` comes from the
+last register of its chain in the top, gets the same 400 ps outside, and is registered at the slice
+port. The buffer tree from that register to every register and clock gate of the slice therefore
+has a whole cycle, less the clock gates' earlier place in the clock tree.
 
 The ALU ports of the slice reach the cluster's edge through the top's port buffer and a short wire
 in the 4 um strip, which take 60 ps. The outside of the slice is therefore the top's 470 ps plus
 60 ps, or 530 ps, and the inside is 938 - 30 - 530 = 378 ps. The top's inside for the same port is
-then 378 + 60 = 438 ps, as in the table above.
+then 378 + 60 = 438 ps, as in the table above. ``alu_ready`` is not registered in the slice. Like
+``ow_ready`` it drives only register and clock-gate enables, through at most three gates, within the
+378 ps.
 
 The scan ports are top-facing ports and take 400 ps in ``func`` and ``capture``. In ``shift`` the
 chain enters from a group whose edge is 1.5 ns later than the slice's own (the next slice, or the

@@ -120,15 +120,23 @@ no instruction reads a register that another writes.
    * - stream
      - collector entries
      - required IPC
+     - measured IPC
    * - eight-task mix
      - 6
      - at least 0.85
+     - 0.918
    * - eight-task mix
      - 4
      - about 0.75
+     - 0.919
    * - conflict-free stream
      - 6
      - at least 0.95
+     - 0.996
+
+The measured figures are those of run ``ipc-sweep-2`` in the run table, with the RTL's
+``COLLECTOR_ENTRIES`` set to each count in a copy. At 8 entries the mix reads 0.911, so the
+collectors do not limit the mix.
 
 The workload run also prints the checksum of each tile of the mix, the 32-bit sum of the eight
 32-bit words of every beat of the tile, and compares it with the model's.
@@ -257,7 +265,7 @@ sent. The model assumes the latencies below, counted in ``clk`` cycles.
      - 2
    * - dispatch to result at the slice (ALU output register and ALU latency)
      - 5
-   * - result to ``cmp_`` (temporary write, then the report register)
+   * - result to ``cmp_``
      - 2
    * - ``rd_`` or ``cmp_`` to the scheduler's next pick
      - 1
@@ -266,7 +274,9 @@ sent. The model assumes the latencies below, counted in ``clk`` cycles.
 
 A dependent instruction can therefore be picked 12 cycles after the instruction that it waits for,
 a write-after-read hold ends 6 cycles after the pick of the reader, and a credit spent in one cycle
-can be spent again four cycles later. The drain uses each output macro in every other cycle.
+can be spent again four cycles later. The drain uses each output macro in every other cycle. The
+RTL reports ``cmp_`` in the cycle after it accepts a result, one cycle earlier than the model
+assumes, so its dependent step is 11 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +320,48 @@ mutants drawn over all modules and 14 of 20 more in control logic (state machine
 enables, resets and one-bit outputs). A mutant is caught when a run fails or hangs, and with no
 mutant every run must pass. A survivor is answered with a better test, not with an exclusion.
 
+``signoff run signoff/store_slice.toml --only mutants`` passes both bars on the slice's RTL as it
+stands. It catches 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic.
+Two mutants of the control draw were proved to change no output and replaced. The six survivors
+below are known weaknesses of the slice testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mutant
+     - why no run catches it
+   * - ``result_path``, the write-through copy of ``next_valid`` for bank 0
+     - ``|port_mask`` stuck at 1, and its bit 1 stuck at 1 (two survivors)
+     - The bank uses this copy only for its write-through hit, which is masked by the lane mask, so
+       an empty mask selects no lane either way. The mutant changes no output, but the tool's proof
+       did not finish.
+   * - ``bist_engine`` of the slice
+     - bit 7 of the ascending address increment inverted
+     - The ascending elements then visit only half of the rows. The descending elements still
+       visit every row and find every stuck bit that the runs inject, and no run checks the
+       length of a BIST run.
+   * - ``ram_macro`` of the attribute bank
+     - the macro enable stuck at 1
+     - The macro is then read in idle cycles. Its read data is used only in the cycle after a
+       granted read, so the extra reads cost power alone.
+   * - ``bank_picker`` of the attribute bank
+     - the request of entry 2, source 1, dropped from ``survivor_any``, the flag of a leftover
+       request
+     - That request then waits while it is the bank's only leftover request, and is served when
+       another attribute request is left over with it. This delays an instruction without changing
+       any value, and the runs check values and order, not the cycle of each grant.
+   * - ``bank_picker`` of temporary bank 3
+     - ``|fresh`` stuck at 1 in the busy register
+     - The picker then never grants the instruction being allocated at once, so a conflict-free
+       read of bank 3 reaches the ALU port in 5 cycles, which the latency run's limit of 5
+       accepts.
+
+The top's run, ``signoff run signoff/register_store.toml --only mutants``, catches 18 of its 20
+mutants in control logic but only 20 of the 30 drawn over all modules, so it fails the first bar.
+Its survivors are open.
+
 Coverage is judged from RTL freeze. All runs of a level together must reach 90% of the lines and
 90% of the branches of its RTL, counting each module once however often it is placed. Code that can
 be reached by no input is excluded by name with its reason, and no coverage pragma is used.
+Coverage has not been run on the RTL as it stands.

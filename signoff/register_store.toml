@@ -76,3 +76,9 @@ from_ns = "mix_start_ns"
 
 [[macro]]
 name = "store_slice"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the top's own scan segments are stitched after global placement"

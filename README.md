@@ -34,7 +34,7 @@ Every figure names the run that produced it; `runs/runs.rst` lists the runs with
 | throughput, eight-task mix | at least 0.85 IPC | see `runs/runs.rst` | `ipc-sweep-2` | see below |
 | latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice bench `+test=latency` | met |
 | slice cells | about 23,000 | 24,497 (4 collector entries, synthesis) | `collector-sweep-2` | nearest count in the 4 to 8 range |
-| top's own cells | about 16,000 (estimate) | 46,657 (synthesis, slices as black boxes) | `top-synth-2` | estimate replaced by the measured figure |
+| top's own cells | about 16,000 (estimate) | 46,421 (synthesis, slices as black boxes) | `top-synth-2` | estimate replaced by the measured figure |
 | slice setup at SS after placement | within 5% of the period (-47 ps) | see `runs/runs.rst` | `slice-place-4` | |
 | SLVT share | at most 32% of cells | see `runs/runs.rst` | `slice-place-4` | |
 | slice utilization | 56% | see `runs/runs.rst` | `slice-place-4` | |
