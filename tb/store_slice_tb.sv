@@ -10,7 +10,7 @@ module store_slice_tb;
   localparam int PROGRESS_LIMIT = 3000;
   localparam int CYCLE_LIMIT = 400000;
   localparam int RESET_CYCLES = 64;
-  localparam int BIST_MIN_CYCLES = 1280;
+  localparam int BIST_RUN_CYCLES = 2563;
   localparam int BIST_MAX_CYCLES = 40000;
 
   localparam logic [1:0] FILE_TEMP = 2'b01;
@@ -1546,8 +1546,9 @@ module store_slice_tb;
       end
     end
     $display("bist: run of %0d cycles, bist_fail %b, expected %b", cycle - start, bist_fail, expected);
-    if (cycle - start < BIST_MIN_CYCLES) begin
-      fail($sformatf("BIST finished after %0d cycles, too short for March C- over 128 rows", cycle - start));
+    // ten accesses to each of 256 addresses, plus the start and the last compare
+    if (cycle - start != BIST_RUN_CYCLES) begin
+      fail($sformatf("BIST took %0d cycles, the specification gives %0d", cycle - start, BIST_RUN_CYCLES));
     end
     if (bist_fail != expected) begin
       fail($sformatf("bist_fail %b, expected %b", bist_fail, expected));
