@@ -12,7 +12,8 @@ OPENROAD := openroad -no_init -exit
 STA := sta -no_init -no_splash -threads 4 -exit
 YOSYS := yosys -q
 
-.PHONY: all synth floorplan tapcell pdn scan place picture check-floorplan ci-place ci-checks collector-sweep clean FORCE
+.PHONY: all ci synth floorplan tapcell pdn scan place cts route_global route_detail finish gds views picture check-floorplan \
+  ci-place ci-checks collector-sweep clean FORCE
 all: place
 
 # content stamps
@@ -54,6 +55,10 @@ $(BUILD)/scratch.sdc:
 
 SETTINGS := flow/$(LEVEL)/settings.tcl flow/libraries.tcl flow/technology.tcl
 
+# views of the hardened partitions inside the level, as its settings name them
+PARTITION_VIEWS := $(shell printf '%s\n' 'source flow/$(LEVEL)/settings.tcl' \
+  'if {[info exists partition_views]} {dict for {name views} $$partition_views {puts [glob $$views/$$name.lef $$views/$${name}_*.lib]}}' | tclsh)
+
 # stages
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(call stamp,flow/synth.tcl flow/synth_timing.tcl flow/report_paths.tcl $(SETTINGS) $(BUILD)/files.txt $(RTL) $(SDC_FILE))
@@ -61,7 +66,8 @@ $(BUILD)/1_synth.v: $(call stamp,flow/synth.tcl flow/synth_timing.tcl flow/repor
 	$(STA) flow/synth_timing.tcl > $(BUILD)/1_synth_timing.log
 
 floorplan: $(BUILD)/2_floorplan.odb
-$(BUILD)/2_floorplan.odb: $(call stamp,flow/floorplan.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl $(SETTINGS) $(SDC_FILE) $(BUILD)/1_synth.v)
+$(BUILD)/2_floorplan.odb: $(call stamp,flow/floorplan.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl \
+  $(wildcard flow/$(LEVEL)/outline.tcl) $(PARTITION_VIEWS) $(SETTINGS) $(SDC_FILE) $(BUILD)/1_synth.v)
 	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1
 
 tapcell: $(BUILD)/3_tapcell.odb
@@ -69,7 +75,7 @@ $(BUILD)/3_tapcell.odb: $(call stamp,flow/tapcell.tcl $(SETTINGS) $(BUILD)/2_flo
 	$(OPENROAD) flow/tapcell.tcl > $(BUILD)/3_tapcell.log 2>&1
 
 pdn: $(BUILD)/4_pdn.odb
-$(BUILD)/4_pdn.odb: $(call stamp,flow/pdn.tcl $(SETTINGS) $(BUILD)/3_tapcell.odb)
+$(BUILD)/4_pdn.odb: $(call stamp,flow/pdn.tcl $(wildcard flow/$(LEVEL)/grid.tcl) $(SETTINGS) $(BUILD)/3_tapcell.odb)
 	$(OPENROAD) flow/pdn.tcl > $(BUILD)/4_pdn.log 2>&1
 
 scan: $(BUILD)/5_scan.odb
@@ -80,9 +86,67 @@ place: $(BUILD)/6_place.odb
 $(BUILD)/6_place.odb: $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl $(SETTINGS) $(SDC_FILE) $(BUILD)/5_scan.odb)
 	$(OPENROAD) flow/place.tcl > $(BUILD)/6_place.log 2>&1
 
+# Each mode is timed in a session of its own, because a session keeps the port budgets of the first SDC
+# that it reads.
+MODES := func shift capture
+report_modes = for mode in $(MODES); do \
+	  MODE=$$mode STAGE=$(1) PARASITICS=$(2) $(OPENROAD) flow/report_timing.tcl > $(BUILD)/$(1)_report_$$mode.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$(1)_report_$$mode.log; exit 1; }; \
+	done; \
+	cat $(foreach mode,$(MODES),$(BUILD)/$(1)_timing_$(mode).txt)
+TIMING := flow/corners.tcl flow/report_timing.tcl flow/report_paths.tcl $(MODE_SDC) \
+  constraints/shared.tcl constraints/$(LEVEL)/common.tcl
+
+# The functional repair runs with the tree, then each test mode, then the functional mode again to check
+# that the test modes' hold buffers cost no setup.
+cts: $(BUILD)/7_cts.odb
+$(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/repair_timing.tcl $(TIMING) $(SETTINGS) $(BUILD)/6_place.odb)
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/7_1_cts.log 2>&1
+	MODE=shift INPUT_DB=$(BUILD)/7_1_cts.odb OUTPUT_DB=$(BUILD)/7_2_shift.odb \
+	  $(OPENROAD) flow/repair_timing.tcl > $(BUILD)/7_2_shift.log 2>&1
+	MODE=capture INPUT_DB=$(BUILD)/7_2_shift.odb OUTPUT_DB=$(BUILD)/7_3_capture.odb \
+	  $(OPENROAD) flow/repair_timing.tcl > $(BUILD)/7_3_capture.log 2>&1
+	MODE=func INPUT_DB=$(BUILD)/7_3_capture.odb OUTPUT_DB=$@ \
+	  $(OPENROAD) flow/repair_timing.tcl > $(BUILD)/7_4_func.log 2>&1
+	$(call report_modes,7_cts,placement)
+
+route_global: $(BUILD)/8_route_global.odb
+$(BUILD)/8_route_global.odb: $(call stamp,flow/route_global.tcl $(TIMING) $(SETTINGS) $(BUILD)/7_cts.odb)
+	$(OPENROAD) flow/route_global.tcl > $(BUILD)/8_route_global.log 2>&1
+	$(call report_modes,8_route_global,global_routing)
+
+route_detail: $(BUILD)/9_route_detail.odb
+$(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl $(SETTINGS) $(BUILD)/8_route_global.odb)
+	$(OPENROAD) flow/route_detail.tcl > $(BUILD)/9_route_detail.log 2>&1
+
+finish: $(BUILD)/10_final.odb
+$(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl $(TIMING) $(SETTINGS) $(BUILD)/9_route_detail.odb)
+	$(OPENROAD) flow/finish.tcl > $(BUILD)/10_finish.log 2>&1
+	$(call report_modes,10_final,$(BUILD)/10_final.spef)
+
+# The kit's fakeram and fakeregfile macros have no layout, so their cells stay empty in the GDS.
+gds: $(BUILD)/10_final.gds
+$(BUILD)/10_final.gds: $(call stamp,flow/stream.py flow/$(LEVEL)/settings.tcl $(BUILD)/10_final.odb)
+	klayout -zz -r flow/stream.py -rd design=$(LEVEL) -rd design_def=$(BUILD)/10_final.def -rd gds=$@ \
+	  -rd allow_empty='fake(ram|regfile)_.*' > $(BUILD)/10_stream.log 2>&1 || { tail -n 20 $(BUILD)/10_stream.log; exit 1; }
+
+# Every Liberty view is written in a session with its own corner alone: with several loaded, each view
+# would take the slow corner's clock-to-output.
+VIEW_CORNERS := ss tt ff
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib) $(VIEWS)/$(LEVEL).v
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v &: $(call stamp,flow/views.tcl $(SETTINGS) $(BUILD)/10_final.odb)
+	@mkdir -p $(@D)
+	VIEW=abstract $(OPENROAD) flow/views.tcl > $(VIEWS)/abstract.log 2>&1
+$(VIEWS)/$(LEVEL)_%.lib: $(call stamp,flow/views.tcl flow/corners.tcl $(SETTINGS) constraints/$(LEVEL)/views.sdc \
+  $(MODE_SDC) constraints/shared.tcl constraints/$(LEVEL)/common.tcl $(BUILD)/10_final.odb)
+	@mkdir -p $(@D)
+	VIEW=$* $(OPENROAD) flow/views.tcl > $(VIEWS)/$*.log 2>&1
+
 picture: $(BUILD)/6_place.png
 $(BUILD)/6_place.png: $(call stamp,flow/picture.py $(BUILD)/6_place.odb)
-	klayout -zz -r flow/picture.py -rd design=$(BUILD)/6_place.def -rd png=$@ > $(BUILD)/6_picture.log
+	klayout -zz -r flow/picture.py -rd design=$(BUILD)/6_place.def -rd png=$@ \
+	  -rd lefs='$(filter %.lef,$(PARTITION_VIEWS))' > $(BUILD)/6_picture.log
 
 # checks
 check-floorplan: $(BUILD)/6_place.odb
@@ -102,14 +166,14 @@ ci-checks: $(BUILD)/6_place.odb
 	done
 
 # collector sizes
-# The parameter is set by text in a copy of the sources, so the design's files keep the planned 6.
+# The parameter is set by text in a copy of the sources, so the design's files keep their own count.
 collector-sweep:
-	for entries in 4 8; do \
+	for entries in 4 6 8; do \
 	  copy=build/store_slice_entries$$entries; \
 	  mkdir -p $$copy/rtl; \
 	  python3 flow/filelist.py store_slice | while read -r file; do \
 	    mkdir -p $$copy/rtl/$$(dirname $$file); \
-	    sed -E "s/(COLLECTOR_ENTRIES *= *)6\b/\1$$entries/" $$file > $$copy/rtl/$$file; \
+	    sed -E "s/(COLLECTOR_ENTRIES *= *)[0-9]+/\1$$entries/" $$file > $$copy/rtl/$$file; \
 	    echo $$copy/rtl/$$file; \
 	  done > $$copy/files.txt; \
 	  LEVEL=store_slice BUILD_DIR=$$copy FILELIST=$$copy/files.txt \
@@ -119,3 +183,7 @@ collector-sweep:
 
 clean:
 	rm -rf $(BUILD)
+
+# every landing
+ci:
+	bash tests/ci.sh

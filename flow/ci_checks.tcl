@@ -87,7 +87,8 @@ foreach line [split $messages "\n"] {
       set net [[[ord::get_db_block] findBTerm $endpoint] getNet]
     } else {
       set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [file dirname $endpoint]]]
-      if {[behind_clock_gate $inst]} {
+      # A hardened partition's input has no clock pin of its own, so only its driver is traced.
+      if {![[$inst getMaster] isBlock] && [behind_clock_gate $inst]} {
         continue
       }
       set net [[$inst findITerm [file tail $endpoint]] getNet]

@@ -17,3 +17,10 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $macros {
   read_liberty $libdir/$macro.lib
 }
+
+# hardened partitions
+if {[info exists partition_views]} {
+  dict for {partition views} $partition_views {
+    read_liberty $views/${partition}_[string tolower $corner].lib
+  }
+}

@@ -9,9 +9,17 @@ options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 # cells come from their LEF, since the kit's layouts are not read here
 lefdef.macro_resolution_mode = 1
-lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
-    path for path in glob.glob(os.path.join(platform, "lef", "*.lef")) if "tech" not in path
+# abstracts of hardened partitions, given by make
+partition_lefs = [os.path.abspath(path) for path in globals().get("lefs", "").split()]
+lefdef.lef_files = (
+    [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    + sorted(path for path in glob.glob(os.path.join(platform, "lef", "*.lef")) if "tech" not in path)
+    + partition_lefs
 )
+partitions = set()
+for path in partition_lefs:
+    with open(path) as lef:
+        partitions.update(line.split()[1] for line in lef if line.startswith("MACRO "))
 layout = pya.Layout()
 layout.read(design, options)
 top = layout.top_cell()
@@ -25,6 +33,7 @@ kinds = [
     ("clock gate", 0xd62728),
     ("tap", 0x999999),
     ("macro", 0x4d4d4d),
+    ("partition", 0xd9d9d9),
 ]
 picture = pya.Layout()
 picture.dbu = layout.dbu
@@ -33,6 +42,8 @@ layers = {name: picture.layer(index, 0, name) for index, (name, _) in enumerate(
 
 
 def kind(master):
+    if master in partitions:
+        return "partition"
     if master.startswith(("fakeram", "fakeregfile")):
         return "macro"
     if master.startswith(("SDFH", "DFF")):

@@ -33,6 +33,13 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # scan chains
 source flow/scan_stitch.tcl
 
+# port buffers
+# They come after the chains, so that each scan_out buffer follows the last flop of its chain, and they start
+# at their ports, from where the legalizer moves them into the nearest rows.
+if {[info exists port_buffers] && $port_buffers} {
+  buffer_ports -inputs -outputs
+}
+
 # electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

@@ -40,6 +40,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set shift_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $shift_net
   }
+
+  # Where a partition's chain already drives scan_out, the level's own flops follow it.
+  set partition_end [$scan_out getNet]
+  if {$partition_end ne "NULL"} {
+    foreach iterm [$partition_end getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set shift_net $partition_end
+      }
+    }
+  }
   foreach entry $band {
     set inst [lindex $entry 2]
     set si [$inst findITerm SI]

@@ -5,3 +5,10 @@ foreach vt {R L SL} {
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
+
+# hardened partitions
+if {[info exists partition_views]} {
+  dict for {partition views} $partition_views {
+    read_lef $views/$partition.lef
+  }
+}

@@ -1,7 +1,7 @@
 Throughput sweep of the collector entries
 =========================================
 
-Written by tests/ipc_sweep.py on 2026-12-20 06:00 UTC, commit c54d8e3, with uncommitted changes, sources 9d3ca27990d9.
+Written by tests/ipc_sweep.py on 2026-12-20 07:40 UTC, commit cbc06b2, with uncommitted changes, sources c6aadd1de8c4.
 
 The top testbench was built with Verilator for each collector count, with the default of
 ``COLLECTOR_ENTRIES`` set in a copy of the RTL. The workload run measures the eight-task mix, and
@@ -20,26 +20,38 @@ cycle model (``python3 -m model``).
    * - 4
      - eight-task mix
      - ``+test=workload``
-     - 0.7649
+     - 0.9192
      - 0.925
+     - BENCH PASS
+   * - 4
+     - conflict-free
+     - ``+test=conflicts``
+     - 0.9958
+     - 0.996
      - BENCH PASS
    * - 6
      - eight-task mix
      - ``+test=workload``
-     - 0.7661
+     - 0.9178
      - 0.932
      - BENCH PASS
    * - 6
      - conflict-free
      - ``+test=conflicts``
-     - 0.7975
+     - 0.9958
      - 0.996
      - BENCH PASS
    * - 8
      - eight-task mix
      - ``+test=workload``
-     - 0.7653
+     - 0.9110
      - 0.933
+     - BENCH PASS
+   * - 8
+     - conflict-free
+     - ``+test=conflicts``
+     - 0.9958
+     - 0.996
      - BENCH PASS
 
 At 4, 6 and 8 entries the tile checksums match the model.

@@ -81,7 +81,7 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - -17.8
      - -17.8
      - +1.4 (FF)
-     - see record
+     - 0
      - not run
      - 4,735.7
      - slice_first_route
@@ -129,3 +129,25 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - n/a
      - see ``ipc_sweep.rst``
      - credit_loop
+   * - ``top-place-1``
+     - 7dd98c4
+     - ``register_store``, 6-entry slice views
+     - placement
+     - -2.5
+     - -9.4
+     - not run
+     - 0 (estimate)
+     - not run
+     - 7,794.4 (52,067 cells)
+     - top_first_placement
+   * - ``slice-route-2``
+     - 92ce436
+     - ``store_slice``, 4 entries
+     - GDS and views
+     - +10.7
+     - 0
+     - -0.9 (FF, every mode)
+     - 0
+     - 0 router markers; decks not run
+     - 3,561.5
+     - slice_first_route

@@ -3,8 +3,8 @@ design = "designs/store_slice.json"
 
 [files]
 synth = "build/store_slice/1_synth.v"
-odb = "build/store_slice/6_final.odb"
-gds = "build/store_slice/6_final.gds"
+odb = "build/store_slice/10_final.odb"
+gds = "build/store_slice/10_final.gds"
 
 [[mode]]
 name = "func"

@@ -8,3 +8,39 @@ set blackboxes {store_slice fakeregfile_128x64}
 set synth_vt LVT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set abc_script {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
+
+# partition views
+# A folder with store_slice.lef and a store_slice_CORNER.lib for each corner. Until the routed slice has
+# its views (build/store_slice/views), they are written from the slice after its clock tree, with placement
+# parasitics. A view from before the tree is of no use, because its clock pin then drives every register
+# on one unbuffered net and the view carries over 2 ns of clock insertion.
+set partition_views {store_slice build/register_store/slice_views}
+
+# floorplan
+set core_margin 0.54
+set slice_channel 6.0
+set port_strip 4.0
+set growth_allowance 0.15
+set band_utilization 0.55
+set macro_halo 2.0
+# Slice pins behind an output-store macro reach the band's rows through this clearance.
+set macro_clearance 4.0
+set edge_pin_layer M4
+set alu_pin_layer M5
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set strap_pitch 5.4
+set upper_strap_pitch 10.8
+set mesh_pitch 5.2
+
+# placement
+set place_density 0.60
+# The slices count as macros in the repair's utilization, which starts near 78% here.
+set max_utilization 0.85
+set port_buffers 1
+
+# scan
+set scan_chains 16
+set slvt_share_limit 0.32

@@ -28,3 +28,17 @@ set max_utilization 0.70
 # scan
 set scan_chains 16
 set slvt_share_limit 0.32
+
+# clock tree and timing repair
+# Every mode is repaired at both corners. The hold margin covers the difference between the flow's
+# estimates and extracted timing, and the few picoseconds that the top's flat timing loses.
+set repair_corners {ss ff}
+set clock_buffer BUFx12_ASAP7_75t_L
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 10
+
+# routing
+# At placement the global router used 43% of M2 and M3 and at most 20% above, so the adjustments leave
+# the pin layers the most room for the detailed router.
+set layer_adjustments {M2 0.3 M3 0.3 M4 0.15 M5 0.1 M6 0.1}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -31,17 +31,19 @@ Every figure names the run that produced it; `runs/runs.rst` lists the runs with
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| throughput, eight-task mix | at least 0.85 IPC | see `runs/runs.rst` | `ipc-sweep-2` | see below |
-| latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice bench `+test=latency` | met |
-| slice cells | about 23,000 | 24,497 (4 collector entries, synthesis) | `collector-sweep-2` | nearest count in the 4 to 8 range |
-| top's own cells | about 16,000 (estimate) | 46,421 (synthesis, slices as black boxes) | `top-synth-2` | estimate replaced by the measured figure |
-| slice setup at SS after placement | within 5% of the period (-47 ps) | see `runs/runs.rst` | `slice-place-4` | |
-| SLVT share | at most 32% of cells | see `runs/runs.rst` | `slice-place-4` | |
-| slice utilization | 56% | see `runs/runs.rst` | `slice-place-4` | |
-| hold buffers | under 8% of cell area | not yet measured on a routed slice | | open |
+| throughput, eight-task mix | at least 0.85 IPC | 0.919 at 4 collector entries | `ipc-sweep-2` | met in RTL simulation |
+| conflict-free stream | at least 0.95 IPC (design review) | 0.996 | `ipc-sweep-2` | met in RTL simulation |
+| latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice testbench `+test=latency` | met |
+| slice cells | about 23,000 | 24,497 at synthesis, 24,280 placed (4 collector entries) | `collector-sweep-2`, `slice-place-4` | nearest count in the 4 to 8 range |
+| top's own cells | about 16,000 (estimate) | 46,421 at synthesis | `top-synth-2` | estimate replaced by the measured figure |
+| slice setup at SS after placement | within 5% of the period (-47 ps) | +173.8 ps | `slice-place-4` | met |
+| SLVT share | at most 32% of cells | 0.0% (slice), 0.1% (top) | `slice-place-4`, `top-place-1` | met at placement |
+| slice utilization | 56% | 55.8% at placement | `slice-place-4` | outline not frozen |
+| channels between slices | at most 10 um | 6.10 um | `top-place-1` | met at placement |
+| top setup at SS after placement | no violation | -2.5 ps (TNS -9.4 ps) | `top-place-1` | open |
+| hold buffers | under 8% of cell area | 5.1% at global route | `slice-route-2` | project's own script not run |
+| hold in `func` and `shift` at SS and FF | no violation | not yet measured on a routed slice | | open |
 | static IR drop | 3% per rail at 1.25 times peak | not run | | open |
-| channels between slices | at most 10 um | not yet placed | | open |
-| hold in `func` and `shift` at SS and FF | no violation | not yet routed | | open |
 
 ## What is closed and what is open
 
