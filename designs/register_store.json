@@ -83,7 +83,8 @@
   "model": "model/store.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "store_slice"
   ],
   "platform": "asap7",
   "flow": {

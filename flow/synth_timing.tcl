@@ -1,6 +1,16 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
+
+# A partition whose views are not written yet stays a black box here, so its paths go untimed.
+if {[info exists partition_views]} {
+  foreach partition [dict keys $partition_views] {
+    if {![file exists [dict get $partition_views $partition]/${partition}_ss.lib]} {
+      puts "note: no timing view of $partition, its paths are not timed"
+      dict unset partition_views $partition
+    }
+  }
+}
 source flow/libraries.tcl
 source flow/report_paths.tcl
 

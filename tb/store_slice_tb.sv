@@ -852,7 +852,8 @@ module store_slice_tb;
       check_idle_outputs("slice output active in reset");
     end
 
-    if (iss_credit) begin
+    // a credit pulse in reset is no credit: the top restarts with four
+    if (iss_credit && slice_rst_n) begin
       credits++;
       last_progress = cycle;
       if (credits > CREDITS) begin
