@@ -159,8 +159,10 @@ specification.
    * - ``conflicts``
      - Several sources in one bank, three attribute sources, several banks that deliver to one
        operand position, a reader behind its writer at distances of 0 to 5 other instructions with
-       partial and empty masks, reserved sources and instructions with no destination. The run
-       ends with the conflict-free stream and prints its throughput.
+       partial and empty masks, reserved sources and instructions with no destination. An
+       instruction with three reads of one bank takes the first entry freed while the other three
+       are still valid, with nothing behind it, for each bank. The run ends with the conflict-free
+       stream and prints its throughput.
    * - ``backpressure``
      - Random gaps on ``dec_valid`` and ``attr_valid`` and random stalls on ``alu_ready`` and
        ``tile_ready``, then long stalls of the ALU and of the drain. No transfer is lost or repeated
@@ -178,21 +180,34 @@ specification.
      - ``presetn`` alone in mid-traffic. The completer takes no transfer while the core goes on, an
        access right behind the reset completes normally, and a BIST run goes on through the reset.
    * - ``apb``
-     - The ``pclk``-side registers, unmapped addresses, the counters against the testbench's own
-       count, every core-side register with the core held in reset, and a core reset while a BIST
+     - The ``pclk``-side registers and unmapped addresses. ``COUNT_ISSUED``, ``COUNT_STALLS`` and
+       ``COUNT_TILES`` read zero after a clear and then, read three times after each of three phases
+       of traffic, equal the testbench's own count exactly. A write of 0 to ``COUNT_CTRL`` clears
+       nothing. Every core-side register with the core held in reset, and a core reset while a BIST
        command waits for its acknowledge, which must start one run at most.
    * - ``bist``
      - Two BIST runs over all 40 macros that end with no fail bit, with ``dec_ready`` and
-       ``attr_ready`` low while they run, then traffic from fresh contents.
+       ``attr_ready`` low while they run, then traffic from fresh contents. Every BIST run of the
+       testbench holds ``dec_ready`` low for exactly the run length of the specification, and
+       ``BIST_STATUS`` reads done no earlier than that after the ``BIST_CTRL`` write and at most
+       four APB accesses of 14 ``pclk`` cycles later.
    * - ``bist_fault``
-     - A stuck bit in a temporary macro of slice 2 and in output-store macro 3, through the fault
-       package of the macro models, sets that macro's fail bit alone and the failure bit of
-       ``BIST_STATUS``. A run with no fault follows and passes.
+     - Stuck bits injected through the fault package of the macro models: a stuck-at-1 bit in a
+       temporary macro of slice 2 and in output-store macro 3, then a stuck-at-0 bit in the lanes 0
+       and 1 macro of temporary bank 0 of every slice, and in every output-store macro. The fail
+       bits name exactly the faulty macros, and ``BIST_STATUS`` shows the failure. A run with no
+       fault follows and passes.
    * - ``review``
      - The failing cases of the design review. An attribute write one cycle after a reader that
        waits on a dependence, and in the same cycle as a reader. Latencies at the ports with an
-       idle store. A register passed from slot 0 to slot 1 once slot 0 is idle. Partial writes of
-       four slots to disjoint lanes of one output row. A fully dependent task among eight.
+       idle store. An attribute row read right behind a write of the temporary with the same
+       index, which must reach the ALU port as soon as behind a write of another temporary. For
+       every slice, task slot and in-flight place, that slice's ``alu_ready`` held low while the
+       task's instructions wait in its issue queue: attribute writes behind their reader, a reader
+       behind its writer, and a writer behind its reader, which must reach the ALU port within 8
+       cycles of the reader's operands leaving the held slice. A register passed from slot 0 to
+       slot 1 once slot 0 is idle. Partial writes of four slots to disjoint lanes of one output
+       row. A fully dependent task among eight.
    * - ``random``
      - Random legal streams with attribute writes and markers under random backpressure, in four
        epochs, with the registers of the task slots moved between slots from one epoch to the next.
@@ -321,9 +336,12 @@ enables, resets and one-bit outputs). A mutant is caught when a run fails or han
 mutant every run must pass. A survivor is answered with a better test, not with an exclusion.
 
 ``signoff run signoff/store_slice.toml --only mutants`` passes both bars on the slice's RTL as it
-stands. It catches 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic.
-Two mutants of the control draw were proved to change no output and replaced. The six survivors
-below are known weaknesses of the slice testbench.
+stands. In the full sign-off run of the slice it caught 26 of the 30 mutants drawn over all modules
+and 18 of the 20 in control logic. The survivors below are known weaknesses of the slice testbench.
+Two more that had survived earlier are now caught: a wrong address increment of the BIST engine,
+by the exact run length of 2,563 cycles, and a picker that never grants the instruction being
+allocated at once, by the latency run's check that every conflict-free form reaches the ALU port
+in cycle 4.
 
 .. list-table::
    :header-rows: 1
@@ -336,11 +354,6 @@ below are known weaknesses of the slice testbench.
      - The bank uses this copy only for its write-through hit, which is masked by the lane mask, so
        an empty mask selects no lane either way. The mutant changes no output, but the tool's proof
        did not finish.
-   * - ``bist_engine`` of the slice
-     - bit 7 of the ascending address increment inverted
-     - The ascending elements then visit only half of the rows. The descending elements still
-       visit every row and find every stuck bit that the runs inject, and no run checks the
-       length of a BIST run.
    * - ``ram_macro`` of the attribute bank
      - the macro enable stuck at 1
      - The macro is then read in idle cycles. Its read data is used only in the cycle after a
@@ -351,15 +364,13 @@ below are known weaknesses of the slice testbench.
      - That request then waits while it is the bank's only leftover request, and is served when
        another attribute request is left over with it. This delays an instruction without changing
        any value, and the runs check values and order, not the cycle of each grant.
-   * - ``bank_picker`` of temporary bank 3
-     - ``|fresh`` stuck at 1 in the busy register
-     - The picker then never grants the instruction being allocated at once, so a conflict-free
-       read of bank 3 reaches the ALU port in 5 cycles, which the latency run's limit of 5
-       accepts.
 
-The top's run, ``signoff run signoff/register_store.toml --only mutants``, catches 18 of its 20
-mutants in control logic but only 20 of the 30 drawn over all modules, so it fails the first bar.
-Its survivors are open.
+The top's run, ``signoff run signoff/register_store.toml --only mutants``, catches 28 of the 30
+mutants drawn over all modules and 20 of the 20 in control logic. Two survive. The write-through
+hit of a temporary bank (``temp_bank``, ``next_bank == BANK`` stuck at 0) cannot be reached from
+the top's ports, because the top issues a dependent reader two cycles after ``cmp_``, when the
+write has landed; the slice testbench's ``writethrough`` run covers it. The select of a test clock
+mux stuck at 0 changes nothing while ``test_mode`` is low, and no run raises it.
 
 Coverage is judged from RTL freeze. All runs of a level together must reach 90% of the lines and
 90% of the branches of its RTL, counting each module once however often it is placed. Code that can

@@ -155,6 +155,7 @@ module register_store_tb;
   longint  accept_cycle [MaxRecords];
   longint  return_cycle [MaxRecords][4];
   longint  dispatch_cycle [MaxRecords];
+  longint  slice_dispatch_cycle [MaxRecords][4];
   int      record_count = 0;
   int      flush_base = 0;
   int      pending [4][16][$];
@@ -191,6 +192,7 @@ module register_store_tb;
   int alu_stall_pct = 0;
   int tile_stall_pct = 0;
   bit tile_hold = 0;
+  logic [3:0] alu_hold = '0;
 
   // bench counts for the counter registers
   int     issued_count = 0;
@@ -458,6 +460,7 @@ module register_store_tb;
       serial = pending[k][slot][position];
       pending[k][slot].delete(position);
       records[serial].dispatched[k] = 1;
+      slice_dispatch_cycle[serial][k] = cycle;
 
       // in-flight index
       if (!records[serial].index_valid) begin
@@ -1060,7 +1063,7 @@ module register_store_tb;
 
     // alu lanes
     for (int k = 0; k < 4; k++) begin
-      alu_ready[k] <= alu_stall_pct == 0 || $urandom_range(99) >= alu_stall_pct;
+      alu_ready[k] <= !alu_hold[k] && (alu_stall_pct == 0 || $urandom_range(99) >= alu_stall_pct);
       if (!res_valid[k] || res_ready[k]) begin
         if (alu_fifo[k].size() != 0 && alu_fifo[k][0].due <= cycle) begin
           res_valid[k] <= 1'b1;
@@ -1335,9 +1338,12 @@ module register_store_tb;
     int starts;
     int polls;
     bit saw_busy;
+    longint write_cycle;
+    longint elapsed;
 
     starts = bist_starts;
     apb_expect(12'h010, 32'h0, "BIST_CTRL");
+    write_cycle = cycle;
     apb_write(12'h010, 32'h1);
     polls = 0;
     saw_busy = 0;
@@ -1348,6 +1354,14 @@ module register_store_tb;
     end while (!status[1] && polls < 400);
     if (!status[1]) begin
       fail("BIST_STATUS never showed done");
+    end
+
+    // The command and the status read each cross to the core and back, so allow four APB accesses
+    // of 14 pclk cycles on top of the run itself.
+    elapsed = cycle - write_cycle;
+    if (elapsed < BistRunCycles || elapsed > BistRunCycles + longint'(56.0 * 10.0 / period_ns)) begin
+      fail($sformatf("BIST_STATUS showed done %0d cycles after the BIST_CTRL write, for a run of %0d cycles", elapsed,
+                     BistRunCycles));
     end
     if (status[0]) begin
       fail("BIST_STATUS busy together with done");
@@ -1364,11 +1378,15 @@ module register_store_tb;
     if (bist_starts != starts + 1) begin
       fail($sformatf("one BIST command gave %0d runs with dec_ready low", bist_starts - starts));
     end
+    else if (low_run_length != BistRunCycles) begin
+      fail($sformatf("dec_ready low for %0d cycles of a BIST run, expected %0d", low_run_length, BistRunCycles));
+    end
     if (low_run_attr_errors != 0) begin
       fail("attr_ready high while BIST was running");
       low_run_attr_errors = 0;
     end
-    $display("bist: run of %0d cycles, status %08h, fail %02h_%08h", low_run_length, status, fail_high[7:0], fail_low);
+    $display("bist: run of %0d cycles, done read %0d cycles after the command, status %08h, fail %02h_%08h",
+             low_run_length, elapsed, status, fail_high[7:0], fail_low);
     forget_memories();
   endtask
 
@@ -1473,6 +1491,22 @@ module register_store_tb;
                                    {unique_constant[19:0], 12'h222}, 16'hFFFF));
     end
     wait_quiet();
+
+    // three reads of one bank allocated while every other entry is still valid, with nothing behind them
+    for (int bank = 0; bank < 5; bank++) begin
+      for (int i = 0; i < 4; i++) begin
+        unique_constant++;
+        push_instruction(instruction(i, temp(32 * i + 20 + i), temp(32 * i + (bank + 1) % 4 + 4),
+                                     temp(32 * i + (bank + 1) % 4 + 8), temp(32 * i + (bank + 1) % 4 + 12),
+                                     {unique_constant[19:0], 12'h288}, 16'hFFFF));
+      end
+      unique_constant++;
+      push_instruction(instruction(4, temp(32 * 4 + 21), bank == 4 ? attr(5) : temp(32 * 4 + 4 + bank),
+                                   bank == 4 ? attr(6) : temp(32 * 4 + 8 + bank),
+                                   bank == 4 ? attr(7) : temp(32 * 4 + 12 + bank),
+                                   {unique_constant[19:0], 12'h289}, 16'hFFFF));
+      wait_quiet();
+    end
 
     // several banks to one operand position
     for (int i = 0; i < 160; i++) begin
@@ -1774,24 +1808,40 @@ module register_store_tb;
     stalls_before = stall_count;
     issued_before = issued_count;
     tiles_before = tiles_drained;
-    apb_read(12'h024, data);
-    if (data !== 0) begin
-      fail($sformatf("COUNT_ISSUED %0d after clear", data));
+    apb_expect(12'h024, 32'h0, "COUNT_ISSUED after clear");
+    apb_expect(12'h02C, 32'h0, "COUNT_STALLS after clear");
+    apb_expect(12'h030, 32'h0, "COUNT_TILES after clear");
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int i = 0; i < 24; i++) begin
+        unique_constant++;
+        push_instruction(instruction(phase, temp(32 * phase + 1 + (i + 1) % 8), temp(32 * phase + 1 + i % 8), attr(i),
+                                     NoOperand, {unique_constant[19:0], 12'hABC}, 16'hFFFF));
+      end
+      random_stream(80, 0, 0, 8, 32, 0);
+      for (int row = 0; row < 8; row++) begin
+        output_write(8 * phase + row, 16'hFFFF);
+      end
+      push_instruction(tile_marker(2));
+      if (phase == 2) begin
+        push_instruction(tile_marker(3));
+      end
+      wait_quiet();
+
+      // each counter three times, cycles apart
+      for (int repeat_read = 0; repeat_read < 3; repeat_read++) begin
+        apb_expect(12'h024, issued_count - issued_before, "COUNT_ISSUED");
+        apb_expect(12'h02C, stall_count - stalls_before, "COUNT_STALLS");
+        apb_expect(12'h030, tiles_drained - tiles_before, "COUNT_TILES");
+        clocks(1 + repeat_read);
+      end
+
+      // writing 0 to COUNT_CTRL clears nothing
+      if (phase == 1) begin
+        apb_write(12'h020, 32'h0);
+        apb_expect(12'h024, issued_count - issued_before, "COUNT_ISSUED after a write of 0 to COUNT_CTRL");
+        apb_expect(12'h030, tiles_drained - tiles_before, "COUNT_TILES after a write of 0 to COUNT_CTRL");
+      end
     end
-    for (int i = 0; i < 24; i++) begin
-      unique_constant++;
-      push_instruction(instruction(0, temp(1 + (i + 1) % 8), temp(1 + i % 8), attr(i), NoOperand,
-                                   {unique_constant[19:0], 12'hABC}, 16'hFFFF));
-    end
-    random_stream(80, 0, 0, 8, 32, 0);
-    for (int row = 0; row < 8; row++) begin
-      output_write(row, 16'hFFFF);
-    end
-    push_instruction(tile_marker(2));
-    wait_quiet();
-    apb_expect(12'h024, issued_count - issued_before, "COUNT_ISSUED");
-    apb_expect(12'h02C, stall_count - stalls_before, "COUNT_STALLS");
-    apb_expect(12'h030, tiles_drained - tiles_before, "COUNT_TILES");
     if (stall_count == stalls_before) begin
       fail("the counter case made no stall cycle");
     end
@@ -1896,10 +1946,14 @@ module register_store_tb;
     wait_quiet();
   endtask
 
-  // one stuck bit in slice 2 and one in the output store
+  // stuck bits in single macros, then stuck-at-0 bits in one macro of every slice and in every output macro
   // The targets name RTL instances, so they must follow a rename in the slice or the output store.
-  string fault_target [3] = '{"u_slice2.g_temp[1].u_bank.u_lanes23.", "u_output_store.g_slice[3].u_macro.", ""};
-  int    fault_bit [3] = '{21, 39, -1};
+  string       fault_target [5] = '{"u_slice2.g_temp[1].u_bank.u_lanes23.", "u_output_store.g_slice[3].u_macro.",
+                                    "g_temp[0].u_bank.u_lanes01.", "u_output_store.", ""};
+  int          fault_row [5] = '{37, 87, 101, 200, 0};
+  int          fault_bit_index [5] = '{5, 22, 63, 127, 0};
+  bit          fault_stuck [5] = '{1, 1, 0, 0, 1};
+  logic [39:0] fault_bits [5] = '{40'h00_0020_0000, 40'h80_0000_0000, 40'h00_0804_0201, 40'hF0_0000_0000, 40'h0};
 
   task automatic test_bist_fault();
     logic [31:0] status;
@@ -1911,17 +1965,19 @@ module register_store_tb;
     wait_quiet();
     foreach (fault_target[i]) begin
       macro_fault::target = fault_target[i];
-      macro_fault::row = 37 + 50 * i;
-      macro_fault::bit_index = 5 + 17 * i;
+      macro_fault::row = fault_row[i];
+      macro_fault::bit_index = fault_bit_index[i];
+      macro_fault::stuck_value = fault_stuck[i];
       run_bist(status, fail_low, fail_high);
-      expected = fault_bit[i] < 0 ? 40'h0 : 40'h1 << fault_bit[i];
+      expected = fault_bits[i];
       seen = {fail_high[7:0], fail_low};
-      if (seen !== expected || status[2] !== (fault_bit[i] >= 0) || status[1] !== 1'b1) begin
-        fail($sformatf("stuck bit in %s: status %08h fail bits %010h, expected %010h", fault_target[i], status, seen,
-                       expected));
+      if (seen !== expected || status[2] !== (expected != 0) || status[1] !== 1'b1) begin
+        fail($sformatf("stuck-at-%0b bit in %s: status %08h fail bits %010h, expected %010h", fault_stuck[i],
+                       fault_target[i], status, seen, expected));
       end
     end
     macro_fault::target = "";
+    macro_fault::stuck_value = 1;
   endtask
 
   function automatic longint last_return(int serial);
@@ -2009,6 +2065,107 @@ module register_store_tb;
                dispatch_cycle[producer] - accept_cycle[producer]);
       $display("review: dependent operands %0d cycles after the producer's last result transfer",
                dispatch_cycle[producer + 1] - last_return(producer));
+    end
+
+    // attribute row read right behind a write of the temporary with the same index
+    // Each case runs behind a write of another temporary first, and the reader must reach the alu port
+    // as soon behind the write of the temporary that shares the row's index.
+    for (int s = 0; s < 16; s++) begin
+      for (int p = 0; p < 3; p++) begin
+        for (int i = 0; i < 3; i++) begin
+          int row;
+          int reader;
+          longint latency [2];
+          row = 16 * s + 4 * p + i;
+          for (int same = 0; same < 2; same++) begin
+            for (int f = 0; f < p; f++) begin
+              unique_constant++;
+              push_instruction(instruction(s, temp(32 * s + 24 + f), NoOperand, NoOperand, NoOperand,
+                                           {unique_constant[19:0], 12'h601}, 16'hFFFF));
+            end
+            unique_constant++;
+            push_instruction(instruction(s, temp(same == 1 ? row : row + 256), NoOperand, NoOperand, NoOperand,
+                                         {unique_constant[19:0], 12'h602}, 16'hFFFF));
+            reader = record_count + dec_queue.size();
+            unique_constant++;
+            push_instruction(instruction(s, temp(32 * s + 20), i == 0 ? attr(row) : NoOperand,
+                                         i == 1 ? attr(row) : NoOperand, i == 2 ? attr(row) : NoOperand,
+                                         {unique_constant[19:0], 12'h603}, 16'hFFFF));
+            wait_quiet();
+            latency[same] = dispatch_cycle[reader] - accept_cycle[reader];
+          end
+          if (latency[1] > latency[0]) begin
+            fail($sformatf("slot %0d: reader of attribute row %0d at the alu port %0d cycles after acceptance behind a write of temporary %0d, %0d behind another temporary",
+                           s, row, latency[1], row, latency[0]));
+          end
+        end
+      end
+    end
+
+    // one slice's alu_ready held low, so a writer and a reader of the same task are done there last
+    // Five instructions of other slots fill the held slice's output register and entries, so the task's
+    // instructions wait in its issue queue with their sources unread.
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 16; s++) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int variant = 0; variant < 2; variant++) begin
+            int row;
+            int other;
+            int reader;
+            int writer;
+            if (variant == 1 && p == 3) begin
+              continue;
+            end
+            row = 128 + 4 * s + p;
+            alu_hold[k] = 1;
+            for (int b = 0; b < 5; b++) begin
+              other = (s + 1 + b) % 16;
+              unique_constant++;
+              push_instruction(instruction(other, temp(32 * other + 30), NoOperand, NoOperand, NoOperand,
+                                           {unique_constant[19:0], 12'h701}, 16'hFFFF));
+            end
+            for (int f = 0; f < p; f++) begin
+              unique_constant++;
+              push_instruction(instruction(s, temp(32 * s + 24 + f), NoOperand, NoOperand, NoOperand,
+                                           {unique_constant[19:0], 12'h702}, 16'hFFFF));
+            end
+
+            // attribute writes behind their reader, then a reader of the reader's result
+            if (variant == 0) begin
+              unique_constant++;
+              push_instruction(instruction(s, temp(32 * s + 16), attr(row), attr(row + 64), NoOperand,
+                                           {unique_constant[19:0], 12'h703}, 16'hFFFF));
+              push_attribute(row, row_lanes(32'h7000_0000 + 32'h1_0000 * (4 * k + p), row), 1);
+              push_attribute(row + 64, row_lanes(32'h7800_0000 + 32'h1_0000 * (4 * k + p), row + 64), 1);
+              unique_constant++;
+              push_instruction(instruction(s, temp(32 * s + 17), temp(32 * s + 16), temp(32 * s + 18), NoOperand,
+                                           {unique_constant[19:0], 12'h704}, 16'hFFFF));
+            end
+
+            // a writer behind its reader, released once the reader is read in the held slice
+            else begin
+              reader = record_count + dec_queue.size();
+              unique_constant++;
+              push_instruction(instruction(s, temp(32 * s + 19), temp(32 * s + 18), NoOperand, NoOperand,
+                                           {unique_constant[19:0], 12'h705}, 16'hFFFF));
+              writer = reader + 1;
+              unique_constant++;
+              push_instruction(instruction(s, temp(32 * s + 18), NoOperand, NoOperand, NoOperand,
+                                           {unique_constant[19:0], 12'h706}, 16'hFFFF));
+            end
+            clocks(50);
+            alu_hold[k] = 0;
+            wait_quiet();
+
+            // The writer is eligible once its reader has left the held slice, and then takes no longer than in an
+            // idle store.
+            if (variant == 1 && dispatch_cycle[writer] > slice_dispatch_cycle[reader][k] + 8) begin
+              fail($sformatf("slot %0d: writer at the alu port %0d cycles after its reader's operands left slice %0d",
+                             s, dispatch_cycle[writer] - slice_dispatch_cycle[reader][k], k));
+            end
+          end
+        end
+      end
     end
 
     // register passed from slot 0 to slot 1 once slot 0 is idle

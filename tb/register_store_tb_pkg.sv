@@ -10,6 +10,7 @@ package register_store_tb_pkg;
   localparam logic [10:0] NoOperand = 11'd0;
 
   localparam int MaxRecords = 32768;
+  localparam int BistRunCycles = 2567;
   localparam int SnapshotPlaces = 32;
 
   typedef struct packed {

@@ -6,6 +6,7 @@ module store_slice_tb;
   localparam int ID_COUNT = 64;
   localparam int ALU_LATENCY = 4;
   localparam int LATENCY_LIMIT = 5;
+  localparam int PIPELINE_LATENCY = 4;
   localparam int STREAM_LENGTH = 400;
   localparam int PROGRESS_LIMIT = 3000;
   localparam int CYCLE_LIMIT = 400000;
@@ -34,6 +35,7 @@ module store_slice_tb;
   logic clk;
   logic rst_n;
   logic slice_rst_n = 1'b0;
+  bit   power_up = 1'b1;
   logic test_mode;
   logic scan_en;
   logic [15:0] scan_in;
@@ -848,23 +850,26 @@ module store_slice_tb;
   endfunction
 
   function automatic void observe();
-    if (reset_edges > 0) begin
+    // From power-up the outputs mean nothing until the first reset has reached every register.
+    if (reset_edges > (power_up ? 1 : 0)) begin
       check_idle_outputs("slice output active in reset");
     end
 
-    // a credit pulse in reset is no credit: the top restarts with four
-    if (iss_credit && slice_rst_n) begin
-      credits++;
-      last_progress = cycle;
-      if (credits > CREDITS) begin
-        fail("iss_credit returned a fifth credit");
+    if (!power_up) begin
+      // a credit pulse in reset is no credit: the top restarts with four
+      if (iss_credit && slice_rst_n) begin
+        credits++;
+        last_progress = cycle;
+        if (credits > CREDITS) begin
+          fail("iss_credit returned a fifth credit");
+        end
       end
-    end
 
-    observe_reports();
-    observe_alu();
-    observe_results();
-    observe_attributes();
+      observe_reports();
+      observe_alu();
+      observe_results();
+      observe_attributes();
+    end
 
     for (int id = 0; id < ID_COUNT; id++) begin
       if (flight_valid[id] && flight_read[id] && flight_done[id]) begin
@@ -882,6 +887,7 @@ module store_slice_tb;
     else begin
       reset_port_cycles = 0;
       reset_edges = 0;
+      power_up = 0;
     end
   endfunction
 
@@ -1156,6 +1162,11 @@ module store_slice_tb;
       drain();
       idle(3);
       $display("latency: form %0d, %0d cycles", index, flight_latency[id]);
+      // without conflicts the interface puts the operands at the port in cycle 4 for every bank
+      if (flight_latency[id] != PIPELINE_LATENCY) begin
+        fail($sformatf("form %0d reached the alu port in cycle %0d, the pipeline gives %0d", index, flight_latency[id],
+                       PIPELINE_LATENCY));
+      end
       if (flight_latency[id] > worst) begin
         worst = flight_latency[id];
       end

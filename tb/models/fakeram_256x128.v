@@ -22,7 +22,8 @@ module fakeram_256x128 (
     else if (ce_in) begin
       rd_out <= memory[addr_in];
       if (int'(addr_in) == macro_fault::row && macro_fault::selects(instance_name)) begin
-        rd_out <= memory[addr_in] | (128'd1 << macro_fault::bit_index);
+        rd_out <= macro_fault::stuck_value ? memory[addr_in] | (128'd1 << macro_fault::bit_index)
+                                           : memory[addr_in] & ~(128'd1 << macro_fault::bit_index);
       end
     end
   end

@@ -22,7 +22,8 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
       if (int'(raddr_in) == macro_fault::row && macro_fault::selects(instance_name)) begin
-        rdata_out <= memory[raddr_in] | (64'd1 << macro_fault::bit_index);
+        rdata_out <= macro_fault::stuck_value ? memory[raddr_in] | (64'd1 << macro_fault::bit_index)
+                                              : memory[raddr_in] & ~(64'd1 << macro_fault::bit_index);
       end
     end
   end

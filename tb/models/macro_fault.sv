@@ -3,6 +3,7 @@ package macro_fault;
   string target = "";
   int row = 0;
   int bit_index = 0;
+  bit stuck_value = 1;
 
   function automatic bit selects(string instance_name);
     int width;
