@@ -47,10 +47,16 @@ Every figure names the run that produced it; `runs/runs.rst` lists the runs with
 
 ## What is closed and what is open
 
-Closed: the interface, the full-size RTL of both levels, both testbenches from the specification,
-the Python model, the constraints of both levels in the three modes, synthesis of both levels and
-the slice through placement on its floorplan. Open items are listed in `signoff/pending` with
-their figures; the design is not signed off.
+Closed: the interface, the full-size RTL of both levels, both testbenches from the specification
+(every run passes, and the mutant bars are met at both levels), the Python model, the constraints
+of both levels in the three modes, synthesis of both levels, the slice through placement on its
+floorplan within the timing target, and the top through placement.
+
+Open: the design is not signed off. The slice has been routed once (`slice-route-2`) and has had
+one full `signoff run`; its failures, and every check of the top that needs a routed top, stand in
+`signoff/pending` with their figures. The project's own scripts for flat timing, the staggered
+shift simulation, the four-state reset simulation, BIST on the final netlist and peak IR drop are
+not written yet, and the RTL is not frozen.
 
 ## Tools
 
@@ -70,7 +76,7 @@ slice flow through global and detailed placement with its constraint, macro and 
 the floorplan check, and `signoff run --early` on the placed slice and on the top's synthesized
 netlist.
 
-Other targets: `make LEVEL=store_slice place` (and `synth`, `floorplan`, `tapcell`, `pdn`, `scan`),
-`make LEVEL=register_store synth`, `make collector-sweep`, `python3 tests/ipc_sweep.py`,
+Other targets: `make LEVEL=store_slice place` (and `synth`, `floorplan`, `tapcell`, `pdn`, `scan`,
+`cts`, `route_global`, `route_detail`, `finish`, `gds`, `views`), `make LEVEL=register_store place`, `make collector-sweep`, `python3 tests/ipc_sweep.py`,
 `python3 -m model`. `build/` holds every result; a stage is redone when the content of one of its
 inputs changes.
