@@ -100,7 +100,7 @@ TIMING := flow/corners.tcl flow/report_timing.tcl flow/report_paths.tcl $(MODE_S
 # The functional repair runs with the tree, then each test mode, then the functional mode again to check
 # that the test modes' hold buffers cost no setup.
 cts: $(BUILD)/7_cts.odb
-$(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/repair_timing.tcl $(TIMING) $(SETTINGS) $(BUILD)/6_place.odb)
+$(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/netlist_checks.tcl flow/repair_timing.tcl $(TIMING) $(SETTINGS) $(BUILD)/6_place.odb)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/7_1_cts.log 2>&1
 	MODE=shift INPUT_DB=$(BUILD)/7_1_cts.odb OUTPUT_DB=$(BUILD)/7_2_shift.odb \
 	  $(OPENROAD) flow/repair_timing.tcl > $(BUILD)/7_2_shift.log 2>&1

@@ -43,6 +43,57 @@ clock_tree_synthesis \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# leaf buffers
+# The builder leaves a leaf buffer at its branch point, which for an outlying group of registers was
+# 45 um away, and their clock pins saw 84 ps of slew at TT. Such a buffer moves to the middle of its
+# registers with its dummy loads, and the long wire moves ahead of it, where it drives one buffer input.
+set leaf_report [open $build/7_cts_leaf_buffers.txt w]
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set dummy_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match SDF* [[$load getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    } elseif {[string match clkload* [$load getName]]} {
+      lappend dummy_loads $load
+    } else {
+      set xs {}
+      break
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]
+  if {$distance > $leaf_buffer_distance * $units} {
+    $inst setLocation [expr {$center_x - [[$inst getMaster] getWidth] / 2}] $center_y
+    foreach load $dummy_loads {
+      $load setLocation $center_x $center_y
+    }
+    puts $leaf_report [format "%-50s %3d registers  moved %6.1f um" [$inst getName] [llength $xs] \
+      [expr {$distance / double($units)}]]
+  }
+}
+close $leaf_report
+
 # register tree
 # The builder puts the clock gates on a tree of their own and the free registers on another. Each macro
 # gets a buffer of its own beside the nearest leaf buffer of the register tree, on the same input net, so
@@ -111,17 +162,20 @@ global_connect
 # The chains were stitched by location before the tree existed, so most shift paths crossed from one
 # clock leaf to another and needed a hold buffer each, three quarters of all hold buffers. Each chain
 # keeps its flops, and its flops on one leaf now follow each other: such a shift path shares the clock
-# path up to the leaf buffer and holds without a buffer.
+# path up to the leaf buffer and holds without a buffer. Only SI pins and the inputs of the scan_out
+# port buffers move. Every functional net keeps its pins, because a flop's QN feeds logic as well.
+source flow/netlist_checks.tcl
+
 proc next_flop {net} {
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+    if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
       return $inst
     }
-    if {[llength [$inst getITerms]] <= 4 && [$inst findITerm Y] ne "NULL" && [$inst findITerm A] ne "NULL"} {
+    if {[buffer_cell $inst]} {
       set found [next_flop [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return $found
@@ -131,21 +185,31 @@ proc next_flop {net} {
   return ""
 }
 
-proc remove_dead_buffers {net} {
+proc remove_dead_buffers {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    return
+  }
   set driver [$net getFirstOutput]
-  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+  if {$driver eq "NULL" || ![buffer_cell [$driver getInst]]} {
     return
   }
   set inst [$driver getInst]
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    return
-  }
-  set input [[$inst findITerm A] getNet]
+  set input [[[$inst findITerm A] getNet] getName]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   remove_dead_buffers $input
 }
 
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr flop_count
+  }
+}
+set functional [signal_connections $block]
+set chain_ends [dict create]
+set old_nets {}
 set chain_report [open $build/7_cts_scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -156,8 +220,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend flops $flop
     set flop [next_flop [[$flop findITerm QN] getNet]]
   }
-  set direction [expr {[lindex [[lindex $flops 0] getLocation] 0] <= [lindex [[lindex $flops end] getLocation] 0] ? 1 : -1}]
+  set head_net [[[lindex $flops 0] findITerm SI] getNet]
 
+  # The port buffer at scan_out takes the new last flop, and the port stays on its own net.
+  set port_net [$scan_out getNet]
+  set end_buffer [[$port_net getFirstOutput] getInst]
+  if {![buffer_cell $end_buffer] || [llength [$port_net getITerms]] != 1} {
+    error "scan_out\[$chain\] is not driven by a port buffer of its own"
+  }
+
+  set direction [expr {[lindex [[lindex $flops 0] getLocation] 0] <= [lindex [[lindex $flops end] getLocation] 0] ? 1 : -1}]
   set leaves [dict create]
   foreach flop $flops {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
@@ -182,24 +254,82 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {[string match *first_stage* [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
+  if {[string match *first_stage* [[lindex $order end] getName]]} {
+    error "chain $chain ends on synchronizer stage [[lindex $order end] getName]"
+  }
 
-  set shift_net [$scan_in getNet]
-  foreach flop $order {
+  # rewire
+  # All old shift nets are let go first and swept only once the chain is whole, so that a net that
+  # the new order uses again keeps its buffers.
+  foreach flop $flops {
     set si [$flop findITerm SI]
-    set old_net [$si getNet]
+    lappend old_nets [[$si getNet] getName]
+    set moved_pins([$flop getName]/SI) 1
     $si disconnect
-    remove_dead_buffers $old_net
-    $si connect $shift_net
+  }
+  set end_input [$end_buffer findITerm A]
+  lappend old_nets [[$end_input getNet] getName]
+  set moved_pins([$end_buffer getName]/A) 1
+  $end_input disconnect
+
+  set shift_net $head_net
+  foreach flop $order {
+    [$flop findITerm SI] connect $shift_net
     set shift_net [[$flop findITerm QN] getNet]
   }
-  set old_net [$scan_out getNet]
-  $scan_out disconnect
-  remove_dead_buffers $old_net
-  $scan_out connect $shift_net
+  $end_input connect $shift_net
+  dict set chain_ends $chain [list [lindex $order end] $end_buffer]
   puts $chain_report [format "chain %2d  %4d flops  %3d leaves  %s -> %s" $chain [llength $order] [dict size $leaves] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 close $chain_report
+foreach name $old_nets {
+  remove_dead_buffers $name
+}
+
+# reorder checks
+# Every pin but the moved ones keeps its net, and each chain runs from its scan_in to its scan_out
+# through every flop once.
+set faults {}
+dict for {name pins} $functional {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  dict for {pin net} $pins {
+    if {[info exists moved_pins($name/$pin)]} {
+      continue
+    }
+    set now [[$inst findITerm $pin] getNet]
+    set now [expr {$now eq "NULL" ? "" : [$now getName]}]
+    if {$now ne $net} {
+      lappend faults "$name/$pin moved from $net to $now"
+    }
+  }
+}
+set chained 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [dict get $chain_ends $chain] last end_buffer
+  set flop [next_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set count 0
+  set previous ""
+  while {$flop ne ""} {
+    incr count
+    set previous $flop
+    set flop [next_flop [[$flop findITerm QN] getNet]]
+  }
+  incr chained $count
+  if {$previous ne $last || [[$end_buffer findITerm A] getNet] ne [[$last findITerm QN] getNet]} {
+    lappend faults "chain $chain does not end at scan_out\[$chain\]"
+  }
+}
+if {$chained != $flop_count} {
+  lappend faults "chains hold $chained of $flop_count scan flops"
+}
+if {[llength $faults]} {
+  error "scan reorder changed the netlist:\n  [join $faults "\n  "]"
+}
+check_netlist $block
 
 # constraints on the built tree
 # The port budgets count from the registers' mean arrival, which the SDC measures once the tree is built.
@@ -210,11 +340,15 @@ read_sdc $::env(SDC_FILE)
 # functional repair
 set_dont_use [concat $dont_use {SDF* ICG* DFF* *_ASAP7_75t_R}]
 unset_dont_use $hold_buffers
+
+# The new order joins each SI to the previous flop's QN net, which can now span a leaf's whole area.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 check_placement -verbose
+check_netlist $block
 
 write_db $build/7_1_cts.odb

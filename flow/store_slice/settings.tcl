@@ -27,6 +27,7 @@ set max_utilization 0.70
 
 # scan
 set scan_chains 16
+set port_buffers 1
 set slvt_share_limit 0.32
 
 # clock tree and timing repair
@@ -34,8 +35,11 @@ set slvt_share_limit 0.32
 # estimates and extracted timing, and the few picoseconds that the top's flat timing loses.
 set repair_corners {ss ff}
 set clock_buffer BUFx12_ASAP7_75t_L
+set leaf_buffer_distance 15
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10
+# Hold at global route came out 11 ps better than extracted at FF on a register pair in the result path.
+set route_hold_margin 20
 
 # routing
 # At placement the global router used 43% of M2 and M3 and at most 20% above, so the adjustments leave

@@ -1,0 +1,110 @@
+proc buffer_cell {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc combinational_cell {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}
+}
+
+proc signal_connections {block} {
+  set connections [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        dict set connections [$inst getName] [[$iterm getMTerm] getName] \
+          [expr {$net eq "NULL" ? "" : [$net getName]}]
+      }
+    }
+  }
+  return $connections
+}
+
+proc fanout_cells {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend cells [$load getInst]
+      }
+    }
+  }
+  return $cells
+}
+
+proc find_loop {block} {
+  array set state {}
+  foreach start [$block getInsts] {
+    if {[info exists state($start)] || ![combinational_cell $start]} {
+      continue
+    }
+    set state($start) 1
+    set stack [list [list $start [fanout_cells $start] 0]]
+    while {[llength $stack]} {
+      lassign [lindex $stack end] inst next index
+      if {$index >= [llength $next]} {
+        set state($inst) 2
+        set stack [lrange $stack 0 end-1]
+        continue
+      }
+      lset stack end 2 [expr {$index + 1}]
+      set successor [lindex $next $index]
+      if {[info exists state($successor)]} {
+        if {$state($successor) == 1} {
+          return [$successor getName]
+        }
+        continue
+      }
+      if {![combinational_cell $successor]} {
+        set state($successor) 2
+        continue
+      }
+      set state($successor) 1
+      lappend stack [list $successor [fanout_cells $successor] 0]
+    }
+  }
+  return ""
+}
+
+# write_verilog gives a net the name of the port that it holds, so a net that keeps a port's name
+# after the port has left it is joined to that port in the netlist, with a second driver.
+proc check_netlist {block} {
+  set faults {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        incr drivers
+      }
+    }
+    if {$drivers > 1} {
+      lappend faults "net [$net getName] has $drivers drivers"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && [$bterm getNet] ne $net} {
+      lappend faults "net [$net getName] has the name of a port that it does not hold"
+    }
+  }
+  set loop [find_loop $block]
+  if {$loop ne ""} {
+    lappend faults "combinational loop through $loop"
+  }
+  if {[llength $faults]} {
+    error "netlist check failed:\n  [join $faults "\n  "]"
+  }
+  puts "netlist check: one driver a net, port names held, no loop"
+}
