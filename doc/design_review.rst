@@ -132,9 +132,10 @@ Review of the plan
      - The macros' clock pins are hung ahead of their launching registers, shared nets are buffered
        once before they fan out, the kit's hold-buffer cells are allowed, and the outline is sized
        from the repaired area.
-     - A routed run of the slice at 4 entries is in progress. After global route its hold buffers
-       took 5.06% of the cell area, and its utilization was 58.4%. The project's hold-buffer and
-       utilization scripts have not run on it.
+     - Not yet met. In the first routed slice (``slice-route-2``) hold buffers took 5.06% of the
+       cell area at 58.4% utilization. After the chain order was fixed (``slice-route-3``) they took
+       12.45% at 61.6%, above the limit. The macros' clock pins also arrive after their registers,
+       not ahead, in both runs. The project's hold-buffer and utilization scripts have not run.
    * - 11
      - A ``dec_ready`` that depended on the incoming instruction's task had a path from input to
        output of 158 ps against the 375 ps budgets at both ends.

@@ -151,3 +151,14 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers; decks not run
      - 3,561.5
      - slice_first_route
+   * - ``slice-route-3``
+     - 92ce436 (flow 725b286)
+     - ``store_slice``, 4 entries
+     - GDS and views
+     - +34.0 (sign-off)
+     - 0
+     - +8.0 (FF, every mode)
+     - 0
+     - 0 router markers
+     - 3,955.0
+     - slice_reorder_fix

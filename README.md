@@ -41,8 +41,8 @@ Every figure names the run that produced it; `runs/runs.rst` lists the runs with
 | slice utilization | 56% | 55.8% at placement | `slice-place-4` | outline not frozen |
 | channels between slices | at most 10 um | 6.10 um | `top-place-1` | met at placement |
 | top setup at SS after placement | no violation | -2.5 ps (TNS -9.4 ps) | `top-place-1` | open |
-| hold buffers | under 8% of cell area | 5.1% at global route | `slice-route-2` | project's own script not run |
-| hold in `func` and `shift` at SS and FF | no violation | not yet measured on a routed slice | | open |
+| hold buffers | under 8% of cell area | 12.45% after routing (5.06% before the chain-order fix) | `slice-route-3`, `slice-route-2` | open |
+| hold in `func` and `shift` at SS and FF | no violation | slice +8.0 ps at FF, every mode (sign-off); top not routed | `slice-route-3` | slice met, top open |
 | static IR drop | 3% per rail at 1.25 times peak | not run | | open |
 
 ## What is closed and what is open
