@@ -58,3 +58,9 @@ The hold buffers more than doubled and now miss the 8% target: the new chain ord
 margin after global route cost 492.5 um2. The slack figures are sign-off's; the flow's own final
 timing reports of this run are stale, because the final stage was rebuilt by hand after an
 interrupted make.
+
+A whole ``signoff run signoff/store_slice.toml`` on this database then passed 25 checks, among
+them gate-level runs, equivalence with the synthesized netlist and the RTL, crossings, slack in
+every mode and corner, clocks, electrical, DRC and LVS (no device deck on ASAP7; metal traced to
+the pins). It failed static IR drop at the workload's 74.4 mW, 0.942% on VDD and 0.832% on VSS
+against the slice's 0.4% share, and had no row in ``runs/signoff.csv`` yet.

@@ -43,7 +43,7 @@ Every figure names the run that produced it; `runs/runs.rst` lists the runs with
 | top setup at SS after placement | no violation | -2.5 ps (TNS -9.4 ps) | `top-place-1` | open |
 | hold buffers | under 8% of cell area | 12.45% after routing (5.06% before the chain-order fix) | `slice-route-3`, `slice-route-2` | open |
 | hold in `func` and `shift` at SS and FF | no violation | slice +8.0 ps at FF, every mode (sign-off); top not routed | `slice-route-3` | slice met, top open |
-| static IR drop | 3% per rail at 1.25 times peak | not run | | open |
+| static IR drop | 3% per rail at 1.25 times peak (slice share at the workload: 0.4%) | slice 0.94% on VDD, 0.83% on VSS at the workload (sign-off); peak script not written | `slice-route-3` | open |
 
 ## What is closed and what is open
 
@@ -52,11 +52,13 @@ Closed: the interface, the full-size RTL of both levels, both testbenches from t
 of both levels in the three modes, synthesis of both levels, the slice through placement on its
 floorplan within the timing target, and the top through placement.
 
-Open: the design is not signed off. The slice has been routed once (`slice-route-2`) and has had
-one full `signoff run`; its failures, and every check of the top that needs a routed top, stand in
-`signoff/pending` with their figures. The project's own scripts for flat timing, the staggered
-shift simulation, the four-state reset simulation, BIST on the final netlist and peak IR drop are
-not written yet, and the RTL is not frozen.
+Open: the design is not signed off. The slice has been routed and run through the whole of
+`signoff` (`slice-route-3`): 25 checks pass, and static IR drop (0.94% against the slice's 0.4%
+share) and the run record stand open. The hold-buffer share of the slice (12.45%) misses its 8%
+target. The top is placed but not routed, so every check of the top that needs a routed top stands
+in `signoff/pending`. The project's own scripts for flat timing, the staggered shift simulation, the
+four-state reset simulation, BIST on the final netlist and peak IR drop are not written yet, and
+the RTL is not frozen.
 
 ## Tools
 
