@@ -63,4 +63,5 @@ A whole ``signoff run signoff/store_slice.toml`` on this database then passed 25
 them gate-level runs, equivalence with the synthesized netlist and the RTL, crossings, slack in
 every mode and corner, clocks, electrical, DRC and LVS (no device deck on ASAP7; metal traced to
 the pins). It failed static IR drop at the workload's 74.4 mW, 0.942% on VDD and 0.832% on VSS
-against the slice's 0.4% share, and had no row in ``runs/signoff.csv`` yet.
+against the slice's 0.4% share, and had no row in ``runs/signoff.csv`` yet. A second whole run
+with ``--record`` wrote that row; in it every check but IR drop passed (27 checks).

@@ -1089,7 +1089,7 @@ module register_store_tb;
     end
   end
 
-  // stream helpers
+  // stream functions
   task automatic push_instruction(logic [95:0] word, bit ordered = 0);
     dec_queue.push_back('{word, ordered ? attr_pushed : 0});
     dec_pushed++;

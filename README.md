@@ -53,8 +53,8 @@ of both levels in the three modes, synthesis of both levels, the slice through p
 floorplan within the timing target, and the top through placement.
 
 Open: the design is not signed off. The slice has been routed and run through the whole of
-`signoff` (`slice-route-3`): 25 checks pass, and static IR drop (0.94% against the slice's 0.4%
-share) and the run record stand open. The hold-buffer share of the slice (12.45%) misses its 8%
+`signoff` (`slice-route-3`): 27 checks pass, and static IR drop (0.94% against the slice's 0.4%
+share) stands open. The hold-buffer share of the slice (12.45%) misses its 8%
 target. The top is placed but not routed, so every check of the top that needs a routed top stands
 in `signoff/pending`. The project's own scripts for flat timing, the staggered shift simulation, the
 four-state reset simulation, BIST on the final netlist and peak IR drop are not written yet, and
