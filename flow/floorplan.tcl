@@ -52,8 +52,26 @@ initialize_floorplan \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# macros and pins
+# macros
 source flow/$level/macros.tcl
+
+# keep-outs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+    [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
+  $inst setPlacementStatus FIRM
+}
+
+# pins
 source flow/$level/pins.tcl
 
 write_db $build/2_floorplan.odb

@@ -74,16 +74,3 @@ foreach row {lower upper} {
     [expr {round(($west_x + $slice_width) * $dbu)}] [expr {round($y * $dbu)}] \
     [expr {round($east_x * $dbu)}] [expr {round(($y + $slice_height) * $dbu)}]
 }
-
-# keep-outs
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set halo [expr {round($macro_halo * $dbu)}]
-  odb::dbBlockage_create $block \
-    [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
-    [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
-  $inst setPlacementStatus FIRM
-}

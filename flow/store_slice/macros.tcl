@@ -67,16 +67,3 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
   place_macro -macro_name [lindex $temporary_macros [expr {2 * $pair + 1}]] \
     -location [list $mirrored_x $temporary_y] -orientation MY -exact
 }
-
-# keep-outs
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set halo [expr {round($macro_halo * $dbu)}]
-  odb::dbBlockage_create $block \
-    [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
-    [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
-  $inst setPlacementStatus FIRM
-}
