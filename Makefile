@@ -100,9 +100,11 @@ TIMING := flow/corners.tcl flow/report_timing.tcl flow/report_paths.tcl $(MODE_S
 # The functional repair runs with the tree, then each test mode, then the functional mode again to check
 # that the test modes' hold buffers cost no setup.
 cts: $(BUILD)/7_cts.odb
-$(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/netlist_checks.tcl flow/repair_timing.tcl $(TIMING) $(SETTINGS) $(BUILD)/6_place.odb)
+$(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/clock_delay.tcl flow/repair_setup.tcl flow/netlist_checks.tcl flow/repair_timing.tcl $(TIMING) $(SETTINGS) $(BUILD)/6_place.odb)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/7_1_cts.log 2>&1
-	MODE=shift INPUT_DB=$(BUILD)/7_1_cts.odb OUTPUT_DB=$(BUILD)/7_2_shift.odb \
+	MODE=shift INPUT_DB=$(BUILD)/7_1_cts.odb OUTPUT_DB=$(BUILD)/7_1_delay.odb \
+	  $(OPENROAD) flow/clock_delay.tcl > $(BUILD)/7_1_delay.log 2>&1
+	MODE=shift INPUT_DB=$(BUILD)/7_1_delay.odb OUTPUT_DB=$(BUILD)/7_2_shift.odb \
 	  $(OPENROAD) flow/repair_timing.tcl > $(BUILD)/7_2_shift.log 2>&1
 	MODE=capture INPUT_DB=$(BUILD)/7_2_shift.odb OUTPUT_DB=$(BUILD)/7_3_capture.odb \
 	  $(OPENROAD) flow/repair_timing.tcl > $(BUILD)/7_3_capture.log 2>&1
@@ -111,7 +113,7 @@ $(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/netlist_checks.tcl flow/repai
 	$(call report_modes,7_cts,placement)
 
 route_global: $(BUILD)/8_route_global.odb
-$(BUILD)/8_route_global.odb: $(call stamp,flow/route_global.tcl $(TIMING) $(SETTINGS) $(BUILD)/7_cts.odb)
+$(BUILD)/8_route_global.odb: $(call stamp,flow/route_global.tcl flow/repair_setup.tcl $(TIMING) $(SETTINGS) $(BUILD)/7_cts.odb)
 	$(OPENROAD) flow/route_global.tcl > $(BUILD)/8_route_global.log 2>&1
 	$(call report_modes,8_route_global,global_routing)
 

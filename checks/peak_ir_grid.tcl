@@ -48,8 +48,9 @@ set sources {VDD {} VSS {}}
 if {$::env(BUMP_PITCH) ne ""} {
   set pitch $::env(BUMP_PITCH)
   lassign [ord::get_die_area] x0 y0 x1 y1
-  set columns [expr {max(1, int(($x1 - $x0) / $pitch))}]
-  set rows [expr {max(1, int(($y1 - $y0) / $pitch))}]
+  # as many as fit with every pad on the die
+  set columns [expr {max(1, int(($x1 - $x0 - $::env(BUMP_PAD)) / $pitch) + 1)}]
+  set rows [expr {max(1, int(($y1 - $y0 - $::env(BUMP_PAD)) / $pitch) + 1)}]
   set first_x [expr {($x0 + $x1 - ($columns - 1) * $pitch) / 2}]
   set first_y [expr {($y0 + $y1 - ($rows - 1) * $pitch) / 2}]
   foreach net {VDD VSS} voltage [list $::env(SUPPLY) 0.0] parity {0 1} {

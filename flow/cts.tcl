@@ -35,6 +35,79 @@ foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
 
+# clock gate copies
+# The tree builder gives each clock gate a subtree of its own and clocks the gate that much earlier than its
+# registers: 200 ps for the 512 registers of one gate in the top's first tree, which the gate's enable then
+# lost. A gate with more than gate_cluster_size registers is split by location, halving its registers along
+# the longer side of their box until each group holds at most that many, and each further group gets a copy
+# of the gate with the same clock, enable and test enable, placed at the group's centre. Each register keeps
+# the same gating function, and each subtree stays shallow.
+proc split_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+if {[info exists gate_cluster_size]} {
+  set gate_report [open $build/7_cts_gate_copies.txt w]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {[llength $sinks] <= $gate_cluster_size} {
+      continue
+    }
+    set groups [split_by_location $sinks $gate_cluster_size]
+    set index 0
+    foreach group $groups {
+      set xs [lmap sink $group {lindex $sink 0}]
+      set ys [lmap sink $group {lindex $sink 1}]
+      set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      $copy setLocation [expr {$center_x - [[$copy getMaster] getWidth] / 2}] $center_y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    puts $gate_report [format "%-50s %4d registers  %2d gates" [$gate getName] [llength $sinks] [llength $groups]]
+  }
+  close $gate_report
+}
+
 # tree
 clock_tree_synthesis \
   -root_buf $clock_buffer \
@@ -422,10 +495,8 @@ unset_dont_use $hold_buffers
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
-if {![info exists setup_repair] || $setup_repair} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 \
-    -max_utilization [expr {100 * $max_utilization}]
-}
+source flow/repair_setup.tcl
+repair_setup
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 check_placement -verbose

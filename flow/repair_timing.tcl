@@ -21,10 +21,8 @@ if {$mode eq "shift"} {
 set_dont_use [concat $dont_use {SDF* ICG* DFF* *_ASAP7_75t_R}]
 unset_dont_use $hold_buffers
 estimate_parasitics -placement
-if {![info exists setup_repair] || $setup_repair} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 \
-    -max_utilization [expr {100 * $max_utilization}]
-}
+source flow/repair_setup.tcl
+repair_setup
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 check_placement -verbose

@@ -28,10 +28,8 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-if {![info exists setup_repair] || $setup_repair} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 \
-    -max_utilization [expr {100 * $max_utilization}]
-}
+source flow/repair_setup.tcl
+repair_setup
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 check_placement -verbose

@@ -11,8 +11,9 @@ set pad 16.0
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set columns [expr {int($die_width / $pitch)}]
-set rows [expr {int($die_height / $pitch)}]
+# As many as fit with every pad on the die.
+set columns [expr {int(($die_width - $pad) / $pitch) + 1}]
+set rows [expr {int(($die_height - $pad) / $pitch) + 1}]
 set x0 [expr {($die_width - $pitch * ($columns - 1)) / 2}]
 set y0 [expr {($die_height - $pitch * ($rows - 1)) / 2}]
 

@@ -43,10 +43,13 @@ foreach {index place} $slice_places {
 }
 
 # output store
-# Each macro stands in the band over a lane fifth of its own slice, lane 1 for the lower row and lane 3 for
-# the upper, so that its halo hides few slice pins (the middle fifth holds the dense shared ports), and the
-# centre stays free for the scheduler and the edges for the port registers. The pins face west, towards the
-# drain and the tile port.
+# The band's east-west traffic, which the first global route measured, is lightest near the west and east
+# edges: the attribute port enters at the east edge and reaches every slice, and the scheduler in the centre
+# feeds every lane of every slice. A macro blocks M1 to M4 over its whole height, so the macros stand as two
+# back-to-back pairs near the edges, the west pair for slices 0 and 3 and the east pair for slices 1 and 2.
+# A strip of macro_edge_strip stays between each pair and its edge for the edge ports, their buffers and the
+# pins of the outer macro, whose pins face that edge. The inner macro is mirrored, so its pins face the centre.
+# Rows above and below the macros, macro_clearance high, carry the rest of the band's traffic on M2 and M4.
 set store_width [microns [[$stores(0) getMaster] getWidth]]
 set store_height [microns [[$stores(0) getMaster] getHeight]]
 set band_bottom [expr {$lower_y + $slice_height}]
@@ -56,12 +59,23 @@ set store_y [expr {$band_bottom + round(($band_height - $store_height) / 2 / $ro
 while {round($store_y * $dbu) % round($track_pitch * $dbu) != 0} {
   set store_y [expr {$store_y + $row_height}]
 }
-foreach index {0 1 2 3} {
-  set slice_x [microns [[$slices($index) getBBox] xMin]]
-  set fifth [expr {$index in {0 1} ? 1 : 3}]
-  set centre [expr {$slice_x + ($fifth + 0.5) * $slice_width / 5}]
-  set x [expr {$core_left + round(($centre - $store_width / 2 - $core_left) / $site_width) * $site_width}]
-  place_macro -macro_name [$stores($index) getName] -location [list $x $store_y] -orientation R0 -exact
+set core_right [microns [$core xMax]]
+proc on_site {x} {
+  global core_left site_width
+  return [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+}
+set west_outer [on_site [expr {$core_left + $macro_edge_strip}]]
+set west_inner [on_site [expr {$west_outer + $store_width + 2 * $macro_halo}]]
+set east_outer [on_site [expr {$core_right - $macro_edge_strip - $store_width}]]
+set east_inner [on_site [expr {$east_outer - 2 * $macro_halo - $store_width}]]
+set store_places [list \
+  0 [list $west_outer R0] \
+  3 [list $west_inner MY] \
+  1 [list $east_inner R0] \
+  2 [list $east_outer MY]]
+foreach {index place} $store_places {
+  lassign $place x orientation
+  place_macro -macro_name [$stores($index) getName] -location [list $x $store_y] -orientation $orientation -exact
 }
 
 # channels and rows

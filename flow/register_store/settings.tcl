@@ -20,17 +20,24 @@ set port_strip 4.0
 set growth_allowance 0.15
 set band_utilization 0.55
 set macro_halo 2.0
-# Slice pins behind an output-store macro reach the band's rows through this clearance.
-set macro_clearance 4.0
+# Rows of this height above and below the output-store macros carry the band's east-west traffic on M2 and M4
+# past them, and slice pins behind a macro reach the band's rows through them.
+set macro_clearance 10.0
+# Between each pair of output-store macros and its edge: the edge ports, their buffers and the outer macro's pins.
+set macro_edge_strip 12.0
 set edge_pin_layer M4
 set alu_pin_layer M5
 set signal_layers M2-M7
 set clock_layers M4-M7
 
 # power grid
+# M5 straps at rail_strap_pitch cross the band's rows and the output-store macros, M6 straps at strap_pitch join
+# them, M7 at upper_strap_pitch reaches down to both, and the M8 and M9 meshes take the deck's widest straps.
+set rail_strap_pitch 2.7
 set strap_pitch 5.4
-set upper_strap_pitch 10.8
-set mesh_pitch 5.2
+set upper_strap_pitch 5.4
+set mesh_width 2.0
+set mesh_pitch 6.0
 
 # placement
 set place_density 0.60
@@ -47,6 +54,8 @@ set slvt_share_limit 0.32
 # slice's own insertion delay stands against the top's tree.
 set repair_corners {ss ff}
 set clock_buffer BUFx12_ASAP7_75t_L
+# A clock gate drives at most this many registers; larger ones are split into copies by location.
+set gate_cluster_size 64
 set macro_clock_lead 1
 set leaf_buffer_distance 15
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -56,7 +65,6 @@ set route_hold_margin 20
 # routing
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-# After the tree, 1,282 endpoints missed setup by up to 273 ps, most of it clock skew between the scheduler's
-# gated and free registers, which no resizing mends. Repair of even a tenth of them had not ended its first
-# pass after 10 minutes, so the top's stages after placement repair hold alone until the tree is reworked.
-set setup_repair 0
+# The first tree (before the clock gates were split) left 1,282 endpoints failing by up to 273 ps, and setup
+# repair had not ended its first pass after 10 minutes, so each stage after placement makes at most two passes.
+set setup_repair_passes 2
