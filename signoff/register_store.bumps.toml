@@ -1,232 +1,295 @@
 # written by flow/register_store/bumps.tcl from the top's power grid: make LEVEL=register_store bumps
-# 13 VDD and 12 VSS bumps at 50.0 um pitch, 16.0 um pads
+# 18 VDD and 18 VSS bumps at 50.0 um pitch, 16.0 um pads
 [power]
 sources.VDD = [
-  ["M9", 40.540, 41.960],
-  ["M9", 40.540, 47.960],
-  ["M9", 40.540, 53.960],
-  ["M9", 35.340, 41.960],
-  ["M9", 35.340, 47.960],
-  ["M9", 35.340, 53.960],
-  ["M9", 30.140, 41.960],
-  ["M9", 30.140, 47.960],
-  ["M9", 30.140, 53.960],
-  ["M9", 40.540, 141.960],
-  ["M9", 40.540, 147.960],
-  ["M9", 40.540, 153.960],
-  ["M9", 35.340, 141.960],
-  ["M9", 35.340, 147.960],
-  ["M9", 35.340, 153.960],
-  ["M9", 30.140, 141.960],
-  ["M9", 30.140, 147.960],
-  ["M9", 30.140, 153.960],
-  ["M9", 40.540, 241.960],
-  ["M9", 40.540, 247.960],
-  ["M9", 40.540, 253.960],
-  ["M9", 35.340, 241.960],
-  ["M9", 35.340, 247.960],
-  ["M9", 35.340, 253.960],
-  ["M9", 30.140, 241.960],
-  ["M9", 30.140, 247.960],
-  ["M9", 30.140, 253.960],
-  ["M9", 92.540, 91.960],
-  ["M9", 92.540, 97.960],
-  ["M9", 92.540, 103.960],
-  ["M9", 87.340, 91.960],
-  ["M9", 87.340, 97.960],
-  ["M9", 87.340, 103.960],
-  ["M9", 82.140, 91.960],
-  ["M9", 82.140, 97.960],
-  ["M9", 82.140, 103.960],
-  ["M9", 92.540, 191.960],
-  ["M9", 92.540, 197.960],
-  ["M9", 92.540, 203.960],
-  ["M9", 87.340, 191.960],
-  ["M9", 87.340, 197.960],
-  ["M9", 87.340, 203.960],
-  ["M9", 82.140, 191.960],
-  ["M9", 82.140, 197.960],
-  ["M9", 82.140, 203.960],
-  ["M9", 144.540, 41.960],
-  ["M9", 144.540, 47.960],
-  ["M9", 144.540, 53.960],
-  ["M9", 139.340, 41.960],
-  ["M9", 139.340, 47.960],
-  ["M9", 139.340, 53.960],
-  ["M9", 134.140, 41.960],
-  ["M9", 134.140, 47.960],
-  ["M9", 134.140, 53.960],
-  ["M9", 144.540, 141.960],
-  ["M9", 144.540, 147.960],
-  ["M9", 144.540, 153.960],
-  ["M9", 139.340, 141.960],
-  ["M9", 139.340, 147.960],
-  ["M9", 139.340, 153.960],
-  ["M9", 134.140, 141.960],
-  ["M9", 134.140, 147.960],
-  ["M9", 134.140, 153.960],
-  ["M9", 144.540, 241.960],
-  ["M9", 144.540, 247.960],
-  ["M9", 144.540, 253.960],
-  ["M9", 139.340, 241.960],
-  ["M9", 139.340, 247.960],
-  ["M9", 139.340, 253.960],
-  ["M9", 134.140, 241.960],
-  ["M9", 134.140, 247.960],
-  ["M9", 134.140, 253.960],
-  ["M9", 191.340, 91.960],
-  ["M9", 191.340, 97.960],
-  ["M9", 191.340, 103.960],
-  ["M9", 186.140, 91.960],
-  ["M9", 186.140, 97.960],
-  ["M9", 186.140, 103.960],
-  ["M9", 180.940, 91.960],
-  ["M9", 180.940, 97.960],
-  ["M9", 180.940, 103.960],
-  ["M9", 191.340, 191.960],
-  ["M9", 191.340, 197.960],
-  ["M9", 191.340, 203.960],
-  ["M9", 186.140, 191.960],
-  ["M9", 186.140, 197.960],
-  ["M9", 186.140, 203.960],
-  ["M9", 180.940, 191.960],
-  ["M9", 180.940, 197.960],
-  ["M9", 180.940, 203.960],
-  ["M9", 243.340, 41.960],
-  ["M9", 243.340, 47.960],
-  ["M9", 243.340, 53.960],
-  ["M9", 238.140, 41.960],
-  ["M9", 238.140, 47.960],
-  ["M9", 238.140, 53.960],
-  ["M9", 232.940, 41.960],
-  ["M9", 232.940, 47.960],
-  ["M9", 232.940, 53.960],
-  ["M9", 243.340, 141.960],
-  ["M9", 243.340, 147.960],
-  ["M9", 243.340, 153.960],
-  ["M9", 238.140, 141.960],
-  ["M9", 238.140, 147.960],
-  ["M9", 238.140, 153.960],
-  ["M9", 232.940, 141.960],
-  ["M9", 232.940, 147.960],
-  ["M9", 232.940, 153.960],
-  ["M9", 243.340, 241.960],
-  ["M9", 243.340, 247.960],
-  ["M9", 243.340, 253.960],
-  ["M9", 238.140, 241.960],
-  ["M9", 238.140, 247.960],
-  ["M9", 238.140, 253.960],
-  ["M9", 232.940, 241.960],
-  ["M9", 232.940, 247.960],
-  ["M9", 232.940, 253.960],
+  ["M9", 16.540, 22.900],
+  ["M9", 16.540, 28.900],
+  ["M9", 16.540, 34.900],
+  ["M9", 10.540, 22.900],
+  ["M9", 10.540, 28.900],
+  ["M9", 10.540, 34.900],
+  ["M9", 4.540, 22.900],
+  ["M9", 4.540, 28.900],
+  ["M9", 4.540, 34.900],
+  ["M9", 16.540, 122.900],
+  ["M9", 16.540, 128.900],
+  ["M9", 16.540, 134.900],
+  ["M9", 10.540, 122.900],
+  ["M9", 10.540, 128.900],
+  ["M9", 10.540, 134.900],
+  ["M9", 4.540, 122.900],
+  ["M9", 4.540, 128.900],
+  ["M9", 4.540, 134.900],
+  ["M9", 16.540, 222.900],
+  ["M9", 16.540, 228.900],
+  ["M9", 16.540, 234.900],
+  ["M9", 10.540, 222.900],
+  ["M9", 10.540, 228.900],
+  ["M9", 10.540, 234.900],
+  ["M9", 4.540, 222.900],
+  ["M9", 4.540, 228.900],
+  ["M9", 4.540, 234.900],
+  ["M9", 64.540, 72.900],
+  ["M9", 64.540, 78.900],
+  ["M9", 64.540, 84.900],
+  ["M9", 58.540, 72.900],
+  ["M9", 58.540, 78.900],
+  ["M9", 58.540, 84.900],
+  ["M9", 64.540, 172.900],
+  ["M9", 64.540, 178.900],
+  ["M9", 64.540, 184.900],
+  ["M9", 58.540, 172.900],
+  ["M9", 58.540, 178.900],
+  ["M9", 58.540, 184.900],
+  ["M9", 64.540, 272.900],
+  ["M9", 64.540, 278.900],
+  ["M9", 64.540, 284.900],
+  ["M9", 58.540, 272.900],
+  ["M9", 58.540, 278.900],
+  ["M9", 58.540, 284.900],
+  ["M9", 118.540, 22.900],
+  ["M9", 118.540, 28.900],
+  ["M9", 118.540, 34.900],
+  ["M9", 112.540, 22.900],
+  ["M9", 112.540, 28.900],
+  ["M9", 112.540, 34.900],
+  ["M9", 106.540, 22.900],
+  ["M9", 106.540, 28.900],
+  ["M9", 106.540, 34.900],
+  ["M9", 118.540, 122.900],
+  ["M9", 118.540, 128.900],
+  ["M9", 118.540, 134.900],
+  ["M9", 112.540, 122.900],
+  ["M9", 112.540, 128.900],
+  ["M9", 112.540, 134.900],
+  ["M9", 106.540, 122.900],
+  ["M9", 106.540, 128.900],
+  ["M9", 106.540, 134.900],
+  ["M9", 118.540, 222.900],
+  ["M9", 118.540, 228.900],
+  ["M9", 118.540, 234.900],
+  ["M9", 112.540, 222.900],
+  ["M9", 112.540, 228.900],
+  ["M9", 112.540, 234.900],
+  ["M9", 106.540, 222.900],
+  ["M9", 106.540, 228.900],
+  ["M9", 106.540, 234.900],
+  ["M9", 166.540, 72.900],
+  ["M9", 166.540, 78.900],
+  ["M9", 166.540, 84.900],
+  ["M9", 160.540, 72.900],
+  ["M9", 160.540, 78.900],
+  ["M9", 160.540, 84.900],
+  ["M9", 154.540, 72.900],
+  ["M9", 154.540, 78.900],
+  ["M9", 154.540, 84.900],
+  ["M9", 166.540, 172.900],
+  ["M9", 166.540, 178.900],
+  ["M9", 166.540, 184.900],
+  ["M9", 160.540, 172.900],
+  ["M9", 160.540, 178.900],
+  ["M9", 160.540, 184.900],
+  ["M9", 154.540, 172.900],
+  ["M9", 154.540, 178.900],
+  ["M9", 154.540, 184.900],
+  ["M9", 166.540, 272.900],
+  ["M9", 166.540, 278.900],
+  ["M9", 166.540, 284.900],
+  ["M9", 160.540, 272.900],
+  ["M9", 160.540, 278.900],
+  ["M9", 160.540, 284.900],
+  ["M9", 154.540, 272.900],
+  ["M9", 154.540, 278.900],
+  ["M9", 154.540, 284.900],
+  ["M9", 214.540, 22.900],
+  ["M9", 214.540, 28.900],
+  ["M9", 214.540, 34.900],
+  ["M9", 208.540, 22.900],
+  ["M9", 208.540, 28.900],
+  ["M9", 208.540, 34.900],
+  ["M9", 214.540, 122.900],
+  ["M9", 214.540, 128.900],
+  ["M9", 214.540, 134.900],
+  ["M9", 208.540, 122.900],
+  ["M9", 208.540, 128.900],
+  ["M9", 208.540, 134.900],
+  ["M9", 214.540, 222.900],
+  ["M9", 214.540, 228.900],
+  ["M9", 214.540, 234.900],
+  ["M9", 208.540, 222.900],
+  ["M9", 208.540, 228.900],
+  ["M9", 208.540, 234.900],
+  ["M9", 268.540, 72.900],
+  ["M9", 268.540, 78.900],
+  ["M9", 268.540, 84.900],
+  ["M9", 262.540, 72.900],
+  ["M9", 262.540, 78.900],
+  ["M9", 262.540, 84.900],
+  ["M9", 256.540, 72.900],
+  ["M9", 256.540, 78.900],
+  ["M9", 256.540, 84.900],
+  ["M9", 268.540, 172.900],
+  ["M9", 268.540, 178.900],
+  ["M9", 268.540, 184.900],
+  ["M9", 262.540, 172.900],
+  ["M9", 262.540, 178.900],
+  ["M9", 262.540, 184.900],
+  ["M9", 256.540, 172.900],
+  ["M9", 256.540, 178.900],
+  ["M9", 256.540, 184.900],
+  ["M9", 268.540, 272.900],
+  ["M9", 268.540, 278.900],
+  ["M9", 268.540, 284.900],
+  ["M9", 262.540, 272.900],
+  ["M9", 262.540, 278.900],
+  ["M9", 262.540, 284.900],
+  ["M9", 256.540, 272.900],
+  ["M9", 256.540, 278.900],
+  ["M9", 256.540, 284.900],
 ]
 sources.VSS = [
-  ["M9", 43.140, 91.960],
-  ["M9", 43.140, 97.960],
-  ["M9", 43.140, 103.960],
-  ["M9", 37.940, 91.960],
-  ["M9", 37.940, 97.960],
-  ["M9", 37.940, 103.960],
-  ["M9", 32.740, 91.960],
-  ["M9", 32.740, 97.960],
-  ["M9", 32.740, 103.960],
-  ["M9", 43.140, 191.960],
-  ["M9", 43.140, 197.960],
-  ["M9", 43.140, 203.960],
-  ["M9", 37.940, 191.960],
-  ["M9", 37.940, 197.960],
-  ["M9", 37.940, 203.960],
-  ["M9", 32.740, 191.960],
-  ["M9", 32.740, 197.960],
-  ["M9", 32.740, 203.960],
-  ["M9", 89.940, 41.960],
-  ["M9", 89.940, 47.960],
-  ["M9", 89.940, 53.960],
-  ["M9", 84.740, 41.960],
-  ["M9", 84.740, 47.960],
-  ["M9", 84.740, 53.960],
-  ["M9", 79.540, 41.960],
-  ["M9", 79.540, 47.960],
-  ["M9", 79.540, 53.960],
-  ["M9", 89.940, 141.960],
-  ["M9", 89.940, 147.960],
-  ["M9", 89.940, 153.960],
-  ["M9", 84.740, 141.960],
-  ["M9", 84.740, 147.960],
-  ["M9", 84.740, 153.960],
-  ["M9", 79.540, 141.960],
-  ["M9", 79.540, 147.960],
-  ["M9", 79.540, 153.960],
-  ["M9", 89.940, 241.960],
-  ["M9", 89.940, 247.960],
-  ["M9", 89.940, 253.960],
-  ["M9", 84.740, 241.960],
-  ["M9", 84.740, 247.960],
-  ["M9", 84.740, 253.960],
-  ["M9", 79.540, 241.960],
-  ["M9", 79.540, 247.960],
-  ["M9", 79.540, 253.960],
-  ["M9", 141.940, 91.960],
-  ["M9", 141.940, 97.960],
-  ["M9", 141.940, 103.960],
-  ["M9", 136.740, 91.960],
-  ["M9", 136.740, 97.960],
-  ["M9", 136.740, 103.960],
-  ["M9", 131.540, 91.960],
-  ["M9", 131.540, 97.960],
-  ["M9", 131.540, 103.960],
-  ["M9", 141.940, 191.960],
-  ["M9", 141.940, 197.960],
-  ["M9", 141.940, 203.960],
-  ["M9", 136.740, 191.960],
-  ["M9", 136.740, 197.960],
-  ["M9", 136.740, 203.960],
-  ["M9", 131.540, 191.960],
-  ["M9", 131.540, 197.960],
-  ["M9", 131.540, 203.960],
-  ["M9", 193.940, 41.960],
-  ["M9", 193.940, 47.960],
-  ["M9", 193.940, 53.960],
-  ["M9", 188.740, 41.960],
-  ["M9", 188.740, 47.960],
-  ["M9", 188.740, 53.960],
-  ["M9", 183.540, 41.960],
-  ["M9", 183.540, 47.960],
-  ["M9", 183.540, 53.960],
-  ["M9", 193.940, 141.960],
-  ["M9", 193.940, 147.960],
-  ["M9", 193.940, 153.960],
-  ["M9", 188.740, 141.960],
-  ["M9", 188.740, 147.960],
-  ["M9", 188.740, 153.960],
-  ["M9", 183.540, 141.960],
-  ["M9", 183.540, 147.960],
-  ["M9", 183.540, 153.960],
-  ["M9", 193.940, 241.960],
-  ["M9", 193.940, 247.960],
-  ["M9", 193.940, 253.960],
-  ["M9", 188.740, 241.960],
-  ["M9", 188.740, 247.960],
-  ["M9", 188.740, 253.960],
-  ["M9", 183.540, 241.960],
-  ["M9", 183.540, 247.960],
-  ["M9", 183.540, 253.960],
-  ["M9", 240.740, 91.960],
-  ["M9", 240.740, 97.960],
-  ["M9", 240.740, 103.960],
-  ["M9", 235.540, 91.960],
-  ["M9", 235.540, 97.960],
-  ["M9", 235.540, 103.960],
-  ["M9", 230.340, 91.960],
-  ["M9", 230.340, 97.960],
-  ["M9", 230.340, 103.960],
-  ["M9", 240.740, 191.960],
-  ["M9", 240.740, 197.960],
-  ["M9", 240.740, 203.960],
-  ["M9", 235.540, 191.960],
-  ["M9", 235.540, 197.960],
-  ["M9", 235.540, 203.960],
-  ["M9", 230.340, 191.960],
-  ["M9", 230.340, 197.960],
-  ["M9", 230.340, 203.960],
+  ["M9", 19.540, 72.900],
+  ["M9", 19.540, 78.900],
+  ["M9", 19.540, 84.900],
+  ["M9", 13.540, 72.900],
+  ["M9", 13.540, 78.900],
+  ["M9", 13.540, 84.900],
+  ["M9", 7.540, 72.900],
+  ["M9", 7.540, 78.900],
+  ["M9", 7.540, 84.900],
+  ["M9", 19.540, 172.900],
+  ["M9", 19.540, 178.900],
+  ["M9", 19.540, 184.900],
+  ["M9", 13.540, 172.900],
+  ["M9", 13.540, 178.900],
+  ["M9", 13.540, 184.900],
+  ["M9", 7.540, 172.900],
+  ["M9", 7.540, 178.900],
+  ["M9", 7.540, 184.900],
+  ["M9", 19.540, 272.900],
+  ["M9", 19.540, 278.900],
+  ["M9", 19.540, 284.900],
+  ["M9", 13.540, 272.900],
+  ["M9", 13.540, 278.900],
+  ["M9", 13.540, 284.900],
+  ["M9", 7.540, 272.900],
+  ["M9", 7.540, 278.900],
+  ["M9", 7.540, 284.900],
+  ["M9", 67.540, 22.900],
+  ["M9", 67.540, 28.900],
+  ["M9", 67.540, 34.900],
+  ["M9", 61.540, 22.900],
+  ["M9", 61.540, 28.900],
+  ["M9", 61.540, 34.900],
+  ["M9", 55.540, 22.900],
+  ["M9", 55.540, 28.900],
+  ["M9", 55.540, 34.900],
+  ["M9", 67.540, 122.900],
+  ["M9", 67.540, 128.900],
+  ["M9", 67.540, 134.900],
+  ["M9", 61.540, 122.900],
+  ["M9", 61.540, 128.900],
+  ["M9", 61.540, 134.900],
+  ["M9", 55.540, 122.900],
+  ["M9", 55.540, 128.900],
+  ["M9", 55.540, 134.900],
+  ["M9", 67.540, 222.900],
+  ["M9", 67.540, 228.900],
+  ["M9", 67.540, 234.900],
+  ["M9", 61.540, 222.900],
+  ["M9", 61.540, 228.900],
+  ["M9", 61.540, 234.900],
+  ["M9", 55.540, 222.900],
+  ["M9", 55.540, 228.900],
+  ["M9", 55.540, 234.900],
+  ["M9", 115.540, 72.900],
+  ["M9", 115.540, 78.900],
+  ["M9", 115.540, 84.900],
+  ["M9", 109.540, 72.900],
+  ["M9", 109.540, 78.900],
+  ["M9", 109.540, 84.900],
+  ["M9", 115.540, 172.900],
+  ["M9", 115.540, 178.900],
+  ["M9", 115.540, 184.900],
+  ["M9", 109.540, 172.900],
+  ["M9", 109.540, 178.900],
+  ["M9", 109.540, 184.900],
+  ["M9", 115.540, 272.900],
+  ["M9", 115.540, 278.900],
+  ["M9", 115.540, 284.900],
+  ["M9", 109.540, 272.900],
+  ["M9", 109.540, 278.900],
+  ["M9", 109.540, 284.900],
+  ["M9", 169.540, 22.900],
+  ["M9", 169.540, 28.900],
+  ["M9", 169.540, 34.900],
+  ["M9", 163.540, 22.900],
+  ["M9", 163.540, 28.900],
+  ["M9", 163.540, 34.900],
+  ["M9", 157.540, 22.900],
+  ["M9", 157.540, 28.900],
+  ["M9", 157.540, 34.900],
+  ["M9", 169.540, 122.900],
+  ["M9", 169.540, 128.900],
+  ["M9", 169.540, 134.900],
+  ["M9", 163.540, 122.900],
+  ["M9", 163.540, 128.900],
+  ["M9", 163.540, 134.900],
+  ["M9", 157.540, 122.900],
+  ["M9", 157.540, 128.900],
+  ["M9", 157.540, 134.900],
+  ["M9", 169.540, 222.900],
+  ["M9", 169.540, 228.900],
+  ["M9", 169.540, 234.900],
+  ["M9", 163.540, 222.900],
+  ["M9", 163.540, 228.900],
+  ["M9", 163.540, 234.900],
+  ["M9", 157.540, 222.900],
+  ["M9", 157.540, 228.900],
+  ["M9", 157.540, 234.900],
+  ["M9", 217.540, 72.900],
+  ["M9", 217.540, 78.900],
+  ["M9", 217.540, 84.900],
+  ["M9", 211.540, 72.900],
+  ["M9", 211.540, 78.900],
+  ["M9", 211.540, 84.900],
+  ["M9", 205.540, 72.900],
+  ["M9", 205.540, 78.900],
+  ["M9", 205.540, 84.900],
+  ["M9", 217.540, 172.900],
+  ["M9", 217.540, 178.900],
+  ["M9", 217.540, 184.900],
+  ["M9", 211.540, 172.900],
+  ["M9", 211.540, 178.900],
+  ["M9", 211.540, 184.900],
+  ["M9", 205.540, 172.900],
+  ["M9", 205.540, 178.900],
+  ["M9", 205.540, 184.900],
+  ["M9", 217.540, 272.900],
+  ["M9", 217.540, 278.900],
+  ["M9", 217.540, 284.900],
+  ["M9", 211.540, 272.900],
+  ["M9", 211.540, 278.900],
+  ["M9", 211.540, 284.900],
+  ["M9", 205.540, 272.900],
+  ["M9", 205.540, 278.900],
+  ["M9", 205.540, 284.900],
+  ["M9", 265.540, 22.900],
+  ["M9", 265.540, 28.900],
+  ["M9", 265.540, 34.900],
+  ["M9", 259.540, 22.900],
+  ["M9", 259.540, 28.900],
+  ["M9", 259.540, 34.900],
+  ["M9", 265.540, 122.900],
+  ["M9", 265.540, 128.900],
+  ["M9", 265.540, 134.900],
+  ["M9", 259.540, 122.900],
+  ["M9", 259.540, 128.900],
+  ["M9", 259.540, 134.900],
+  ["M9", 265.540, 222.900],
+  ["M9", 265.540, 228.900],
+  ["M9", 265.540, 234.900],
+  ["M9", 259.540, 222.900],
+  ["M9", 259.540, 228.900],
+  ["M9", 259.540, 234.900],
 ]
