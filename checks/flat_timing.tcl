@@ -41,17 +41,18 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_pins -hierarchical -filter "ref_name =~ SDF*" */SE]
 }
 
+# Slacks come in the libraries' unit, ps.
 proc worst {delay args} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
   if {![llength $paths]} {
     return ""
   }
-  return [format %.1f [expr {[get_property [lindex $paths 0] slack] * 1e12}]]
+  return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
 set file [open $result w]
 puts $file [format "%-8s %-3s setup_wns_ps %s hold_wns_ps %s" $mode $corner \
-  [format %.1f [expr {[sta::worst_slack -max] * 1e12}]] [format %.1f [expr {[sta::worst_slack -min] * 1e12}]]]
+  [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]]]
 
 # chain crossings between shift groups
 if {$mode eq "shift"} {
