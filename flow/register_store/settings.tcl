@@ -60,7 +60,9 @@ set macro_clock_lead 1
 set leaf_buffer_distance 15
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10
-set route_hold_margin 20
+# At 20 ps the repair on the global route met 6,539 endpoints and had not ended its first pass after 25
+# minutes. As in the slice, the ECO stage mends what extraction shows.
+set route_hold_margin 8
 
 # routing
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.15 M5 0.1 M6 0.1 M7 0.1}

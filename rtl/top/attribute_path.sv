@@ -31,12 +31,18 @@ module attribute_path (
   logic         start;
   logic         finish;
   logic [1:0]   place_valid_next;
+  logic [1:0]   load;
 
   // write queue of two places, sent in acceptance order
   assign accept = attr_valid & attr_ready;
   assign write_accept = accept ? 2'(1) << write_pointer : 2'b00;
   assign start = !sending & place_valid[read_pointer] & write_clear[read_pointer];
   assign finish = sending & !(|(aw_valid & ~aw_ready));
+
+  // The free place under the write pointer takes the port's row and data on every cycle that the port is
+  // ready, valid or not, so that attr_valid from the east edge does not reach the clock gates of registers
+  // spread over the band.
+  assign load = attr_ready ? 2'(1) << write_pointer : 2'b00;
 
   always_comb begin
     place_valid_next = place_valid | write_accept;
@@ -82,7 +88,7 @@ module attribute_path (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(write_accept[q]),
+      .enable(load[q]),
       .test_enable(scan_en),
       .rst_n(rst_n),
       .gated_clk(gated_clk)

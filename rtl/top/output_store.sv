@@ -131,17 +131,24 @@ module output_store (
 
   logic buffer_clk;
 
+  // The beat buffer is clocked while a row waits or a beat is held, and tile_ready only selects what it takes,
+  // so that the port's ready does not reach the clock gates of registers spread over the band.
   clock_gate u_buffer_gate (
     .clk(clk),
-    .enable(capture | beat_taken),
+    .enable(parked | buffer_valid),
     .test_enable(scan_en),
     .rst_n(rst_n),
     .gated_clk(buffer_clk)
   );
 
   always_ff @(posedge buffer_clk) begin
-    tile_data <= capture ? beat_low : buffer_high;
-    buffer_high <= beat_high;
+    if (capture) begin
+      tile_data <= beat_low;
+      buffer_high <= beat_high;
+    end
+    else if (beat_taken) begin
+      tile_data <= buffer_high;
+    end
   end
 
   always_ff @(posedge clk) begin
