@@ -235,3 +235,63 @@ Second review
      - medium
      - The instruction comes first and reads the old value.
      - ``register_store_tb +test=review``: the same-cycle case, checked against the reference model
+
+Review of the top's floorplan change
+------------------------------------
+
+The top's floorplan changed after its first global route (the output-store macros moved from the
+middle of the band to pairs near its edges, and the band grew from 96 to 108 um). The change was
+reviewed in the same way, against the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The band draws 231 mW at 1.25 times the ``func`` peak on the placed top, 7.8 W/mm\ :sup:`2`,
+       and the cluster with its slices about 5.1 W/mm\ :sup:`2`. The plan's scaling then gives about
+       4% for a grid fed by bumps 50 um apart, and no grid tried came below 3.5% against the top's
+       share of 2.5%.
+     - high
+     - None yet. The specification now says that the split does not hold at the top. The remedies
+       are less clock power in the band's flops or supply metal above M9.
+     - Open: the project's peak script on the final top
+   * - F2
+     - The macro pairs stand at opposite ends of the band, but the tile port is on the west edge,
+       so half of the tile data registers and their clock gate copies lie 200 um and more from
+       ``tile_ready``. After the tree ``tile_ready`` reached a clock gate's enable 133 ps late, and
+       ``attr_valid`` the attribute queue's gates 130 ps late.
+     - high
+     - The attribute queue and the beat buffer gate their clocks on registered state only, and
+       the ports only mark a place valid or select what the buffer takes (an RTL change after
+       freeze, with ``top-cts-2`` as its reason). The port paths then end at data registers.
+     - ``top-cts-3``: -23.1 ps after the tree, on ``tile_ready`` to the beat buffer's data; the
+       sign-off's ``slack`` on the routed top
+   * - F3
+     - Six columns of bumps fit only if the die's first column lands in a window of 8.27 um. A
+       cluster abutted to another at the die's pitch of 274.27 um is shifted by 24.27 um against a
+       50 um bump grid, and then carries 5 columns, 15 bumps a rail instead of 18.
+     - medium
+     - The integration notes state that the bump array is centred on the cluster.
+     - None: the sign-off's sources model the centred array only
+   * - F4
+     - The grid estimate of 1.66% and 1.50% at the workload had the band's M6 at 2.7 um pitch, but
+       the committed grid keeps the band's M6 at 5.4 um to leave M6 to the band's east-west
+       traffic.
+     - medium
+     - The estimate is not quoted for the committed grid. The sign-off's ``ir`` on the routed top
+       gives its figure.
+     - Open: ``signoff run signoff/register_store.toml`` on the routed top
+   * - F5
+     - The rows above and below the macros are 9.58 um from the macro's halo to the band's edge
+       after the macros' M4 alignment, and 7.58 and 8.42 um of rows once the rows within 2 um of
+       the slices are cut, not 10 um. The band's area and share in the specification's sizes
+       were those of the 96 um band.
+     - low
+     - The specification's sizes give the 108 um band and the placed cell count.
+     - ``top-place-3``

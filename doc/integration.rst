@@ -2,7 +2,7 @@ Register store integration notes
 ================================
 
 The register store of one shading cluster is delivered as the hard macro ``register_store``, a
-block in ASAP7, planned at 280 x 296 um, that contains four instances of the hardened partition
+block in ASAP7 of 274.27 x 307.80 um, that contains four instances of the hardened partition
 ``store_slice``.
 It runs at 1066 MHz on ``clk`` with an APB3 completer on ``pclk`` at 100 MHz. The GPU places eight
 such clusters. The ports and registers are specified in the Register store interface document, and
@@ -42,8 +42,8 @@ Pin order
 ---------
 
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply. The middle band of the
-cluster, from y = 100 um to y = 196 um, carries the pins of the west and east edges, so that no
-signal has to cross a slice. The spans below are planned and hold until the top has been placed.
+cluster, from y = 99.9 um to y = 207.9 um, carries the pins of the west and east edges, so that no
+signal has to cross a slice.
 
 .. list-table::
    :header-rows: 1
@@ -52,23 +52,23 @@ signal has to cross a slice. The spans below are planned and hold until the top 
      - span
      - ports, in order
    * - south
-     - x = 3 to 137 um
+     - x = 0.9 to 134.2 um
      - slice 0's bits of ``alu_*`` and ``res_*``
    * - south
-     - x = 143 to 277 um
+     - x = 140.4 to 273.7 um
      - slice 1's bits of ``alu_*`` and ``res_*``
    * - north
-     - x = 3 to 137 um
+     - x = 0.9 to 134.2 um
      - slice 3's bits of ``alu_*`` and ``res_*``
    * - north
-     - x = 143 to 277 um
+     - x = 140.4 to 273.7 um
      - slice 2's bits of ``alu_*`` and ``res_*``
    * - west
-     - y = 100 to 196 um, south to north
+     - y = 99.9 to 207.9 um, south to north
      - ``tile_*``, ``dec_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, the APB signals, ``test_mode``,
        ``scan_en``, the five scan clocks, ``scan_in``, ``scan_out``
    * - east
-     - y = 100 to 196 um
+     - y = 99.9 to 207.9 um
      - ``attr_*``
 
 A slice's ALU pins follow its lanes. From west to east the span holds lane 0, lane 1, the narrow

@@ -300,27 +300,35 @@ M6.
 Top
 ~~~
 
-The top is planned for a slice of 134 x 96 um, which the placed slice fits, and its figures are the
-plan's until the top has been placed. The cluster is 280 x 296 um. The slices form a 2 by 2 array
-around a middle band. Slices 0 and 1 form the lower row, slice 0 to the west, with their ALU ports
-on the cluster's south edge. Slices 3 and 2 form the upper row, slice 3 to the west, mirrored about
-the x axis so that their ALU ports face north and their north edges face the band. Slices in a row
-stand 6 um apart, a plain channel within the limit of 10 um. The slices stand 3 um inside the west
-and east edges.
+The top stands on the frozen slice of 133.33 x 95.31 um. The cluster is 274.27 x 307.80 um. The
+slices form a 2 by 2 array around a middle band. Slices 0 and 1 form the lower row, slice 0 to the
+west, with their ALU ports on the cluster's south edge. Slices 3 and 2 form the upper row, slice 3
+to the west, mirrored about the x axis so that their ALU ports face north and their north edges face
+the band. Slices in a row stand 6.21 um apart, a plain channel within the limit of 10 um, and the
+rows are flush with the west and east edges of the core.
 
-The band is 96 um high and holds the four output-store macros, each next to its slice, the
-scheduler and fetch sequencer in the centre, and the attribute register at the east edge with the
-``attr_`` pins. The decoder, tile write-back, APB, reset, clock and test pins are on the west edge.
-A strip of 4 um along the north and south edges holds the buffers of the ALU ports. The height is
-therefore 4 + 96 + 96 + 96 + 4 = 296 um, and the width 3 + 134 + 6 + 134 + 3 = 280 um. The top
-routes signals to M7, and M8 and M9 carry only the supply.
+The band is 108 um high. The four output-store macros (16.72 x 84 um) stand as two back-to-back
+pairs, the macros of slices 0 and 3 12 um inside the west edge and those of slices 1 and 2 12 um
+inside the east edge. The outer macro of each pair faces its edge and the inner one, mirrored, faces
+the centre. The scheduler and fetch sequencer fill the centre, and the attribute register lies
+towards the east edge with the ``attr_`` pins. The decoder, tile write-back, APB, reset, clock and
+test pins are on the west edge. A strip of 4.05 um along the north and south edges holds the buffers
+of the ALU ports. The top routes signals to M7, and M8 and M9 carry only the supply.
+
+The plan first placed each macro in the band over a lane fifth of its own slice, standing nearly
+the band's full height of 96 um. The band's east-west traffic (the attribute port entering at the
+east edge for every slice, and the scheduler in the centre feeding every lane of every slice) then
+crossed the two inner macros on M6 alone, and the first global route of the top overflowed on
+11,055 edges there. Nets crossing a cut of the band number about 600 to 800 near its edges and
+1,500 to 1,850 in its middle, so the macros moved to the edges, and rows of 10 um above and below
+them carry the rest on M2 and M4. The global route of the placed top then had no overflow.
 
 Power grid
 ----------
 
-Bumps at 50 um pitch cover the whole cluster. All of them are supply bumps, VDD and VSS in a
-checkerboard, so the bumps of each rail are about 71 um apart. Each bump is given to sign-off as
-its pad area on M9.
+Bumps at 50 um pitch cover the whole cluster, 6 x 6 of them with every 16 um pad on the die. All
+of them are supply bumps, VDD and VSS in a checkerboard, so the bumps of each rail are about 71 um
+apart. Each bump is given to sign-off as its pad area on M9.
 
 The top's grid has M9 and M8 as dense meshes over most of each layer, since these layers carry
 nothing else, and M7 straps down to the slices' M6 straps and to the band's own M6 and M5 straps. In
@@ -356,7 +364,12 @@ the pad areas of bumps 50 um apart for each rail, read 1.3% at 1.6 W/mm\ :sup:`2
 about 2.2% at 2.75 W/mm\ :sup:`2`. Here the bumps of a rail are 71 um apart, which would about
 double the drop of the same grid, so M8 and M9 are dense meshes over most of their area rather than
 straps, to hold the top within 2.5%. A block's own grid read 0.2% in the same notes, and a slice is
-given 0.5%. The split is a plan until the peak script has run at both levels.
+given 0.5%.
+
+The split does not hold at the top. On the placed top (run ``top-place-2``) the band draws 231 mW
+at 1.25 times the ``func`` peak, 174 mW of it in the clocks of its 9,465 scan flops, which is about
+7.8 W/mm\ :sup:`2` over the band, three times the density planned. No grid of M7 to M9 fed at the
+bumps reached 2.5% there, and the top's share stays open in the run records.
 
 The binding check is the project's peak script at 1.25 times each peak. In ``func`` every slice
 issues every cycle, every macro is at full access (1.6 mW for a fakeregfile_128x64 and 2.4 mW for a
@@ -425,9 +438,10 @@ The top's own logic, synthesized with the slices and the output-store macros as 
 46,421 cells (run ``top-synth-2``). The largest parts are the 64 in-flight places (about 3,100
 flip-flops), the pool (about 1,600), the attribute write queue (about 1,000) and the eligibility
 compares of the 16 task heads against their four in-flight places (about 8,800 cells), as counted
-in run ``top-synth-1``. The band of 26,880 um\ :sup:`2` holds the 5,618 um\ :sup:`2` of macros and
-the synthesized logic in about 44% of its area before scan, repair and the tree, so the slices need
-not move. No placement of the top has been recorded yet.
+in run ``top-synth-1``. The band of 29,504 um\ :sup:`2` (273.19 x 108 um) holds the 5,618 um\ :sup:`2`
+of macros and the 6,386 um\ :sup:`2` of synthesized logic in 40.7% of its area before scan, repair
+and the tree. Placed with scan and repair (run ``top-place-3``), the top has 51,518 cells of
+7,572 um\ :sup:`2`, over three times the requirement's estimate of 16,000 cells.
 
 Timing budgets
 --------------

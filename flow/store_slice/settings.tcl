@@ -44,6 +44,9 @@ set hold_margin 10
 # A 20 ps margin at global route added 3,100 hold buffers, most of them on shift paths between flops of one
 # clock leaf. The few paths that extraction makes worse than this margin are mended on the routed database.
 set route_hold_margin 8
+# The port budgets count from the port registers' mean clock arrival, and the sign-off holds their spread to
+# 46.9 ps at SS. The ECO moves a port register further than this from the mean to a nearer leaf.
+set eco_port_skew 40
 
 # routing
 # At placement the global router used 43% of M2 and M3 and at most 20% above, so the adjustments leave
