@@ -1,4 +1,8 @@
 # flat timing of the cluster, every mode at SS and FF
+# A bad input is the top's netlist with slice 0's scan inputs tied low, so that no chain crosses from slice 1's
+# shift group into slice 0's:
+#   python3 tests/cases/scan_cut_crossing.py build/register_store/10_final.v build/checks/cases/register_store_cut_crossing.v
+#   make check-flat_timing FLAT_TOP_NETLIST=build/checks/cases/register_store_cut_crossing.v
 FLAT_SLICE_NETLIST ?= build/store_slice/10_final.v
 FLAT_SLICE_SPEF ?= build/store_slice/10_final.spef
 FLAT_TOP_NETLIST ?= build/register_store/10_final.v
