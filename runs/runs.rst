@@ -206,6 +206,17 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 3,632.7
      - slice_grid_and_hold
+   * - ``slice-route-8``
+     - 9007eaa (flow dc11dcc)
+     - ``store_slice``, 4 entries
+     - ECO, GDS, views and SIGNOFF PASS
+     - +7.7 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - slice_eco_skew
    * - ``top-place-2``
      - 9007eaa (flow 551203b)
      - ``register_store``
@@ -228,3 +239,25 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - not run
      - 8,528.5
      - top_first_route
+   * - ``top-place-3``
+     - 9007eaa (flow 9be4294)
+     - ``register_store``
+     - placement
+     - -17.2
+     - -173.8
+     - not run
+     - 0 (estimate, 1 extra iteration)
+     - not run
+     - 7,571.9
+     - top_band_rework
+   * - ``top-cts-2``
+     - 9007eaa (flow 9be4294)
+     - ``register_store``
+     - clock tree
+     - -133.3
+     - -3,139.3
+     - +9.1 (FF)
+     - 0 (global route of the placed top)
+     - not run
+     - 8,151.9
+     - top_band_rework
