@@ -193,14 +193,16 @@ Known limits
   depend on them are estimates.
 - The locked IR-drop limits of the sign-off tool (0.4% for a slice and 2.0% for the top, at the
   workload's power) are upper bounds. The binding check is the project's peak script at 1.25 times
-  peak, which needs a routed slice and has not run yet.
+  peak. The slice reads 0.31% there against its share of 0.5%. The top's share of 2.5% is not met:
+  its band draws about 7.8 W/mm\ :sup:`2` at that power (see the specification, IR-drop split).
+- The sign-off's supply sources are a 6 x 6 array of bumps at 50 um pitch centred on the cluster,
+  each a 16 um pad on M9. A cluster that stands on the package's bump grid with another offset
+  gets five columns, and its drop has not been measured.
 - Paths between ``clk`` and ``pclk`` are bounded to 938 ps and their hold is not checked. Their
   correctness rests on the synchronizers and the four-phase handshakes.
 - In ``shift``, a plain OpenSTA session with ``scan_en`` held at 1 does not propagate the clock
   through the integrated clock gates, so the registers behind them show as unconstrained there. The
   sign-off tool times them. An integrator who times the cluster in ``shift`` with a tool of its own
   should check how it treats the clock gates' test enable.
-- No view has been built yet. The slice has been placed (run ``slice-place-4``), and a routed
-  run of it is in progress. The top has been synthesized but not placed in a recorded run, so its
-  outline and pin spans here are planned values. The run table under ``runs/`` records the measured
-  figures.
+- The slice's views come from run ``slice-route-8`` (SIGNOFF PASS). The run table under ``runs/``
+  records the top's runs and which of its views exist.

@@ -1,5 +1,7 @@
 include = ["signoff/register_store.limits.toml", "signoff/register_store.bumps.toml"]
 design = "designs/register_store.json"
+# The top's layout holds its four slices, about 170,000 cells in all, so every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/register_store/1_synth.v"
