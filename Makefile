@@ -133,8 +133,11 @@ $(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl $(TIMING) $(SETTINGS) $(BUIL
 
 # The kit's fakeram and fakeregfile macros have no layout, so their cells stay empty in the GDS.
 gds: $(BUILD)/10_final.gds
-$(BUILD)/10_final.gds: $(call stamp,flow/stream.py flow/$(LEVEL)/settings.tcl $(BUILD)/10_final.odb)
+# A partition's layout is its own routed GDS, beside its views.
+PARTITION_GDS := $(foreach lef,$(filter %.lef,$(PARTITION_VIEWS)),build/$(basename $(notdir $(lef)))/10_final.gds)
+$(BUILD)/10_final.gds: $(call stamp,flow/stream.py flow/$(LEVEL)/settings.tcl $(BUILD)/10_final.odb $(PARTITION_GDS))
 	klayout -zz -r flow/stream.py -rd design=$(LEVEL) -rd design_def=$(BUILD)/10_final.def -rd gds=$@ \
+	  -rd partition_lefs='$(filter %.lef,$(PARTITION_VIEWS))' -rd partition_gds='$(PARTITION_GDS)' \
 	  -rd allow_empty='fake(ram|regfile)_.*' > $(BUILD)/10_stream.log 2>&1 || { tail -n 20 $(BUILD)/10_stream.log; exit 1; }
 
 # Every Liberty view is written in a session with its own corner alone: with several loaded, each view

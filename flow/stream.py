@@ -14,6 +14,7 @@ options = technology.load_layout_options
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "fake*.lef")))
+lefs += [os.path.abspath(path) for path in partition_lefs.split()]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
@@ -29,6 +30,23 @@ for cell in layout.each_cell():
         cell.clear()
 for stream in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
     layout.read(stream)
+
+# hardened partitions
+# Each partition's cell is left empty as a ghost cell, which the partition's own GDS fills. Every other cell of
+# that GDS is already here by name (the kit's cells and vias) and is skipped.
+partition_options = pya.LoadLayoutOptions()
+partition_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for stream in partition_gds.split():
+    name = os.path.basename(os.path.dirname(os.path.abspath(stream)))
+    cell = layout.cell(name)
+    if cell is None:
+        print(f"error: no instance of partition {name} in the design")
+        sys.exit(1)
+    cell.ghost_cell = True
+    layout.read(stream, partition_options)
+    if cell.is_empty():
+        print(f"error: {stream} did not fill {name}")
+        sys.exit(1)
 
 final = pya.Layout()
 final.dbu = layout.dbu
