@@ -38,7 +38,7 @@ read_sdc constraints/register_store/$mode.sdc
 # behind them go untimed. The constant therefore stays on the flops' scan enables alone.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -hierarchical -filter "ref_name =~ SDF*" */SE]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 }
 
 # Slacks come in the libraries' unit, ps.

@@ -121,7 +121,9 @@ The test controller of the chip must keep these levels:
      - 0
      - one scan clock pulses, the other four and ``clk`` and ``pclk`` low
 
-``test_mode`` is static for a whole test. ``scan_en`` is not timed as a signal, because it is
+``rst_n`` and ``presetn`` stay high in shift and capture, so that the reset synchronizers take
+nothing from the pins while the scan clocks run. ``test_mode`` is static for a whole test.
+``scan_en`` is not timed as a signal, because it is
 constant in each mode, so the tester changes it only while all five scan clocks are low and at
 least one 10 ns period before the next scan clock edge.
 

@@ -17,4 +17,11 @@ foreach corner $corners {
   foreach macro $macros {
     read_liberty -corner $corner $libdir/$macro.lib
   }
+  # Without its views a hardened partition stands untimed: the top's tree balanced the slices' clock pins,
+  # not their registers, and no repair saw a path across a slice's edge.
+  if {[info exists partition_views]} {
+    dict for {partition views} $partition_views {
+      read_liberty -corner $corner $views/${partition}_$corner.lib
+    }
+  }
 }

@@ -92,3 +92,48 @@ reason = "the top's own scan segments are stitched after global placement"
 module = "apb_regs"
 text = ["else if (!acknowledge_synced) begin"]
 reason = "a transfer waits in Pending for the acknowledge of the one before to fall, which falls at most three clk cycles (2.8 ns at the specification's clk) after the request, so it is low by the next pclk edge and Pending never lasts a second cycle"
+
+# clock-domain crossings (Register store specification, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.u_core.acknowledge", "u_reset_control.stretch_active"]
+reason = "the four-phase handshake between pclk and clk: its request and acknowledge, and the stretched core reset into pclk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_control.u_presetn_sync.first_stage"]
+modes = ["func"]
+reason = "presetn is asynchronous at its pin and enters a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_pin_sync.first_stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous at its pin and enters a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn", "rst_n"]
+modes = ["capture"]
+reason = "in capture the tester holds both resets high, so the synchronizers' first stages take no edge from them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_addr", "u_apb_regs.command_data", "u_apb_regs.command_write"]
+to = ["u_apb_regs.u_core.bist_start", "u_apb_regs.u_core.clear_counters", "u_apb_regs.u_core.response_data"]
+reason = "the command registers are held stable from the request until the acknowledge returns, and the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_core.response_data"]
+to = ["u_apb_regs.prdata"]
+reason = "the response is held stable until the request falls, and prdata takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.prdata", "u_apb_regs.scratch"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries the chains' last flops, which have no function in func; the port is timed only in shift"
