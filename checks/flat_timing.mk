@@ -3,6 +3,8 @@
 # shift group into slice 0's:
 #   python3 tests/cases/scan_cut_crossing.py build/register_store/10_final.v build/checks/cases/register_store_cut_crossing.v
 #   make check-flat_timing FLAT_TOP_NETLIST=build/checks/cases/register_store_cut_crossing.v
+# On top-route-1 the shift runs stopped with "no path from scan_clk_s1 to scan_clk_s0", and the check failed
+# with "0 chain crossings timed".
 FLAT_SLICE_NETLIST ?= build/store_slice/10_final.v
 FLAT_SLICE_SPEF ?= build/store_slice/10_final.spef
 FLAT_TOP_NETLIST ?= build/register_store/10_final.v

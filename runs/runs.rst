@@ -261,3 +261,25 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - not run
      - 8,151.9
      - top_band_rework
+   * - ``top-cts-3``
+     - b4f516f
+     - ``register_store``
+     - clock tree
+     - -23.1
+     - -520.2
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 8,390.4
+     - top_band_rework
+   * - ``top-route-1``
+     - b4f516f (flow dc11dcc)
+     - ``register_store``
+     - GDS, sign-off run
+     - -38.2
+     - -463.2
+     - +4.5 (FF)
+     - 0
+     - 0 router markers
+     - 8,403.9
+     - top_band_rework

@@ -108,3 +108,69 @@ slice, and the ECO stage mends what extraction shows.
                                   56,824 cells, 8,402.6 um2
    detailed route (61 minutes)    20,461 -> 3,690 -> 2,872 -> 64 -> 7 -> 6 -> 6 -> 0 violations
                                   652,019 um of wire, nothing on M8 and M9
+   ECO (extracted, every signal     8 hold buffers, 31 drivers widened for slew; 60,423 nets
+   net routed again, 62 minutes)    routed again, 0 router markers
+   final (flow's report, SPEF)      func SS WNS -38.2 ps, TNS -463.2 ps; hold +4.5 ps (FF)
+                                    56,832 cells, 8,403.9 um2; hold buffers 2.70%; SLVT 2.3%
+
+After extraction the worst paths are the fetch sequencer's issue path from ``credit_ok`` through
+20 to 22 logic levels to its clock gate's enable and to ``iss_instr`` (-38.2 ps), one
+``attr_data`` input to its place register (-23.5 ps), and the scheduler's pick into the task
+heads (-14.3 ps).
+
+The database was built on the views of ``slice-route-6``. Its GDS (streamed by the Makefile's
+command, which now merges each partition's own GDS) and the top's sign-off read the slice of
+``slice-route-8``, whose ECO changed only cells inside the slice. Since the top's floorplan stage
+takes the slice's views as inputs, ``make`` would build the top again from its floorplan on them.
+
+Sign-off and the project's checks
+---------------------------------
+
+``signoff run signoff/register_store.toml -j 12 --record`` on ``top-route-1``, with the slice of
+``slice-route-8`` (SIGNOFF PASS) as its hardened block, after a first whole run that failed on
+stale rows of ``signoff/pending`` and on the crossings, which the configuration did not yet list:
+SIGNOFF OPEN.
+
+.. code-block:: text
+
+   passes    lock, size, design, bench, coverage, structure, placement, equiv, gatesim, grid, routing,
+             parasitics, corners, macros, lvs, power, crossings, exceptions, constrained, sdc,
+             mutants, levels, goals (23 checks)
+   fails     slack      setup -478.2 ps at SS in func, u_slice3/cmp_id[2] to u_task_scheduler.eligible[7]
+                        hold -314.6 ps (func SS), -406.4 ps (shift SS), -107.5 ps (capture SS)
+             electrical 56 pins over the slew limit (scan enable at the clock gate copies, 1,134 ps)
+             ir         3.76% on VDD, 2.71% on VSS at the workload against 2.0% (36 bumps)
+             rtl        4,017 of 8,670 registers' next states unmatched; 810 and 279 registers unpaired
+             drc        93 markers of M4.W.3 around (222, 253) um, inside slice 2's outline, in the
+                        174 of 868 windows that the deck sampled
+             clocks     port skew 97.0 ps at SS against 46.9 (581 of 1,715 port registers), clock
+                        slew 69.5 ps at TT against 60 on 4 pins
+
+The slack misses and the flat timing's have one cause. ``flow/corners.tcl``, which every stage after
+placement reads, loaded the macros' views but not the slices', so from the clock tree on the top
+timed nothing across a slice's edge. The tree builder then took each slice's clock pin for a plain
+sink and delayed it with 16 buffers ahead of the slice's clock mux to the top's registers' arrival
+(the mux's output at 627 ps at SS, 450 ps of it in the buffers). Inside the slice the clock takes another
+295 ps (the view's ``max_clock_tree_path``), so the slices' registers are clocked at about 960 ps
+at SS against 483 ps for the top's. Placement, which reads the views through
+``flow/libraries.tcl``, had timed these paths at -2.4 ps. The flow now reads every partition's view
+for each corner in ``flow/corners.tcl``; the top has not been rebuilt with it.
+
+The project's checks on the final netlists (reports in ``runs/checks/``):
+
+.. code-block:: text
+
+   flat_timing        func setup -493.4 ps (SS), hold -327.6 ps (SS) and -225.3 ps (FF)
+                      shift hold -13.4 ps (FF); the chain crossings s3->s2->s1->s0->top hold by
+                      1,654.6, 1,712.0, 1,882.9 and 1,443.4 ps at SS
+                      capture hold -113.4 ps (SS)                                     FAIL
+   shift_simulation   24,717 flops through 16 chains, staggered edges, 0 mismatches   PASS
+   reset_simulation   0 of 30 control bits unknown after reset                        PASS
+   netlist_bist       clean run and two injected faults reported                      PASS
+   channel_width      6.21 um                                                         PASS
+   slvt_share         2.32%                                                           PASS
+   hold_buffer_share  2.70%                                                           PASS
+
+The flat timing script had multiplied slacks by 1e12 as if sta gave seconds, and its shift mode
+filtered pins by a property that pins lack; both were found on this run's inputs and fixed before
+the figures above.

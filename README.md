@@ -8,11 +8,11 @@ memory BIST over its 40 SRAM macros. It is built in ASAP7 for 1066 MHz as a top 
 the 16 pixel lanes. RTL is SystemVerilog; the flow is the project's own Yosys and OpenROAD Tcl,
 driven by make.
 
-![store_slice after placement](doc/store_slice_placed.png)
+![register_store after placement](doc/register_store_placed.png)
 
-*`store_slice` after global and detailed placement (run `slice-place-4`): the temporary-bank
-macro pairs across the upper half, the attribute macro at the west edge, the collectors and
-crossbar below.*
+*`register_store` after placement (run `top-route-1`): the four slices in grey, slices 2 and 3
+mirrored above the band, the output-store macros as pairs near the band's west and east edges,
+and the top's own cells between them (orange flip-flops, blue logic, green buffers, red clock gates).*
 
 ## Documents
 
@@ -28,61 +28,66 @@ crossbar below.*
 ## Targets and results
 
 Every figure names the run that produced it; `runs/runs.rst` lists the runs with their commits.
-The RTL is frozen at commit 9007eaa (see the specification, RTL freeze).
+The RTL was frozen at commit 9007eaa (see the specification, RTL freeze). One change after freeze,
+commit b4f516f, takes the attribute and tile ports off the clock gates' enables, with the top's
+clock-tree run `top-cts-2` as its reason.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| throughput, eight-task mix | at least 0.85 IPC | 0.919 at 4 collector entries | `ipc-sweep-2` | met in RTL simulation |
-| conflict-free stream | at least 0.95 IPC (design review) | 0.996 | `ipc-sweep-2` | met in RTL simulation |
+| throughput, eight-task mix | at least 0.85 IPC | 0.919 at 4 collector entries | `ipc-sweep-2`, sign-off `bench` | met in RTL simulation |
+| conflict-free stream | at least 0.95 IPC (design review) | 0.996 | `ipc-sweep-2`, sign-off `bench` | met in RTL simulation |
 | latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice testbench `+test=latency` | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in `slice-route-6` and in the CI run of commit 551203b | met |
-| slice cells | about 23,000 | 24,488 at synthesis, 27,865 routed | `slice-route-6` | nearest count in the 4 to 8 range |
-| top's own cells | about 16,000 (estimate) | 46,421 at synthesis, 52,702 placed | `top-synth-2`, `top-place-2` | estimate replaced by the measured figure |
-| slice utilization | 56%, fixed at RTL freeze | 56.4% placed, 59.0% routed; die 12,707.3 um2 | `slice-route-6` | met at placement, outline frozen |
-| slice setup and hold, every mode | no violation at SS and FF | +8.2 ps setup at SS, +3.5 ps hold at FF (sign-off) | `slice-route-6` | met |
-| top setup at SS | no violation | -766.6 ps after the clock tree (pclk to clk crossing), -273 ps on the core paths | `top-cts-1` | open |
-| SLVT share | at most 32% of cells | 0.7% (slice) | `slice-route-6` | met at the slice |
-| hold buffers | under 8% of cell area | 4.83% (slice) | `slice-route-6` | met at the slice |
-| channels between slices | at most 10 um | 6.21 um | `top-place-2` | met |
-| static IR drop, slice | 0.4% at the workload (sign-off) | 0.314% on VDD, 0.311% on VSS | `slice-route-6` | met |
-| static IR drop, top | 2.0% at the workload (sign-off) | 2.69% / 3.46% estimated on the placed top | `top-place-2` | open |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in `slice-route-8` and on commit b4f516f | met |
+| slice cells | about 23,000 | 24,488 at synthesis, 27,865 routed | `slice-route-8` | nearest count in the 4 to 8 range |
+| top's own cells | about 16,000 (estimate) | 52,474 placed, 56,832 routed | `top-route-1` | estimate replaced by the measured figure |
+| slice utilization | 56%, fixed at RTL freeze | 56.4% placed, 59.0% routed; die 12,707.3 um2 | `slice-route-8` | met at placement, outline frozen |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +7.7 ps at SS, hold +5.0 ps, port skew 42.6 ps (46.9), slew 288.8 ps (320) | `slice-route-8` | met |
+| top setup and hold, every mode | no violation at SS and FF | setup -478.2 ps at SS, hold -406.4 ps (sign-off): the slices' registers are clocked about 480 ps after the top's | `top-route-1` | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; rtl, ir, drc, slack, clocks, electrical open | `top-route-1` | open |
+| SLVT share | at most 32% of cells | 0.71% (slice), 2.32% (top, final) | `slice-route-8`, `top-route-1` | met |
+| hold buffers | under 8% of cell area | 4.84% (slice), 2.70% (top, final) | `slice-route-8`, `top-route-1` | met |
+| channels between slices | at most 10 um | 6.21 um | `top-route-1` | met |
+| static IR drop, slice | 0.4% at the workload (sign-off) | 0.313% on VDD, 0.310% on VSS | `slice-route-8` | met |
+| static IR drop, top | 2.0% at the workload (sign-off) | 3.76% on VDD, 2.71% on VSS, 6 x 6 bumps | `top-route-1` | open |
 
 The project's own checks (`make check-NAME`, each writing `build/checks/NAME.rpt`; the reports of
-the last run are copied to `runs/checks/`):
+the last run, on `slice-route-8` and `top-route-1`, are copied to `runs/checks/`):
 
 | check | target | result | state |
 | --- | --- | --- | --- |
-| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups | fails: the top has no routed netlist or SPEF, so no mode was timed | open |
-| `shift_simulation` | every chain, staggered edges, final netlist | slice: 3,813 flops in 16 chains, 0 mismatches; top: no final netlist, its clock-tree netlist passes (24,717 flops) | slice met |
-| `reset_simulation` | no control output unknown after reset, Icarus | slice passes; top: not run on a final netlist | slice met |
-| `netlist_bist` | BIST passes on the final netlist and reports injected faults | slice passes; top: not run on a final netlist | slice met |
-| `peak_ir` | 3% at 1.25 times the `func` and `shift` peaks, shared 0.5% slice and 2.5% top | slice 0.31% `func`, 0.05% `shift`; top not run (over 3.5% estimated at its `func` peak) | slice met |
-| `slice_utilization` | 56% of the placed scan netlist | 56.4% | met |
-| `channel_width` | at most 10 um | not run: the top has no final database | open |
-| `slvt_share` | at most 32% | slice 0.7%; top not run | slice met |
-| `hold_buffer_share` | under 8% | slice 4.83%; top not run | slice met |
+| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups | func setup -493.4 ps at SS, hold -327.6 ps; shift hold -13.4 ps at FF; capture hold -113.4 ps; the four crossings between shift groups hold by 1,443 ps or more | open |
+| `shift_simulation` | every chain, staggered edges, final netlist | slice 3,813 flops, top 24,717 flops in 16 chains, 0 mismatches | met |
+| `reset_simulation` | no control output unknown after reset, Icarus | 0 unknown at both levels | met |
+| `netlist_bist` | BIST passes on the final netlist and reports injected faults | clean run and two faults at both levels | met |
+| `peak_ir` | 3% at 1.25 times the `func` and `shift` peaks, shared 0.5% slice and 2.5% top | slice 0.31% `func`, 0.05% `shift`; top 2.63% on VDD and 2.12% on VSS in `func`, 0.36% in `shift` | open at the top |
+| `slice_utilization` | 56% of the placed scan netlist | 56.40% | met |
+| `channel_width` | at most 10 um | 6.21 um | met |
+| `slvt_share` | at most 32% | slice 0.71%, top 2.32% | met |
+| `hold_buffer_share` | under 8% | slice 4.84%, top 2.70% | met |
 
-Each check but `flat_timing` was seen to fail on a bad input, made as its `checks/NAME.mk` describes.
-`flat_timing` has run only without a routed top, and failed there as a check that cannot run must.
+Each check was seen to fail on a bad input, made as its `checks/NAME.mk` describes; `flat_timing`'s,
+a top netlist whose chains no longer cross into slice 0's shift group, stopped with "no path from
+scan_clk_s1 to scan_clk_s0".
 
 ## What is closed and what is open
 
-Closed: the interface, the full-size RTL of both levels (frozen), both testbenches from the
-specification (every run passes, coverage 100%, and the mutant bars are met at both levels), the
-Python model, the constraints of both levels in the three modes, and the slice from RTL to GDS and
-views. In the whole sign-off run of the slice every check passes but two: five pins 12.5 ps over
-the slew limit after the hold ECO, and the skew of 9 port registers (57.4 ps against 46.9).
+Closed: the interface, the full-size RTL of both levels, both testbenches from the specification
+(every run passes, coverage 100%, and the mutant bars are met at both levels), the Python model,
+the constraints of both levels in the three modes, and the slice from RTL to GDS and views with
+SIGNOFF PASS (`slice-route-8`). The top is routed to GDS with its slices merged (`top-route-1`),
+with no router marker. Its whole sign-off run (SIGNOFF OPEN) passes 23 checks, among them equiv,
+gatesim, crossings, grid, lvs, routing, power, sdc, constrained, exceptions, mutants and levels.
 
-Open: the design is not signed off. The top has been placed and given a clock tree
-(`top-cts-1`), without setup repair, and its global route did not converge: 11,055 horizontal
-overflows on M4 and M6 beside the standing output-store macros. So the top has no routed database,
-GDS or sign-off run yet, and its final-netlist checks have not run. Its clock tree leaves the
-scheduler's gated registers 110 ps ahead of the registers that launch into them, `tile_ready`
-feeds a clock gate that is clocked 237 ps early, and in the test modes the `pclk` and `clk` trees
-differ by about 440 ps, whose hold buffers break the `pclk` to `clk` bound. Its power grid misses
-the IR limit in an estimate. The shift simulation of the top's clock-tree netlist passes through
-all 16 chains (24,717 flops). `signoff/pending` lists every open item with its figure, and
-`runs/top_first_route.rst` gives the causes and the next steps.
+Open: the design is not signed off, since the top's sign-off run is SIGNOFF OPEN on rtl, ir, drc,
+slack, clocks and electrical. The top's stages
+after placement read no timing view of the slices, so its clock tree balanced the slices' clock
+pins rather than their registers: in flat timing the slices' registers are clocked about 480 ps
+after the top's, and paths across a slice's edge miss setup by up to 493 ps and hold by up to
+328 ps. The flow now reads the views in every stage; the top has not been rebuilt with it. The
+scan enable reaches the clock gate copies unbuffered (56 slew misses), the top's grid drops 3.76%
+at the workload against 2.0%, and the RTL check does not pair the registers that synthesis merged.
+`signoff/pending` lists every open item with its figure, and `runs/top_band_rework.rst` gives the
+causes.
 
 ## Tools
 
