@@ -32,12 +32,14 @@ for stream in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_2
     layout.read(stream)
 
 # hardened partitions
-# Each partition's cell is left empty as a ghost cell, which the partition's own GDS fills. Every other cell of
-# that GDS is already here by name (the kit's cells and vias) and is skipped.
+# Each partition's cell, named by its GDS's top cell, is left empty as a ghost cell, which that GDS fills.
+# Every other cell of that GDS is already here by name (the kit's cells and vias) and is skipped.
 partition_options = pya.LoadLayoutOptions()
 partition_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for stream in partition_gds.split():
-    name = os.path.basename(os.path.dirname(os.path.abspath(stream)))
+    source = pya.Layout()
+    source.read(stream)
+    name = source.top_cell().name
     cell = layout.cell(name)
     if cell is None:
         print(f"error: no instance of partition {name} in the design")
