@@ -253,18 +253,18 @@ reviewed in the same way, against the requirements and the specification alone.
      - fix
      - test or run
    * - F1
-     - The band draws 231 mW at 1.25 times the ``func`` peak on the placed top, 7.8 W/mm\ :sup:`2`,
+     - The band draws 231 mW at 1.25 times the ``func`` peak on the placed top (``top-place-2``), 7.8 W/mm\ :sup:`2`,
        and the cluster with its slices about 5.1 W/mm\ :sup:`2`. The plan's scaling then gives about
        4% for a grid fed by bumps 50 um apart, and no grid tried came below 3.5% against the top's
        share of 2.5%.
      - high
      - None yet. The specification now says that the split does not hold at the top. The remedies
        are less clock power in the band's flops or supply metal above M9.
-     - Open: the project's peak script on the final top
+     - Open: the project's peak script reads 2.63% on VDD on the routed top (``top-route-1``)
    * - F2
      - The macro pairs stand at opposite ends of the band, but the tile port is on the west edge,
        so half of the tile data registers and their clock gate copies lie 200 um and more from
-       ``tile_ready``. After the tree ``tile_ready`` reached a clock gate's enable 133 ps late, and
+       ``tile_ready``. After the tree (``top-cts-2``) ``tile_ready`` reached a clock gate's enable 133 ps late, and
        ``attr_valid`` the attribute queue's gates 130 ps late.
      - high
      - The attribute queue and the beat buffer gate their clocks on registered state only, and
@@ -280,13 +280,13 @@ reviewed in the same way, against the requirements and the specification alone.
      - The integration notes state that the bump array is centred on the cluster.
      - None: the sign-off's sources model the centred array only
    * - F4
-     - The grid estimate of 1.66% and 1.50% at the workload had the band's M6 at 2.7 um pitch, but
+     - The grid estimate of 1.66% and 1.50% at the workload (on the placed top of ``top-place-2``) had the band's M6 at 2.7 um pitch, but
        the committed grid keeps the band's M6 at 5.4 um to leave M6 to the band's east-west
        traffic.
      - medium
      - The estimate is not quoted for the committed grid. The sign-off's ``ir`` on the routed top
        gives its figure.
-     - Open: ``signoff run signoff/register_store.toml`` on the routed top
+     - Open: the sign-off's ``ir`` reads 3.76% on VDD and 2.71% on VSS on ``top-route-1``
    * - F5
      - The rows above and below the macros are 9.58 um from the macro's halo to the band's edge
        after the macros' M4 alignment, and 7.58 and 8.42 um of rows once the rows within 2 um of

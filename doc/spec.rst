@@ -318,10 +318,11 @@ of the ALU ports. The top routes signals to M7, and M8 and M9 carry only the sup
 The plan first placed each macro in the band over a lane fifth of its own slice, standing nearly
 the band's full height of 96 um. The band's east-west traffic (the attribute port entering at the
 east edge for every slice, and the scheduler in the centre feeding every lane of every slice) then
-crossed the two inner macros on M6 alone, and the first global route of the top overflowed on
-11,055 edges there. Nets crossing a cut of the band number about 600 to 800 near its edges and
-1,500 to 1,850 in its middle, so the macros moved to the edges, and rows of 10 um above and below
-them carry the rest on M2 and M4. The global route of the placed top then had no overflow.
+crossed the two inner macros on M6 alone, and the first global route of the top (run
+``top-cts-1``) overflowed on 11,055 edges there. On the placed top of run ``top-place-2``, nets
+crossing a cut of the band number about 600 to 800 near its edges and 1,500 to 1,850 in its middle,
+so the macros moved to the edges, and rows of 7.6 to 9.6 um above and below them carry the rest on
+M2 and M4. The global route of the placed top (run ``top-place-3``) then had no overflow.
 
 Power grid
 ----------

@@ -34,7 +34,7 @@ macros. The die is 274.27 x 307.80 um (it was 274.27 x 295.92 um).
    M7        617269     3625      0.59%        0
    (1 extra iteration)
 
-Placement ended at -17.2 ps (TNS -173.8 ps) with 51,518 cells.
+Placement (``top-place-3``) ended at -17.2 ps (TNS -173.8 ps) with 51,518 cells.
 
 Clock gates and the APB clock
 -----------------------------
@@ -50,14 +50,14 @@ wires) the 172 gates' groups have mean arrivals from 440.6 to 560.1 ps, against 
 
 In ``shift`` and ``capture`` the APB registers (82) and the core's registers (1,837 free ones)
 share ``scan_clk_top`` through their own muxes. A new step after the tree measures both groups'
-mean arrival at SS in ``shift`` and puts clock buffers behind the earlier mux:
+mean arrival at SS in ``shift`` and puts clock buffers behind the earlier mux (``top-cts-2``):
 
 .. code-block:: text
 
    scan_clk_top   u_clock_mux_pclk.u_mux    82 registers   178.3 ->  532.5 ps  target 536.2 ps  16 buffers
    scan_clk_top   u_clock_mux_top.u_mux   1837 registers   536.2 ->  536.2 ps
 
-Hold repair then added 58 buffers in ``shift`` and 76 in ``capture``, and the ``pclk`` to ``clk``
+In ``top-cts-2`` hold repair then added 58 buffers in ``shift`` and 76 in ``capture``, and the ``pclk`` to ``clk``
 bound in ``func`` holds again.
 
 .. code-block:: text
@@ -153,7 +153,7 @@ sink and delayed it with 16 buffers ahead of the slice's clock mux to the top's 
 (the mux's output at 627 ps at SS, 450 ps of it in the buffers). Inside the slice the clock takes another
 295 ps (the view's ``max_clock_tree_path``), so the slices' registers are clocked at about 960 ps
 at SS against 483 ps for the top's. Placement, which reads the views through
-``flow/libraries.tcl``, had timed these paths at -2.4 ps. The flow now reads every partition's view
+``flow/libraries.tcl``, had timed the whole top at -2.4 ps in ``top-route-1``. The flow now reads every partition's view
 for each corner in ``flow/corners.tcl``; the top has not been rebuilt with it.
 
 The project's checks on the final netlists (reports in ``runs/checks/``):

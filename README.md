@@ -79,7 +79,7 @@ with no router marker. Its whole sign-off run (SIGNOFF OPEN) passes 23 checks, a
 gatesim, crossings, grid, lvs, routing, power, sdc, constrained, exceptions, mutants and levels.
 
 Open: the design is not signed off, since the top's sign-off run is SIGNOFF OPEN on rtl, ir, drc,
-slack, clocks and electrical. The top's stages
+slack, clocks and electrical (`top-route-1`). The top's stages
 after placement read no timing view of the slices, so its clock tree balanced the slices' clock
 pins rather than their registers: in flat timing the slices' registers are clocked about 480 ps
 after the top's, and paths across a slice's edge miss setup by up to 493 ps and hold by up to
