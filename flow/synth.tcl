@@ -34,6 +34,12 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $level
 
+# Memories become flops before the generic passes, which would otherwise join the words of an array that is
+# written all at once into one wide word, named after its first (flight_read[0][100] for flight_read[25][0]), and
+# the flops would no longer carry the names of the RTL's registers.
+yosys proc
+memory_map
+
 # generic synthesis
 synth -top $level -flatten -noabc
 chformal -remove
