@@ -97,12 +97,17 @@ report_modes = for mode in $(MODES); do \
 TIMING := flow/corners.tcl flow/report_timing.tcl flow/report_paths.tcl $(MODE_SDC) \
   constraints/shared.tcl constraints/$(LEVEL)/common.tcl
 
-# The functional repair runs with the tree, then each test mode, then the functional mode again to check
-# that the test modes' hold buffers cost no setup.
+# The functional repair runs with the tree (at a level with partitions, only after the clock delay step),
+# then each test mode, then the functional mode again to check that the test modes' hold buffers cost no setup.
 cts: $(BUILD)/7_cts.odb
-$(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/clock_delay.tcl flow/repair_setup.tcl flow/netlist_checks.tcl flow/repair_timing.tcl $(TIMING) $(SETTINGS) $(BUILD)/6_place.odb)
+# The clock delay step takes each partition's mean clock arrival at SS from beside its views.
+PARTITION_CLOCKS := $(patsubst %_ss.lib,%_ss_clock.txt,$(filter %_ss.lib,$(PARTITION_VIEWS)))
+$(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/clock_delay.tcl flow/repair_setup.tcl flow/netlist_checks.tcl flow/repair_timing.tcl $(TIMING) \
+  $(SETTINGS) $(PARTITION_CLOCKS) $(BUILD)/6_place.odb)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/7_1_cts.log 2>&1
-	MODE=shift INPUT_DB=$(BUILD)/7_1_cts.odb OUTPUT_DB=$(BUILD)/7_1_delay.odb \
+	MODE=func INPUT_DB=$(BUILD)/7_1_cts.odb OUTPUT_DB=$(BUILD)/7_1_func_delay.odb \
+	  $(OPENROAD) flow/clock_delay.tcl > $(BUILD)/7_1_func_delay.log 2>&1
+	MODE=shift INPUT_DB=$(BUILD)/7_1_func_delay.odb OUTPUT_DB=$(BUILD)/7_1_delay.odb \
 	  $(OPENROAD) flow/clock_delay.tcl > $(BUILD)/7_1_delay.log 2>&1
 	MODE=shift INPUT_DB=$(BUILD)/7_1_delay.odb OUTPUT_DB=$(BUILD)/7_2_shift.odb \
 	  $(OPENROAD) flow/repair_timing.tcl > $(BUILD)/7_2_shift.log 2>&1
@@ -148,7 +153,7 @@ views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_
 $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v &: $(call stamp,flow/views.tcl $(SETTINGS) $(BUILD)/10_final.odb)
 	@mkdir -p $(@D)
 	VIEW=abstract $(OPENROAD) flow/views.tcl > $(VIEWS)/abstract.log 2>&1
-$(VIEWS)/$(LEVEL)_%.lib: $(call stamp,flow/views.tcl flow/corners.tcl $(SETTINGS) constraints/$(LEVEL)/views.sdc \
+$(VIEWS)/$(LEVEL)_%.lib $(VIEWS)/$(LEVEL)_%_clock.txt: $(call stamp,flow/views.tcl flow/corners.tcl $(SETTINGS) constraints/$(LEVEL)/views.sdc \
   $(MODE_SDC) constraints/shared.tcl constraints/$(LEVEL)/common.tcl $(BUILD)/10_final.odb)
 	@mkdir -p $(@D)
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(VIEWS)/$*.log 2>&1

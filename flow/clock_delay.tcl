@@ -1,11 +1,13 @@
-# clock delay between the test clock muxes
-# In shift and capture one scan clock reaches a level's registers through several clock muxes, at the top the
-# core clock's and the APB clock's. The APB tree is a few buffers deep and the core's tree several hundred ps,
-# so every path from an APB register to the core would need hold buffers in the test modes, and those buffers
-# then break the bound on the APB-to-core crossing in func. This step measures, at SS in shift, the mean
-# clock arrival of the registers behind each mux, and puts a chain of clock buffers right behind every mux
-# whose registers arrive earlier than the latest group, until the groups' means lie within half a buffer.
-# With one group, as in the slice, the database passes unchanged.
+# clock delay between the clock muxes
+# At the top one clock reaches the registers through several clock muxes: in func the core clock those of the
+# core and of each slice, in the test modes the scan clock those of the core and of the APB registers. The APB
+# tree is a few buffers deep, a slice's pin stands right behind its mux, and the core's tree is several
+# hundred ps deep, so the early groups would need hold buffers on every path into the core, and those buffers
+# then cost setup in func. This step measures, at SS in the mode that it is given, the mean clock arrival of
+# the registers behind each mux, and puts a chain of clock buffers right behind every mux whose registers
+# arrive earlier than the latest group, until the groups' means lie within half a buffer. A hardened partition
+# counts as its registers: its pin's arrival plus the mean arrival inside it, which its timing view's folder
+# gives. With one group, as in the slice, the database passes unchanged.
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
@@ -21,10 +23,9 @@ read_sdc constraints/$level/$::env(MODE).sdc
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# The instance that a register's clock comes from: the first cell up the tree that is neither a buffer, an
-# inverter nor a clock gate, or "port".
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# The instance that a register's clock net comes from: the first cell up the tree that is neither a buffer,
+# an inverter nor a clock gate, or "port".
+proc clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -42,16 +43,31 @@ proc clock_root {inst} {
   }
 }
 
+# mean arrival inside each partition, in ps
+set inner_arrival [dict create]
+if {[info exists partition_views]} {
+  dict for {partition views} $partition_views {
+    set file [open $views/${partition}_ss_clock.txt]
+    dict set inner_arrival $partition [string trim [read $file]]
+    close $file
+  }
+}
+
 # {clock root} -> list of arrivals in ps
 proc group_arrivals {} {
+  global inner_arrival partition_roots
   set groups [dict create]
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[[$inst getMaster] isBlock]} {
-        continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set arrival [expr {[dict get $corners ss] * 1e12}]
+      set master [[[$iterm getInst] getMaster] getName]
+      set root [clock_root [$iterm getNet]]
+      if {[dict exists $inner_arrival $master]} {
+        set arrival [expr {$arrival + [dict get $inner_arrival $master]}]
+        dict set partition_roots $root 1
       }
-      dict lappend groups [list $clock [clock_root $inst]] [expr {[dict get $corners ss] * 1e12}]
+      dict lappend groups [list $clock $root] $arrival
     }
   }
   return $groups
@@ -59,6 +75,11 @@ proc group_arrivals {} {
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set partition_roots [dict create]
+if {![info exists partition_clock_offset]} {
+  set partition_clock_offset 0
 }
 
 # Each new buffer goes right behind the mux, so the chain grows from the mux towards the tree.
@@ -76,8 +97,8 @@ proc add_delay {root count} {
     }
   }
   for {set i 0} {$i < $count} {incr i} {
-    set buffer [odb::dbInst_create $block $buffer_master clock_delay_$added]
-    set net [odb::dbNet_create $block clock_delay_net_$added]
+    set buffer [odb::dbInst_create $block $buffer_master clock_delay_$::env(MODE)_$added]
+    set net [odb::dbNet_create $block clock_delay_net_$::env(MODE)_$added]
     $net setSigType CLOCK
     incr added
     foreach iterm [$output getITerms] {
@@ -93,7 +114,32 @@ proc add_delay {root count} {
   }
 }
 
-set report [open $build/7_cts_clock_delay.txt w]
+# The newest buffer of a chain, right behind the mux, comes out again.
+proc remove_delay {root} {
+  global block
+  set mux [$block findInst $root]
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+set report [open $build/7_cts_clock_delay_$::env(MODE).txt w]
 set groups [group_arrivals]
 set clocks [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]]
 set changed 0
@@ -108,26 +154,140 @@ foreach clock $clocks {
   if {[llength $roots] < 2} {
     continue
   }
-  set target [tcl::mathfunc::max {*}[lmap root $roots {mean [dict get $groups [list $clock $root]]}]]
+  set latest [tcl::mathfunc::max {*}[lmap root $roots {mean [dict get $groups [list $clock $root]]}]]
   foreach root $roots {
+    set target [expr {$latest + ([dict exists $partition_roots $root] ? $partition_clock_offset : 0)}]
     set before [mean [dict get $groups [list $clock $root]]]
     set step 20.0
     set count 0
     set now $before
-    # Up to six rounds. The first adds half the buffers that a guessed step calls for and measures the step;
-    # each later one adds what the measured step calls for.
-    for {set round 0} {$round < 6 && $target - $now > $step / 2} {incr round} {
-      set more [expr {max(1, int(round(($target - $now) / $step * ($round ? 1.0 : 0.5))))}]
+    # Up to eight rounds. The first adds half the buffers that a guessed step calls for and measures the step;
+    # each later one adds the whole buffers that the measured step calls for, so the chain grows from below.
+    for {set round 0} {$round < 8 && $target - $now > $step / 2} {incr round} {
+      set more [expr {max(1, int(($target - $now) / $step * ($round ? 1.0 : 0.5)))}]
       add_delay $root $more
       incr count $more
       set changed 1
       estimate_parasitics -placement
       set last $now
       set now [mean [dict get [group_arrivals] [list $clock $root]]]
-      set step [expr {max(1.0, ($now - $last) / $more)}]
+      # The first buffer behind a mux also takes the pin's load off the mux and gains only a few ps, so a
+      # measured step counts for at least 15 ps, about a buffer's delay at SS.
+      set step [expr {max(15.0, ($now - $last) / $more)}]
+    }
+    # A last buffer that overshoots by more than half a step comes out again.
+    if {$count && $now - $target > $step / 2} {
+      remove_delay $root
+      incr count -1
+      estimate_parasitics -placement
+      set now [mean [dict get [group_arrivals] [list $clock $root]]]
     }
     puts $report [format "%-14s %-40s %5d registers  %7.1f -> %7.1f ps  target %7.1f ps  %2d buffers" $clock \
       $root [llength [dict get $groups [list $clock $root]]] $before $now $target $count]
+  }
+}
+
+# clock gates
+# The tree builder balances gated branches against the free registers coarsely: at SS in func the mean
+# arrivals behind the top's 172 clock gates spread from 476 to 605 ps around the clock's 559 ps, and the beat
+# buffer's registers, which the tile port loads, stood 83 ps early. In func, every gate whose registers arrive
+# more than gate_balance_skew (ps) before the clock's mean gets clock buffers ahead of its clock pin, all gates
+# in each round, until its registers lie within half a buffer of that mean.
+proc gate_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell getName]
+    } elseif {[buffer_cell $cell] || [string match INV* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+# the clock's mean arrival over its registers and {gate -> arrivals}, in ps
+proc gate_arrivals {clock} {
+  set groups [dict create]
+  set all {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set arrival [expr {[dict get $corners ss] * 1e12}]
+    lappend all $arrival
+    set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate ne ""} {
+      dict lappend groups $gate $arrival
+    }
+  }
+  return [list [mean $all] $groups]
+}
+
+proc add_gate_delay {gate count} {
+  global block buffer_master added
+  set inst [$block findInst $gate]
+  set pin [$inst findITerm CLK]
+  for {set i 0} {$i < $count} {incr i} {
+    set input [$pin getNet]
+    set buffer [odb::dbInst_create $block $buffer_master clock_delay_$::env(MODE)_$added]
+    set net [odb::dbNet_create $block clock_delay_net_$::env(MODE)_$added]
+    $net setSigType CLOCK
+    incr added
+    $pin disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+if {$::env(MODE) eq "func" && [info exists gate_balance_skew]} {
+  foreach clock [lmap clock [all_clocks] {sta::get_name $clock}] {
+    lassign [gate_arrivals $clock] target groups
+    set early [dict create]
+    dict for {gate values} $groups {
+      if {$target - [mean $values] > $gate_balance_skew} {
+        dict set early $gate [list [mean $values] [mean $values] 0 20.0 0]
+      }
+    }
+    for {set round 0} {$round < 8} {incr round} {
+      set added_now 0
+      dict for {gate state} $early {
+        lassign $state before now count step more
+        if {$target - $now > $step / 2} {
+          set more [expr {max(1, int(($target - $now) / $step * ($round ? 1.0 : 0.5)))}]
+          add_gate_delay $gate $more
+          dict set early $gate [list $before $now [expr {$count + $more}] $step $more]
+          incr added_now
+        } else {
+          dict set early $gate [list $before $now $count $step 0]
+        }
+      }
+      if {!$added_now} {
+        break
+      }
+      set changed 1
+      estimate_parasitics -placement
+      set groups [lindex [gate_arrivals $clock] 1]
+      dict for {gate state} $early {
+        lassign $state before now count step more
+        if {$more} {
+          set last $now
+          set now [mean [dict get $groups $gate]]
+          set step [expr {max(15.0, ($now - $last) / $more)}]
+          dict set early $gate [list $before $now $count $step 0]
+        }
+      }
+    }
+    dict for {gate state} $early {
+      lassign $state before now count
+      puts $report [format "%-14s %-50s %4d registers  %7.1f -> %7.1f ps  mean %7.1f ps  %2d buffers" $clock $gate \
+        [llength [dict get $groups $gate]] $before $now $target $count]
+    }
   }
 }
 close $report

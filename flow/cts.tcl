@@ -35,6 +35,29 @@ foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
 
+# partition clock muxes
+# The placer left each slice's test clock mux at the west edge beside the scan clock ports, up to 300 um
+# from the slice's clock pin, and neither the tree builder nor the repair buffers a clock net with one sink:
+# the slices' pins saw 130 to 460 ps of wire. Each such mux moves next to its partition's clock pin, where
+# the tree reaches it, and the design repair below buffers the scan clock's net to it.
+if {[info exists partition_views]} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $partition_views [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} {
+        continue
+      }
+      set mux [[[$iterm getNet] getFirstOutput] getInst]
+      lassign [$iterm getAvgXY] found x y
+      $mux setLocation $x $y
+      $mux setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+}
+
 # clock gate copies
 # The tree builder gives each clock gate a subtree of its own and clocks the gate that much earlier than its
 # registers: 200 ps for the 512 registers of one gate in the top's first tree, which the gate's enable then
@@ -115,6 +138,42 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# delay buffers ahead of the test clock muxes
+# At a level with partitions the tree builder balanced the clock muxes on the clock port's net against each
+# other by chains of delay buffers ahead of them (25 before the slices' muxes), which the test clocks bypass,
+# so each slice stood a chain's delay apart between func and capture. Those chains come out, and the clock
+# delay step balances the groups behind the muxes, where both modes share the delay.
+if {[info exists partition_views]} {
+  set delay_buffers {}
+  set nets [list $clock_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $clock_buffer} {
+        lappend nets [[$inst findITerm Y] getNet]
+        if {[string match delaybuf* [$inst getName]]} {
+          lappend delay_buffers $inst
+        }
+      }
+    }
+  }
+  foreach inst $delay_buffers {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "delay buffers ahead of the clock muxes removed: [llength $delay_buffers]"
+}
 
 # leaf buffers
 # The builder leaves a leaf buffer at its branch point, which for an outlying group of registers was
@@ -491,14 +550,24 @@ read_sdc $::env(SDC_FILE)
 set_dont_use [concat $dont_use {SDF* ICG* DFF* *_ASAP7_75t_R}]
 unset_dont_use $hold_buffers
 
-# The new order joins each SI to the previous flop's QN net, which can now span a leaf's whole area.
+# The new order joins each SI to the previous flop's QN net, which can now span a leaf's whole area. The
+# resizer passes over a net that case analysis holds, so the test controls and scan clocks are freed for this
+# repair: held, the test enables of the clock gate copies stayed unbuffered (1.1 ns of slew after routing).
+set test_ports [get_ports -quiet {scan_en test_mode scan_clk_*}]
+unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
 detailed_placement
-estimate_parasitics -placement
-source flow/repair_setup.tcl
-repair_setup
-repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
-detailed_placement
+
+# Until the clock delay step, the partitions' registers stand early by the delay that it adds, so with
+# partitions the timing repair waits for the repair stages behind that step.
+if {![info exists partition_views]} {
+  estimate_parasitics -placement
+  source flow/repair_setup.tcl
+  repair_setup
+  repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+  detailed_placement
+}
 check_placement -verbose
 check_netlist $block
 

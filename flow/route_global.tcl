@@ -27,7 +27,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+# scan_en and test_mode are freed for the design repair, as in placement and the clock tree stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 source flow/repair_setup.tcl
 repair_setup
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization [expr {100 * $max_utilization}]

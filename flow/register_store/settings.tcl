@@ -60,6 +60,14 @@ set macro_clock_lead 1
 set leaf_buffer_distance 15
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10
+# The slices' registers are clocked this much (ps) before the core's mean. At the tree of top-cts-4, with the
+# slices 20 ps after it, the worst path from a slice (a 640 ps clock-to-output, then 510 ps of the scheduler's
+# eligibility logic) missed by 101 ps and the worst into a slice held by 4 ps.
+set partition_clock_offset -45
+# A clock gate whose registers arrive more than this (ps) before the clock's mean gets delay ahead of it.
+set gate_balance_skew 20
+# A port register clocked further than this (ps) from the mean moves to a nearer leaf in the ECO stage.
+set eco_port_skew 40
 # At 20 ps the repair on the global route met 6,539 endpoints and had not ended its first pass after 25
 # minutes. As in the slice, the ECO stage mends what extraction shows.
 set route_hold_margin 8
