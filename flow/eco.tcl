@@ -42,6 +42,8 @@ set_dont_use $eco_dont_use
 unset_dont_use $hold_buffers
 
 # slew repair
+# As at global route, the design's transition limit covers the slices' inputs, which their views leave open.
+set_max_transition 320 [current_design]
 # repair_design stopped here on RSZ-0074, a net that it could not find in the global routes. Instead the
 # driver of each net whose extracted slew comes within eco_slew_margin percent of its limit takes the next
 # wider cell of its own function and threshold voltage, until the slew clears that margin.

@@ -27,6 +27,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+# The slices' timing views set no transition limit on their inputs, so the repair left the nets into them
+# alone (976 ps of slew and 325 ps of wire on a slice's aw_data pin). The design's limit covers them.
+set_max_transition 320 [current_design]
 # scan_en and test_mode are freed for the design repair, as in placement and the clock tree stage.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
