@@ -258,9 +258,12 @@ reviewed in the same way, against the requirements and the specification alone.
        4% for a grid fed by bumps 50 um apart, and no grid tried came below 3.5% against the top's
        share of 2.5%.
      - high
-     - None yet. The specification now says that the split does not hold at the top. The remedies
-       are less clock power in the band's flops or supply metal above M9.
-     - Open: the project's peak script reads 2.63% on VDD on the routed top (``top-route-1``)
+     - Most of the 2.63% that the peak script read on ``top-route-1`` came from the slice's abstract:
+       the drop analysis feeds a block's pin at the centre of each of its shapes, and M6 straps as
+       wide as the slice put its whole current on its middle column. The abstract now draws the
+       straps in pieces of one strap pitch.
+     - ``top-route-2``: the peak script reads 1.04% on VDD and 1.00% on VSS at 1.25 times the
+       ``func`` peak
    * - F2
      - The macro pairs stand at opposite ends of the band, but the tile port is on the west edge,
        so half of the tile data registers and their clock gate copies lie 200 um and more from
@@ -286,7 +289,8 @@ reviewed in the same way, against the requirements and the specification alone.
      - medium
      - The estimate is not quoted for the committed grid. The sign-off's ``ir`` on the routed top
        gives its figure.
-     - Open: the sign-off's ``ir`` reads 3.76% on VDD and 2.71% on VSS on ``top-route-1``
+     - ``top-route-2``: the sign-off's ``ir`` reads 0.83% on VDD and 0.73% on VSS (3.76% and 2.71% on
+       ``top-route-1``, with the slice's strap-long supply pins)
    * - F5
      - The rows above and below the macros are 9.58 um from the macro's halo to the band's edge
        after the macros' M4 alignment, and 7.58 and 8.42 um of rows once the rows within 2 um of

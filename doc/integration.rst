@@ -34,8 +34,12 @@ Those of ``store_slice`` serve the top's own build and a flat timing run of the 
      - the constraints of the modes ``func``, ``shift`` and ``capture``
 
 The slice's Liberty views are written from its functional constraints without a driving cell on the
-inputs, because the timing-model writer would otherwise add the driver's delay to every arc. The
-SRAM macros have only a typical timing view. Their delays are derated by 10% early and late, and
+inputs, because the timing-model writer would otherwise add the driver's delay to every arc. Beside
+each, a one-line file gives the mean clock arrival of the slice's registers at that corner (235.0 ps
+at SS in ``slice-route-9``), which the top's clock tree adds to the arrival at the slice's clock
+pin. The slice's abstract draws each M6 supply strap as pieces of one strap pitch (5.4 um): the drop
+analysis feeds a block's pin at the centre of each of its shapes, and a strap as wide as the slice
+put the slice's whole current on its middle column. The SRAM macros have only a typical timing view. Their delays are derated by 10% early and late, and
 every timing figure that rests on them is an estimate.
 
 Pin order
@@ -195,8 +199,8 @@ Known limits
   depend on them are estimates.
 - The locked IR-drop limits of the sign-off tool (0.4% for a slice and 2.0% for the top, at the
   workload's power) are upper bounds. The binding check is the project's peak script at 1.25 times
-  peak. The slice reads 0.31% there against its share of 0.5% (run ``slice-route-8``). The top reads 2.63% on VDD against
-  its share of 2.5% (run ``top-route-1``), and 3.76% at the workload against the sign-off's 2.0%.
+  peak. The slice reads 0.31% there against its share of 0.5% (run ``slice-route-9``). The top reads 1.04% on VDD against
+  its share of 2.5% (run ``top-route-2``), and the sign-off reads 0.83% at the workload against its 2.0%.
 - The sign-off's supply sources are a 6 x 6 array of bumps at 50 um pitch centred on the cluster,
   each a 16 um pad on M9. A cluster that stands on the package's bump grid with another offset
   gets five columns, and its drop has not been measured.
@@ -206,5 +210,5 @@ Known limits
   through the integrated clock gates, so the registers behind them show as unconstrained there. The
   sign-off tool times them. An integrator who times the cluster in ``shift`` with a tool of its own
   should check how it treats the clock gates' test enable.
-- The slice's views come from run ``slice-route-8`` (SIGNOFF PASS). The run table under ``runs/``
+- The slice's views come from run ``slice-route-9`` (SIGNOFF PASS). The run table under ``runs/``
   records the top's runs and which of its views exist.

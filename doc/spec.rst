@@ -367,11 +367,14 @@ double the drop of the same grid, so M8 and M9 are dense meshes over most of the
 straps, to hold the top within 2.5%. A block's own grid read 0.2% in the same notes, and a slice is
 given 0.5%.
 
-The split does not hold at the top. On the placed top (run ``top-place-2``) the band draws 231 mW
+The band draws more than planned. On the placed top (run ``top-place-2``) it draws 231 mW
 at 1.25 times the ``func`` peak, 174 mW of it in the clocks of its 9,465 scan flops, which is about
 7.8 W/mm\ :sup:`2` over the band, three times the density planned. No grid of M7 to M9 fed at the
-bumps reached 2.5% there. On the routed top with 6 x 6 bumps and M8 and M9 at 2.0 um (run
-``top-route-1``) the peak script reads 2.63% on VDD and 2.12% on VSS, so the top's share stays open.
+bumps reached 2.5% there. On the routed top with 6 x 6 bumps and M8 and M9 at 2.0 um the peak
+script read 2.63% on VDD (run ``top-route-1``), most of it from the slice's abstract, whose
+strap-long supply pins fed each slice's current into the grid on one column. With the pins drawn in
+pieces of one strap pitch it reads 1.04% on VDD and 1.00% on VSS (run ``top-route-2``), within the
+top's share.
 
 The binding check is the project's peak script at 1.25 times each peak. In ``func`` every slice
 issues every cycle, every macro is at full access (1.6 mW for a fakeregfile_128x64 and 2.4 mW for a

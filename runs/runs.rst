@@ -217,6 +217,17 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 3,633.1
      - slice_eco_skew
+   * - ``slice-route-9``
+     - 9007eaa (flow cb5b84c)
+     - ``store_slice``, 4 entries
+     - finish again, GDS, views and SIGNOFF PASS
+     - +7.7 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - top_clock_balance
    * - ``top-place-2``
      - 9007eaa (flow 551203b)
      - ``register_store``
@@ -283,3 +294,36 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 8,403.9
      - top_band_rework
+   * - ``top-place-4``
+     - b4f516f (flow 15a0da5)
+     - ``register_store``
+     - placement
+     - -3.1
+     - -8.5
+     - not run
+     - 0 (estimate, 1 extra iteration)
+     - not run
+     - 7,775.0
+     - top_clock_balance
+   * - ``top-cts-4``
+     - b4f516f (flow 1885f98)
+     - ``register_store``
+     - clock tree
+     - -80.5
+     - -10,467.3
+     - +7.8 (FF)
+     - not run
+     - not run
+     - 8,552.2
+     - top_clock_balance
+   * - ``top-route-2``
+     - b4f516f (flow 1aecf14)
+     - ``register_store``
+     - GDS, sign-off run
+     - -29.9
+     - -1,004.3
+     - +2.6 (FF)
+     - 0
+     - 0 router markers
+     - 8,589.4
+     - top_clock_balance

@@ -10,7 +10,7 @@ driven by make.
 
 ![register_store after placement](doc/register_store_placed.png)
 
-*`register_store` after placement (run `top-route-1`): the four slices in grey, slices 2 and 3
+*`register_store` after placement (run `top-route-2`): the four slices in grey, slices 2 and 3
 mirrored above the band, the output-store macros as pairs near the band's west and east edges,
 and the top's own cells between them (orange flip-flops, blue logic, green buffers, red clock gates).*
 
@@ -37,33 +37,33 @@ clock-tree run `top-cts-2` as its reason.
 | throughput, eight-task mix | at least 0.85 IPC | 0.919 at 4 collector entries | `ipc-sweep-2`, sign-off `bench` | met in RTL simulation |
 | conflict-free stream | at least 0.95 IPC (design review) | 0.996 | `ipc-sweep-2`, sign-off `bench` | met in RTL simulation |
 | latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice testbench `+test=latency` | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in `slice-route-8` and on commit b4f516f | met |
-| slice cells | about 23,000 | 24,488 at synthesis, 27,865 routed | `slice-route-8` | nearest count in the 4 to 8 range |
-| top's own cells | about 16,000 (estimate) | 52,474 placed, 56,832 routed | `top-route-1` | estimate replaced by the measured figure |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in `slice-route-9` and `top-route-2` | met |
+| slice cells | about 23,000 | 24,488 at synthesis, 27,868 routed | `slice-route-9` | nearest count in the 4 to 8 range |
+| top's own cells | about 16,000 (estimate) | 52,312 placed, 58,295 routed | `top-route-2` | estimate replaced by the measured figure |
 | slice utilization | 56%, fixed at RTL freeze | 56.4% placed, 59.0% routed; die 12,707.3 um2 | `slice-route-8` | met at placement, outline frozen |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +7.7 ps at SS, hold +5.0 ps, port skew 42.6 ps (46.9), slew 288.8 ps (320) | `slice-route-8` | met |
-| top setup and hold, every mode | no violation at SS and FF | setup -478.2 ps at SS, hold -406.4 ps (sign-off): the slices' registers are clocked about 480 ps after the top's | `top-route-1` | open |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; rtl, ir, drc, slack, clocks, electrical open | `top-route-1` | open |
-| SLVT share | at most 32% of cells | 0.71% (slice), 2.32% (top, final) | `slice-route-8`, `top-route-1` | met |
-| hold buffers | under 8% of cell area | 4.84% (slice), 2.70% (top, final) | `slice-route-8`, `top-route-1` | met |
-| channels between slices | at most 10 um | 6.21 um | `top-route-1` | met |
-| static IR drop, slice | 0.4% at the workload (sign-off) | 0.313% on VDD, 0.310% on VSS | `slice-route-8` | met |
-| static IR drop, top | 2.0% at the workload (sign-off) | 3.76% on VDD, 2.71% on VSS, 6 x 6 bumps | `top-route-1` | open |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +7.7 ps at SS, hold +5.0 ps, port skew 42.6 ps (46.9), slew 288.8 ps (320) | `slice-route-9` | met |
+| top setup and hold, every mode | no violation at SS and FF | setup -29.9 ps at SS in func; hold met in func and capture, -400.5 ps in shift on the slices' functional inputs (sign-off) | `top-route-2` | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack, clocks and electrical open | `top-route-2` | open |
+| SLVT share | at most 32% of cells | 0.71% (slice), 2.58% (top, final) | `slice-route-9`, `top-route-2` | met |
+| hold buffers | under 8% of cell area | 4.84% (slice), 4.27% (top, final) | `slice-route-9`, `top-route-2` | met |
+| channels between slices | at most 10 um | 6.21 um | `top-route-2` | met |
+| static IR drop, slice | 0.4% at the workload (sign-off) | 0.313% on VDD, 0.310% on VSS | `slice-route-9` | met |
+| static IR drop, top | 2.0% at the workload (sign-off) | 0.83% on VDD, 0.73% on VSS, 6 x 6 bumps | `top-route-2` | met |
 
 The project's own checks (`make check-NAME`, each writing `build/checks/NAME.rpt`; the reports of
-the last run, on `slice-route-8` and `top-route-1`, are copied to `runs/checks/`):
+the last run, on `slice-route-9` and `top-route-2`, are copied to `runs/checks/`):
 
 | check | target | result | state |
 | --- | --- | --- | --- |
-| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups | func setup -493.4 ps at SS, hold -327.6 ps; shift hold -13.4 ps at FF; capture hold -113.4 ps; the four crossings between shift groups hold by 1,443 ps or more | open |
+| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups | func setup -126.7 ps at SS, hold -17.1 ps at SS and -9.4 ps at FF; shift hold +2.6 ps at FF; capture hold -31.8 ps; the four crossings between shift groups hold by 1,473 ps or more | open |
 | `shift_simulation` | every chain, staggered edges, final netlist | slice 3,813 flops, top 24,717 flops in 16 chains, 0 mismatches | met |
 | `reset_simulation` | no control output unknown after reset, Icarus | 0 unknown at both levels | met |
 | `netlist_bist` | BIST passes on the final netlist and reports injected faults | clean run and two faults at both levels | met |
-| `peak_ir` | 3% at 1.25 times the `func` and `shift` peaks, shared 0.5% slice and 2.5% top | slice 0.31% `func`, 0.05% `shift`; top 2.63% on VDD and 2.12% on VSS in `func`, 0.36% in `shift` | open at the top |
+| `peak_ir` | 3% at 1.25 times the `func` and `shift` peaks, shared 0.5% slice and 2.5% top | slice 0.31% `func`, 0.05% `shift`; top 1.04% on VDD and 1.00% on VSS in `func`, 0.16% in `shift` | met |
 | `slice_utilization` | 56% of the placed scan netlist | 56.40% | met |
 | `channel_width` | at most 10 um | 6.21 um | met |
-| `slvt_share` | at most 32% | slice 0.71%, top 2.32% | met |
-| `hold_buffer_share` | under 8% | slice 4.84%, top 2.70% | met |
+| `slvt_share` | at most 32% | slice 0.71%, top 2.58% | met |
+| `hold_buffer_share` | under 8% | slice 4.84%, top 4.27% | met |
 
 Each check was seen to fail on a bad input, made as its `checks/NAME.mk` describes; `flat_timing`'s,
 a top netlist whose chains no longer cross into slice 0's shift group, stopped with "no path from
@@ -74,20 +74,20 @@ scan_clk_s1 to scan_clk_s0".
 Closed: the interface, the full-size RTL of both levels, both testbenches from the specification
 (every run passes, coverage 100%, and the mutant bars are met at both levels), the Python model,
 the constraints of both levels in the three modes, and the slice from RTL to GDS and views with
-SIGNOFF PASS (`slice-route-8`). The top is routed to GDS with its slices merged (`top-route-1`),
-with no router marker. Its whole sign-off run (SIGNOFF OPEN) passes 23 checks, among them equiv,
-gatesim, crossings, grid, lvs, routing, power, sdc, constrained, exceptions, mutants and levels.
+SIGNOFF PASS (`slice-route-9`). The top is routed to GDS with its slices merged (`top-route-2`), with
+no router marker. Its whole sign-off run passes 26 checks, among them rtl, ir, drc, lvs, equiv,
+gatesim, crossings, grid, routing, power, sdc, constrained, exceptions, mutants and levels, and
+every project check but flat timing passes on it.
 
-Open: the design is not signed off, since the top's sign-off run is SIGNOFF OPEN on rtl, ir, drc,
-slack, clocks and electrical (`top-route-1`). The top's stages
-after placement read no timing view of the slices, so its clock tree balanced the slices' clock
-pins rather than their registers: in flat timing the slices' registers are clocked about 480 ps
-after the top's, and paths across a slice's edge miss setup by up to 493 ps and hold by up to
-328 ps. The flow now reads the views in every stage; the top has not been rebuilt with it. The
-scan enable reaches the clock gate copies unbuffered (56 slew misses), the top's grid drops 3.76%
-at the workload against 2.0%, and the RTL check does not pair the registers that synthesis merged.
-`signoff/pending` lists every open item with its figure, and `runs/top_band_rework.rst` gives the
-causes.
+Open: the design is not signed off. The top's sign-off leaves slack, clocks and electrical open
+(`top-route-2`). Setup misses by 29.9 ps at SS on the paths from the slices' `cmp_id` through the
+scheduler's eligibility logic. In `shift` the slices' functional inputs miss hold by up to 400 ps
+against the ideal edge of their slice's scan clock, which reaches no register of the top; flat
+timing of the same layout, which sees the slices' flops behind `scan_en`, holds `shift`. Flat timing
+misses func setup by 126.7 ps (a hold buffer at a slice's input, slowed by the top's wire) and
+func and capture hold by up to 31.8 ps. 23 register clock pins exceed 60 ps of slew at TT, and 36
+pins the 320 ps slew limit. `signoff/pending` lists every open item with its figure, and
+`runs/top_clock_balance.rst` gives the causes.
 
 ## Tools
 
