@@ -125,18 +125,10 @@ proc remove_delay {root} {
   }
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
-      set buffer [$iterm getInst]
+      remove_buffer [$iterm getInst]
+      return
     }
   }
-  set net [[$buffer findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
 }
 
 set report [open $build/7_cts_clock_delay_$::env(MODE).txt w]

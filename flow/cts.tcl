@@ -3,6 +3,7 @@ set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
 set corners $repair_corners
 source flow/corners.tcl
+source flow/netlist_checks.tcl
 read_db $build/6_place.odb
 read_sdc $::env(SDC_FILE)
 
@@ -161,16 +162,7 @@ if {[info exists partition_views]} {
     }
   }
   foreach inst $delay_buffers {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    remove_buffer $inst
   }
   puts "delay buffers ahead of the clock muxes removed: [llength $delay_buffers]"
 }
@@ -360,8 +352,6 @@ close $driver_report
 # keeps its flops, and its flops on one leaf now follow each other: such a shift path shares the clock
 # path up to the leaf buffer and holds without a buffer. Only SI pins and the inputs of the scan_out
 # port buffers move. Every functional net keeps its pins, because a flop's QN feeds logic as well.
-source flow/netlist_checks.tcl
-
 proc next_flop {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {

@@ -108,3 +108,17 @@ proc check_netlist {block} {
   }
   puts "netlist check: one driver a net, port names held, no loop"
 }
+
+# A buffer comes out: its loads move to its input net, and its output net goes with it.
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
