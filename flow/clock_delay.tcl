@@ -88,8 +88,19 @@ if {![info exists clock_delay_buffer]} {
 }
 set buffer_master [[ord::get_db] findMaster $clock_delay_buffer]
 set added 0
-proc add_delay {root count} {
+
+# a new clock buffer and a new clock net for its output, both still unconnected
+proc new_delay_buffer {} {
   global block buffer_master added
+  set buffer [odb::dbInst_create $block $buffer_master clock_delay_$::env(MODE)_$added]
+  set net [odb::dbNet_create $block clock_delay_net_$::env(MODE)_$added]
+  $net setSigType CLOCK
+  incr added
+  return [list $buffer $net]
+}
+
+proc add_delay {root count} {
+  global block
   set mux [$block findInst $root]
   foreach iterm [$mux getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -97,10 +108,7 @@ proc add_delay {root count} {
     }
   }
   for {set i 0} {$i < $count} {incr i} {
-    set buffer [odb::dbInst_create $block $buffer_master clock_delay_$::env(MODE)_$added]
-    set net [odb::dbNet_create $block clock_delay_net_$::env(MODE)_$added]
-    $net setSigType CLOCK
-    incr added
+    lassign [new_delay_buffer] buffer net
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
@@ -219,15 +227,12 @@ proc gate_arrivals {clock} {
 }
 
 proc add_gate_delay {gate count} {
-  global block buffer_master added
+  global block
   set inst [$block findInst $gate]
   set pin [$inst findITerm CLK]
   for {set i 0} {$i < $count} {incr i} {
     set input [$pin getNet]
-    set buffer [odb::dbInst_create $block $buffer_master clock_delay_$::env(MODE)_$added]
-    set net [odb::dbNet_create $block clock_delay_net_$::env(MODE)_$added]
-    $net setSigType CLOCK
-    incr added
+    lassign [new_delay_buffer] buffer net
     $pin disconnect
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
