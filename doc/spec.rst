@@ -487,8 +487,12 @@ Top ports
 
 The first three rows are the requirement's. The APB and test budgets are set here at 40% of the
 period of their clock. In ``shift`` and ``capture`` the functional ports keep their budgets in
-picoseconds, against the scan clock of the group that their registers belong to (``scan_clk_top``
-for the decoder, attribute, tile, APB and reset ports, ``scan_clk_sk`` for slice k's ALU bits).
+picoseconds. In ``capture`` they count from ``scan_clk``. In ``shift`` the tester changes and
+samples every functional pin on the edge of ``scan_clk_top``, and all of them count from it, slice
+k's ALU bits too: while ``scan_en`` is high a slice's functional inputs reach none of its
+registers, and ``scan_clk_sk`` reaches no register of the top from which a budget could count. The
+path from such an input to slice k then crosses from the top's group to slice k's, whose edge
+comes 1.5 ns (k + 1) later.
 
 In ``shift`` the tester drives ``scan_in`` from 1.5 ns to 3.6 ns after the rising edge of
 ``scan_clk_s3``, so the input delay is 1,500 ps at least and 3,600 ps at most against that clock.

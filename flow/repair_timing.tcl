@@ -20,9 +20,9 @@ if {$mode eq "shift"} {
 
 # In shift every flop takes its scan input and the macros' enables are off, so the functional inputs of a
 # partition reach nothing that it captures, but its timing view keeps their hold arcs without that condition.
-# Against the ideal scan clock of a slice's group, which has no register of the top's to measure, those inputs
-# missed hold by about the slice's clock latency, and this repair put 7,443 buffers on them. The flow leaves
-# them out of the hold repair in shift; sign-off times them.
+# The flow leaves them out of the hold repair in shift. Sign-off times them against scan_clk_top, whose edge
+# comes 1.5 ns or more before a slice's. Against the ideal edge of a slice's own scan clock, as the
+# constraints first had them, this repair put 7,443 buffers on them.
 if {$mode eq "shift" && [info exists partition_views]} {
   set partition_inputs {}
   foreach inst [get_cells *] {

@@ -18,7 +18,10 @@ set_case_analysis 0 [get_ports {clk pclk}]
 
 set core_clock scan_clk_top
 set apb_clock scan_clk_top
-set slice_clocks {scan_clk_s0 scan_clk_s1 scan_clk_s2 scan_clk_s3}
+# The tester changes and samples every functional pin on the top group's edge. While scan_en is high a slice's
+# functional inputs reach none of its registers, and a slice's own scan clock reaches no register of the top's
+# from which a budget could count.
+set slice_clocks {scan_clk_top scan_clk_top scan_clk_top scan_clk_top}
 source [file join [file dirname [info script]] common.tcl]
 
 # scan chains
