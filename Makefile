@@ -83,7 +83,8 @@ $(BUILD)/5_scan.odb: $(call stamp,flow/scan_replace.tcl $(SETTINGS) $(BUILD)/4_p
 	$(OPENROAD) flow/scan_replace.tcl > $(BUILD)/5_scan.log 2>&1
 
 place: $(BUILD)/6_place.odb
-$(BUILD)/6_place.odb: $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl $(SETTINGS) $(SDC_FILE) $(BUILD)/5_scan.odb)
+$(BUILD)/6_place.odb: $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl $(SETTINGS) $(SDC_FILE) \
+  $(PARTITION_VIEWS) $(BUILD)/5_scan.odb)
 	$(OPENROAD) flow/place.tcl > $(BUILD)/6_place.log 2>&1
 
 # Each mode is timed in a session of its own, because a session keeps the port budgets of the first SDC
@@ -103,7 +104,7 @@ cts: $(BUILD)/7_cts.odb
 # The clock delay step takes each partition's mean clock arrival at SS from beside its views.
 PARTITION_CLOCKS := $(patsubst %_ss.lib,%_ss_clock.txt,$(filter %_ss.lib,$(PARTITION_VIEWS)))
 $(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/clock_delay.tcl flow/repair_setup.tcl flow/netlist_checks.tcl flow/repair_timing.tcl $(TIMING) \
-  $(SETTINGS) $(PARTITION_CLOCKS) $(BUILD)/6_place.odb)
+  $(SETTINGS) $(PARTITION_VIEWS) $(PARTITION_CLOCKS) $(BUILD)/6_place.odb)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/7_1_cts.log 2>&1
 	MODE=func INPUT_DB=$(BUILD)/7_1_cts.odb OUTPUT_DB=$(BUILD)/7_1_func_delay.odb \
 	  $(OPENROAD) flow/clock_delay.tcl > $(BUILD)/7_1_func_delay.log 2>&1
@@ -118,7 +119,8 @@ $(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/clock_delay.tcl flow/repair_s
 	$(call report_modes,7_cts,placement)
 
 route_global: $(BUILD)/8_route_global.odb
-$(BUILD)/8_route_global.odb: $(call stamp,flow/route_global.tcl flow/repair_setup.tcl $(TIMING) $(SETTINGS) $(BUILD)/7_cts.odb)
+$(BUILD)/8_route_global.odb: $(call stamp,flow/route_global.tcl flow/repair_setup.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
+  $(BUILD)/7_cts.odb)
 	$(OPENROAD) flow/route_global.tcl > $(BUILD)/8_route_global.log 2>&1
 	$(call report_modes,8_route_global,global_routing)
 
@@ -128,11 +130,12 @@ $(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl $(SETTINGS) $(BU
 
 # The last hold misses after extraction are mended on the routed database.
 eco: $(BUILD)/9_eco.odb
-$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl $(TIMING) $(SETTINGS) $(BUILD)/9_route_detail.odb)
+$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
+  $(BUILD)/9_route_detail.odb)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco.log 2>&1
 
 finish: $(BUILD)/10_final.odb
-$(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl $(TIMING) $(SETTINGS) $(BUILD)/9_eco.odb)
+$(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) $(BUILD)/9_eco.odb)
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/10_finish.log 2>&1
 	$(call report_modes,10_final,$(BUILD)/10_final.spef)
 
