@@ -66,20 +66,6 @@ if {[info exists partition_views]} {
 # the longer side of their box until each group holds at most that many, and each further group gets a copy
 # of the gate with the same clock, enable and test enable, placed at the group's centre. Each register keeps
 # the same gating function, and each subtree stays shallow.
-proc split_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
-}
-
 if {[info exists gate_cluster_size]} {
   set gate_report [open $build/7_cts_gate_copies.txt w]
   set gates {}
@@ -101,32 +87,7 @@ if {[info exists gate_cluster_size]} {
       continue
     }
     set groups [split_by_location $sinks $gate_cluster_size]
-    set index 0
-    foreach group $groups {
-      set xs [lmap sink $group {lindex $sink 0}]
-      set ys [lmap sink $group {lindex $sink 1}]
-      set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-      set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-      if {$index == 0} {
-        set copy $gate
-      } else {
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-        foreach pin {CLK ENA SE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        foreach sink $group {
-          set iterm [lindex $sink 2]
-          $iterm disconnect
-          $iterm connect $net
-        }
-      }
-      $copy setLocation [expr {$center_x - [[$copy getMaster] getWidth] / 2}] $center_y
-      $copy setPlacementStatus PLACED
-      incr index
-    }
+    copy_driver $gate GCLK $groups copy CLOCK
     puts $gate_report [format "%-50s %4d registers  %2d gates" [$gate getName] [llength $sinks] [llength $groups]]
   }
   close $gate_report

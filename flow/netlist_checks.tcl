@@ -122,3 +122,54 @@ proc remove_buffer {inst} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
+
+# Sinks {x y iterm} are halved along the longer side of their box until each group holds at most limit.
+proc split_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# A driver keeps the first group of the sinks on its output and stands at that group's centre. Each further
+# group gets a copy of the driver, named with the suffix and the group's number, with the same input nets,
+# on a net of its own of the given signal type, at the group's centre.
+proc copy_driver {inst output groups suffix type} {
+  set block [$inst getBlock]
+  set net [[$inst findITerm $output] getNet]
+  set index 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    if {$index == 0} {
+      set copy $inst
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$suffix$index"]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_$suffix$index"]
+      $copy_net setSigType $type
+      [$copy findITerm $output] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    $copy setLocation [expr {$center_x - [[$copy getMaster] getWidth] / 2}] $center_y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
