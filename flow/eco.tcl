@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
+source flow/netlist_checks.tcl
 set corners $repair_corners
 source flow/corners.tcl
 read_db $build/9_route_detail.odb
@@ -27,12 +28,12 @@ read_sdc $::env(SDC_FILE)
 report_worst_slack -min -digits 1
 
 # edits
-# Only new and resized cells move: every other placed cell is locked around the legalizer.
+# Only new, resized and moved cells move: every other placed cell is locked around the legalizer.
 remove_fillers
 set placed_masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed_masters [$inst getName] [[$inst getMaster] getName]
+    dict set placed_masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 }
 global_route -start_incremental
@@ -99,6 +100,7 @@ proc stronger_master {inst} {
   return $best
 }
 
+set units [$block getDbUnitsPerMicron]
 set resized 0
 for {set round 0} {$round < 3} {incr round} {
   set changed 0
@@ -116,13 +118,197 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# long nets
+# Where even the widest cell of the driver's kind leaves the slew over the margin, the wire is too long for
+# one driver: a net with one distant load gets a repeater halfway along it, and a net with several loads gets
+# a repeater at the centre of each half of them. A clock leaf net whose registers see more than
+# eco_clock_slew (ps) is split by location into groups of at most eco_clock_span (um) of half perimeter,
+# one for its buffer and one for each copy of it, each at its group's centre, so that all keep one depth.
+# At top-route-3, which halved such a net once, a half's buffer still stood up to 88 um from its registers,
+# which saw 72 ps at TT. Each slice input over eco_partition_slew (ps) counts as a long net: the slices'
+# views were written with a sharp edge at their inputs, and flat timing of top-route-2 showed a hold buffer
+# inside slice 3 that took 353 ps behind 350 ps of slew at its aw_data pin. A slice output that drives more
+# than eco_partition_load (fF) gets a repeater at its pin. At top-route-3, which split data nets between
+# their buffer and a copy at each half's centre, the buffer's own driver then drove both halves' wires
+# (777 ps of slew). A level turns all this on with eco_long_nets; the slice, signed off without it, leaves
+# it off.
+if {![info exists eco_repeater]} {
+  set eco_repeater BUFx4f_ASAP7_75t_L
+}
+# A split clock leaf's groups span at most this half perimeter (um).
+if {![info exists eco_clock_span]} {
+  set eco_clock_span 40
+}
+# A load nearer its driver than this (um) has a weak driver rather than a long wire, and gets a wider one.
+if {![info exists eco_repeater_distance]} {
+  set eco_repeater_distance 20
+}
+set long_nets [dict create]
+if {[info exists eco_long_nets] && $eco_long_nets} {
+  foreach inst [slew_drivers $eco_slew_margin] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set long_nets [[$iterm getNet] getName] slew
+      }
+    }
+  }
+}
+if {[info exists eco_long_nets] && $eco_long_nets && [info exists eco_partition_slew]
+    && [info exists partition_views]} {
+  foreach inst [get_cells *] {
+    if {![dict exists $partition_views [get_property $inst ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+      if {![sta::is_clock $pin] && [get_property $pin slew_max] > $eco_partition_slew} {
+        dict set long_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] partition
+      }
+    }
+  }
+}
+if {[info exists eco_long_nets] && $eco_long_nets && [info exists eco_partition_load]
+    && [info exists partition_views]} {
+  foreach inst [get_cells *] {
+    if {![dict exists $partition_views [get_property $inst ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net [get_full_name $net]
+      regexp {Total capacitance:\s+([0-9.]+)} [sta::redirect_string_end] -> load
+      if {$load > $eco_partition_load} {
+        dict set long_nets [[sta::sta_to_db_net $net] getName] output
+      }
+    }
+  }
+}
+if {[info exists eco_long_nets] && $eco_long_nets && [info exists eco_clock_slew]} {
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $eco_clock_slew} {
+      dict set long_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] clock
+    }
+  }
+}
+set long_report [open $build/9_eco_long_nets.txt w]
+set repeaters 0
+set split_nets 0
+dict for {name reason} $long_nets {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "NULL" || ![llength $sinks]} {
+    puts $long_report [format "%-50s %-9s left: no driver of the design's own" $name $reason]
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [lindex $sinks 0] x y
+  set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+  if {$reason eq "output"} {
+    set location [list [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}]]
+    insert_buffer -buffer_cell $eco_repeater -load_pins [get_pins -of_objects [get_nets $name] -filter "direction==input"] \
+      -location $location -buffer_name eco_repeater -net_name eco_repeater
+    puts $long_report [format "%-50s %-9s repeater at the pin, %d sinks" $name $reason [llength $sinks]]
+    incr repeaters
+  } elseif {[llength $sinks] == 1 && $distance < $eco_repeater_distance} {
+    set master ""
+    if {![[[$driver getInst] getMaster] isBlock]} {
+      set master [stronger_master [$driver getInst]]
+    }
+    if {$master eq ""} {
+      puts $long_report [format "%-50s %-9s left: %.1f um from %s, a block or the widest of its kind" \
+        $name $reason $distance [[$driver getInst] getName]]
+    } else {
+      [$driver getInst] swapMaster $master
+      puts $long_report [format "%-50s %-9s driver to %s, %.1f um" $name $reason [$master getName] $distance]
+      incr resized
+    }
+  } elseif {[llength $sinks] == 1} {
+    set location [list [expr {($driver_x + $x) / 2.0 / $units}] [expr {($driver_y + $y) / 2.0 / $units}]]
+    set load [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+    insert_buffer -buffer_cell $eco_repeater -load_pins $load -location $location \
+      -buffer_name eco_repeater -net_name eco_repeater
+    puts $long_report [format "%-50s %-9s repeater at %.1f %.1f" $name $reason {*}$location]
+    incr repeaters
+  } elseif {$reason eq "clock" && [buffer_cell [$driver getInst]]} {
+    set groups [split_by_span $sinks [expr {$eco_clock_span * $units}]]
+    copy_driver [$driver getInst] [[$driver getMTerm] getName] $groups split [$net getSigType]
+    puts $long_report [format "%-50s %-9s split between %s and %d copies, %d sinks" $name $reason \
+      [[$driver getInst] getName] [expr {[llength $groups] - 1}] [llength $sinks]]
+    incr split_nets
+  } elseif {[llength $sinks] > 1} {
+    set sta_pins [dict create]
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+      dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    foreach group [split_by_location $sinks [expr {([llength $sinks] + 1) / 2}]] {
+      set xs [lmap sink $group {lindex $sink 0}]
+      set ys [lmap sink $group {lindex $sink 1}]
+      set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]]
+      set loads [lmap sink $group {dict get $sta_pins [lindex $sink 2]}]
+      insert_buffer -buffer_cell $eco_repeater -load_pins $loads -location $location \
+        -buffer_name eco_repeater -net_name eco_repeater
+      incr repeaters
+    }
+    puts $long_report [format "%-50s %-9s a repeater for each half of its %d sinks" $name $reason [llength $sinks]]
+    incr split_nets
+  } else {
+    puts $long_report [format "%-50s %-9s left: %d sinks behind %s" $name $reason [llength $sinks] \
+      [[[$driver getInst] getMaster] getName]]
+  }
+}
+close $long_report
+
+# test clock ports
+# The tree builder starts clk and pclk with a buffer of its own at the port, but a test clock's port drove
+# its clock muxes directly. Each clock port whose net reaches anything but a buffer gets the clock buffer at
+# the port: the clocks that the mode defines, and the test clocks, which func holds low. All five test clocks
+# of the top get one, so in capture, where one tester clock drives them all, the groups keep their offsets.
+set clock_ports [get_ports -quiet scan_clk_*]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports $source
+  }
+}
+set port_buffers 0
+foreach port $clock_ports {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set direct 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![buffer_cell [$iterm getInst]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    set box [$bterm getBBox]
+    set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
+      -buffer_name eco_port_[$bterm getName] -net_name eco_port_[$bterm getName]]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    incr port_buffers
+  }
+}
+puts "eco: $repeaters repeaters, $split_nets nets split, $port_buffers clock port buffers"
+
 # port register clocks
 # The port budgets count from the registers' mean clock arrival, but the tree builder balances the free
 # registers against the gated branches, and a branch at the far end of a heavily loaded tree net runs late.
 # A port register clocked further than eco_port_skew (ps) from the mean at some corner moves to the nearest
 # leaf net within eco_leaf_distance (um), behind the same clock gates, whose registers lie within
 # eco_port_skew. Its data paths are repaired with the others below.
-source flow/netlist_checks.tcl
 set moved_registers 0
 
 proc clock_root {net} {
@@ -161,7 +347,6 @@ if {[info exists eco_port_skew]} {
   if {![info exists eco_leaf_distance]} {
     set eco_leaf_distance 25
   }
-  set units [$block getDbUnitsPerMicron]
   set clock_sources {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -239,21 +424,36 @@ if {[info exists eco_port_skew]} {
 }
 
 # setup and hold repair
-# A moved register loses the clock lead that its input paths had, so setup is repaired first where
-# registers moved, with a margin for the rerouted clock wire. The hold margin covers the difference
-# between this session's extraction and the sign-off's.
+# Setup is repaired first: a moved register loses the clock lead that its input paths had, and at the top
+# the extracted wires of top-route-2 left 131 endpoints short by up to 30 ps where the global-route repair had
+# stopped; a trial with threshold voltage and size alone left them at -11.6 ps. The hold margin covers the
+# difference between this session's extraction and the sign-off's.
 set eco_setup_margin 5
-set eco_hold_margin 4
-if {$moved_registers} {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 4
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+
+# A partition's timing view gives each output one clock-to-output arc, the late one, which hold is timed by as
+# well. At top-route-2 flat timing measured 325 ps from slice 1's clock pin to its ow_data[8] pin where the
+# slow view gives 378 ps, and the slices' outputs missed hold by up to 17 ps in func and 32 in capture while
+# the views held them. The hold repair derates the partitions' arcs early by eco_partition_early_derate.
+if {[info exists eco_partition_early_derate] && [info exists partition_views]} {
+  set partitions {}
+  foreach inst [get_cells *] {
+    if {[dict exists $partition_views [get_property $inst ref_name]]} {
+      lappend partitions $inst
+    }
+  }
+  set_timing_derate -early -cell_delay $eco_partition_early_derate $partitions
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $max_utilization}]
 
 # legalization
 set locked {}
-dict for {name master} $placed_masters {
+dict for {name placed} $placed_masters {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+  if {$inst ne "NULL" && [list [[$inst getMaster] getName] {*}[$inst getLocation]] eq $placed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -275,7 +475,8 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $resized resized, $moved_registers registers moved, $rerouted nets routed again"
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $resized resized, $repeaters repeaters,\
+  $split_nets nets split, $moved_registers registers moved, $rerouted nets routed again"
 
 detailed_route \
   -output_drc $build/9_eco_drc.rpt \

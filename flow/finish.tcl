@@ -5,6 +5,19 @@ set corners $repair_corners
 source flow/corners.tcl
 read_db $build/9_eco.odb
 
+# net names
+# Nets and instances share one name space in Verilog. The ECO's insert_buffer numbers a buffer and its output
+# net from one counter, so with one base name a repeater and its net took one name (eco_repeater17108), which
+# the written netlist declared as both and no netlist reader took. Such a net takes the suffix _net.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # macro supply vias
 # A power via onto a macro's M4 supply bar fills the bar's height, 96 nm, four times M4's minimum width, which
 # rule M4.W.3 forbids. The macros draw no layout for it to merge with, so in the top's GDS each such via stood

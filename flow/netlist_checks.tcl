@@ -173,3 +173,19 @@ proc copy_driver {inst output groups suffix type} {
     incr index
   }
 }
+
+# Sinks {x y iterm} are halved along the longer side of their box until each group's box has a half
+# perimeter of at most span, in database units.
+proc split_by_span {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_by_span [lrange $sorted $half end] $span]]
+}

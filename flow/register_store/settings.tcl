@@ -68,6 +68,22 @@ set partition_clock_offset -45
 set gate_balance_skew 20
 # A port register clocked further than this (ps) from the mean moves to a nearer leaf in the ECO stage.
 set eco_port_skew 40
+# The ECO stage gives a repeater or a second driver to each net whose slew no wider driver mends, to each
+# slice input over eco_partition_slew (ps), and to each clock leaf net whose registers see more than
+# eco_clock_slew (ps), both at SS: top-route-2's worst clock pin had 97.7 ps at SS where sign-off found 87.4
+# at TT, against its 60.
+set eco_long_nets 1
+set eco_partition_slew 150
+set eco_clock_slew 60
+# A slice output that drives more than this (fF), the load of the slice's own budgets, gets a repeater at the
+# pin: at top-route-3 slice 0's cmp_id[1] drove 22.4 fF, and the view's clock-to-output grows by 2 ps a fF.
+set eco_partition_load 10
+# The ECO's hold repair derates the slices' arcs early to this. Flat timing of top-route-2 measured 325 ps from
+# slice 1's clock pin to its ow_data[8] pin where the slow view gives 378 (0.86), and the slices' outputs held
+# 15 ps worse in capture than in func, which the func repair covers by 0.04 more.
+set eco_partition_early_derate 0.82
+# Flat timing of top-route-2 found a hold 12 ps worse than sign-off's on a register to macro path of the top.
+set eco_hold_margin 10
 # At 20 ps the repair on the global route met 6,539 endpoints and had not ended its first pass after 25
 # minutes. As in the slice, the ECO stage mends what extraction shows.
 set route_hold_margin 8
