@@ -200,7 +200,7 @@ Known limits
 - The locked IR-drop limits of the sign-off tool (0.4% for a slice and 2.0% for the top, at the
   workload's power) are upper bounds. The binding check is the project's peak script at 1.25 times
   peak. The slice reads 0.31% there against its share of 0.5% (run ``slice-route-9``). The top reads 1.04% on VDD against
-  its share of 2.5% (run ``top-route-2``), and the sign-off reads 0.83% at the workload against its 2.0%.
+  its share of 2.5% (runs ``top-route-2`` and ``top-route-4``), and the sign-off reads 0.83% at the workload against its 2.0%.
 - The sign-off's supply sources are a 6 x 6 array of bumps at 50 um pitch centred on the cluster,
   each a 16 um pad on M9. A cluster that stands on the package's bump grid with another offset
   gets five columns, and its drop has not been measured.

@@ -327,3 +327,25 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 8,589.4
      - top_clock_balance
+   * - ``top-route-3``
+     - b4f516f (flow: the ECO stage's first form, not committed)
+     - ``register_store``
+     - GDS (ECO on ``top-route-2``'s detailed route)
+     - -23.7
+     - -263.4
+     - -3.0 (FF)
+     - 0 (``top-route-2``'s global route)
+     - 0 router markers
+     - n/a
+     - top_eco_rework
+   * - ``top-route-4``
+     - b4f516f (flow ed7f26e)
+     - ``register_store``
+     - GDS, sign-off run
+     - -15.6
+     - -356.6
+     - -4.2 (FF)
+     - 0 (``top-route-2``'s global route)
+     - 0 router markers
+     - 8,709.1
+     - top_eco_rework

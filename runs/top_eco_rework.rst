@@ -74,10 +74,41 @@ buffers, which the stage had locked.
 the centre of each half of a long net's loads (98 nets), halfway along each long single-load net
 (437), the three clock leaf nets split into groups of at most 40 um of half perimeter (four
 groups each), 175 hold buffers. 1,019 cells added, 126 resized; detailed route 0 violations.
-Flow report at SS in ``func``: setup -11.7 ps (TNS -209.6 ps), hold at FF -4.2 ps in ``func`` and
-``shift``, -9.9 ps in ``capture``; 7 repeater inputs over 320 ps of slew (422.6 ps the worst). No
-register clock pin over 55 ps at TT. 59,314 cells, hold buffers 4.42% of cell area, SLVT 2.66%.
+59,314 cells, hold buffers 4.42% of cell area, SLVT 2.66%.
 
-The first netlist written from ``top-route-4`` gave 800 of its nets the names of their own repeaters:
+The first finish of ``top-route-4`` gave 800 nets the names of their own repeaters:
 ``insert_buffer`` numbers a buffer and its net from one counter. Sign-off's netlist reader stopped
-on the first. The finish stage now renames such nets.
+on the first, and the parasitics of those nets were lost on the way (that finish's report read
+-11.7 ps of setup). The finish stage now renames such nets. Its report at SS in ``func``: setup
+-15.6 ps (TNS -356.6 ps), hold at FF -4.2 ps in every mode; 7 repeater inputs over 320 ps of slew
+(422.6 ps the worst). No register clock pin over 55 ps at TT.
+
+Sign-off and the project's checks on ``top-route-4``
+----------------------------------------------------
+
+Whole sign-off run (``signoff run signoff/register_store.toml -j 10 --record``, 35 minutes): SIGNOFF
+OPEN, 27 checks pass, slack and electrical open.
+
+- slack: setup -15.6 ps at SS in ``func`` (``u_slice0/cmp_id[3]`` to
+  ``u_task_scheduler.eligible[7]``, 63 endpoints, 366 ps in all); hold -4.2 ps at FF in every mode
+  at one endpoint, the scan input of ``u_output_store.tile_data[234]``, a register of a split clock
+  leaf; ``shift`` hold otherwise met.
+- electrical: 7 pins over 320 ps at SS, all inputs of repeaters at the slices' ``iss_instr`` pins,
+  whose drivers (BUFx2 to BUFx4) stand 130 to 237 um away: a net of two slice pins got a repeater at
+  each pin, and its driver still drives both wires. The port-buffer item passes.
+- clocks passes: clock-pin slew 48.9 ps at TT at most (60), port skew 35.8 ps (46.9).
+- ir 0.83% on VDD and 0.73% on VSS, drc, lvs, rtl, equiv, gatesim and the rest pass.
+
+The project's checks on the final netlists of ``slice-route-9`` and ``top-route-4``: every one passes
+but flat timing. Flat timing: ``func`` setup -70.5 ps at SS (``u_attribute_path.read_pointer`` to
+slice 3's ``write_value[22]``: 155 ps in the ECO's repeater, then 180 and 76 ps in two hold buffers
+inside the slice), hold -4.2 ps at FF in ``shift`` (the endpoint above), and at input ports -1.7 to
+-17.0 ps (``tile_ready``, ``dec_instr``, ``pwdata``), whose budgets count in flat timing from a mean
+that includes the slices' registers, about 100 ps early. Against ``top-route-2``: setup -126.7 ->
+-70.5 ps, capture hold -31.8 -> -17.0 ps.
+
+Open after this run: the top's setup between the slices and the scheduler (the slices' clock offset
+trades the ``cmp_id`` paths against the ``alu_ready`` inputs: in a timing session of ``top-route-3``
+with repeaters at the slices' outputs, one more clock buffer ahead of each slice took ``alu_ready``
+from -12.4 to +8.3 ps and the worst ``cmp_id`` path from -4.4 to -27.6 ps), the one hold endpoint,
+the repeaters behind far drivers, and the views' clock-to-output for hold.
