@@ -107,9 +107,9 @@ Review of the plan
        reset.
      - medium
      - The ``clock_gate`` wrapper opens while its domain's reset is asserted.
-     - ``store_slice_tb +test=reset`` and ``register_store_tb +test=reset_core``. Not run yet: the
-       four-state reset simulation and the gate-level runs of the testbenches from random starts
-       (``signoff run signoff/register_store.toml --only gatesim``).
+     - ``store_slice_tb +test=reset`` and ``register_store_tb +test=reset_core``. The four-state
+       reset simulation passes on the final netlists of ``slice-route-9`` and ``top-route-4``, and
+       sign-off's ``gatesim`` passes in both levels' whole runs.
    * - 9
      - The plan gave the top 2.25% of IR drop, while the ASAP7 figures scaled to 2.5 to
        3 W/mm\ :sup:`2` need about that much with pad-area sources. Dividing the limit by 1.25
@@ -120,10 +120,9 @@ Review of the plan
        given as pad areas and checkerboard bumps 71 um apart for each rail. The locked limits (0.4%
        and 2.0%) are upper bounds, tightened by the measured ratio of workload to peak power once
        the peak script has run.
-     - Not run yet: the peak IR script at both levels in ``func`` and ``shift`` at 1.25 times peak,
-       and ``signoff run signoff/store_slice.toml --only ir`` and
-       ``signoff run signoff/register_store.toml --only ir``. A routed run of the slice at 4
-       entries is in progress, and the top has not been placed.
+     - The peak IR script at 1.25 times peak reads 0.31% in the slice (``slice-route-9``) and 1.04%
+       on VDD in the top (``top-route-4``), and sign-off's ``ir`` passes at both levels (0.313% and
+       0.83% at the workload).
    * - 10
      - Hold buffers on the 1,290 macro input pins of a slice, about five a pin as seen on ASAP7
        fakerams, take 10 to 14% of the cell area against the limit of 8%, and push utilization to
@@ -135,16 +134,18 @@ Review of the plan
      - Not yet met. In the first routed slice (``slice-route-2``) hold buffers took 5.06% of the
        cell area at 58.4% utilization. After the chain order was fixed (``slice-route-3``) they took
        12.45% at 61.6%, above the limit. The macros' clock pins also arrive after their registers,
-       not ahead, in both runs. The project's hold-buffer and utilization scripts have not run.
+       not ahead, in both runs. Later runs met it: hold buffers take 4.84% of the slice's cell area
+       (``slice-route-9``) and 4.42% of the top's (``top-route-4``), and the slice's outline is set
+       at 56.4% of the placed scan netlist (the project's scripts).
    * - 11
      - A ``dec_ready`` that depended on the incoming instruction's task had a path from input to
        output of 158 ps against the 375 ps budgets at both ends.
      - medium
      - ``dec_ready`` is registered and independent of the task (finding 3). The ``dec_`` port is
        also registered, so no path runs from ``dec_instr`` into the pool.
-     - Synthesis ``top-synth-2`` shows no ``dec_`` path among the worst. Not run yet:
-       ``signoff run signoff/register_store.toml --only timing``, mode ``func`` at SS, which needs a
-       routed top.
+     - Synthesis ``top-synth-2`` shows no ``dec_`` path among the worst. Sign-off's timing of
+       ``top-route-4`` has no ``dec_`` path among its misses. Flat timing misses hold by 5.6 ps at
+       FF from ``dec_instr[53]``, counted from a mean that there includes the slices' registers.
    * - 12
      - The top's own structures exceed the estimate of 16,000 cells. The port buffers alone are
        about 3,400 cells, and the queues, in-flight table and comparators bring at least 24,000.
@@ -159,15 +160,16 @@ Review of the plan
      - medium
      - The project writes its own models of both macros, with the LEF's pin names.
      - ``register_store_tb +test=bist``, ``register_store_tb +test=bist_fault`` with a stuck bit
-       in slice 2 and in the output store, and ``store_slice_tb +test=bist``. Not run yet: the
-       macro views check of ``signoff run`` at both levels.
+       in slice 2 and in the output store, and ``store_slice_tb +test=bist``. Sign-off's ``macros``
+       check passes at both levels (``slice-route-9``, ``top-route-4``).
    * - 14
      - The staggered shift order was worked through every crossing between groups and holds: each
        chain crosses from a later shift edge to an earlier one.
      - none
      - No change.
-     - Not run yet: the staggered scan-shift simulation through every chain, and
-       ``signoff run signoff/register_store.toml --only timing`` in ``shift`` at SS and FF.
+     - The staggered shift simulation passes through every chain of ``top-route-4`` (24,717
+       flops). Flat timing holds the four crossings by 1,483 ps or more; sign-off's ``shift`` hold
+       misses by 4.2 ps at FF at one register of a split clock leaf, as in every mode.
 
 Second review
 -------------
@@ -199,8 +201,9 @@ Second review
      - The pattern rule pulses one group at a time. The capture constraints still time the five
        scan clock ports as one clock, which also covers a pulse of every group together.
      - The pattern rule stands in the specification, section Test and scan, and in the integration
-       notes. Not run yet: its timing check, hold in ``capture`` at SS and FF with the groups
-       clocked apart, on the routed top.
+       notes. Sign-off times ``capture`` with the five as one clock (``top-route-4``: hold -4.2 ps
+       at FF at one endpoint, as in every mode). Not run yet: hold in ``capture`` with the groups
+       clocked apart.
    * - S3
      - With one tile bit, tile 0 still draining, tile 1 closed and waiting, and tile 2 open gave
        tiles 0 and 2 the same bit. An output write of tile 2 to a row that tile 0's drain had not
