@@ -18,25 +18,6 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# In shift every flop takes its scan input and the macros' enables are off, so the functional inputs of a
-# partition reach nothing that it captures, but its timing view keeps their hold arcs without that condition.
-# The flow leaves them out of the hold repair in shift. Sign-off times them against scan_clk_top, whose edge
-# comes 1.5 ns or more before a slice's. Against the ideal edge of a slice's own scan clock, as the
-# constraints first had them, this repair put 7,443 buffers on them.
-if {$mode eq "shift" && [info exists partition_views]} {
-  set partition_inputs {}
-  foreach inst [get_cells *] {
-    if {[dict exists $partition_views [get_property $inst ref_name]]} {
-      foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
-        if {![string match *scan_in* [get_full_name $pin]] && ![sta::is_clock $pin]} {
-          lappend partition_inputs $pin
-        }
-      }
-    }
-  }
-  set_false_path -hold -to $partition_inputs
-}
-
 set_dont_use [concat $dont_use {SDF* ICG* DFF* *_ASAP7_75t_R}]
 unset_dont_use $hold_buffers
 estimate_parasitics -placement

@@ -26,6 +26,10 @@ through sign-off's timing checks on ``top-route-2``:
   none of its registers while ``scan_en`` is high, and the path from such an input to slice k now
   crosses to a group whose edge comes 1.5 ns (k + 1) later. This is the committed form.
 
+The flow had left the slices' functional inputs out of its hold repair in ``shift`` (it put 7,443
+buffers on them against the ideal edge). With the new budgets the repair in ``shift``, run on the tree
+of ``top-route-2`` without that exclusion, came out byte for byte the same, and the exclusion is gone.
+
 What flat timing and the views showed
 -------------------------------------
 
