@@ -27,6 +27,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_worst_slack -min -digits 1
 
+# the instances of hardened partitions, whose views the settings name
+set partitions {}
+if {[info exists partition_views]} {
+  foreach inst [get_cells *] {
+    if {[dict exists $partition_views [get_property $inst ref_name]]} {
+      lappend partitions $inst
+    }
+  }
+}
+
 # edits
 # Only new, resized and moved cells move: every other placed cell is locked around the legalizer.
 remove_fillers
@@ -153,12 +163,8 @@ if {[info exists eco_long_nets] && $eco_long_nets} {
     }
   }
 }
-if {[info exists eco_long_nets] && $eco_long_nets && [info exists eco_partition_slew]
-    && [info exists partition_views]} {
-  foreach inst [get_cells *] {
-    if {![dict exists $partition_views [get_property $inst ref_name]]} {
-      continue
-    }
+if {[info exists eco_long_nets] && $eco_long_nets && [info exists eco_partition_slew]} {
+  foreach inst $partitions {
     foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
       if {![sta::is_clock $pin] && [get_property $pin slew_max] > $eco_partition_slew} {
         dict set long_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] partition
@@ -166,12 +172,8 @@ if {[info exists eco_long_nets] && $eco_long_nets && [info exists eco_partition_
     }
   }
 }
-if {[info exists eco_long_nets] && $eco_long_nets && [info exists eco_partition_load]
-    && [info exists partition_views]} {
-  foreach inst [get_cells *] {
-    if {![dict exists $partition_views [get_property $inst ref_name]]} {
-      continue
-    }
+if {[info exists eco_long_nets] && $eco_long_nets && [info exists eco_partition_load]} {
+  foreach inst $partitions {
     foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} {
@@ -240,7 +242,7 @@ dict for {name reason} $long_nets {
     puts $long_report [format "%-50s %-9s repeater at %.1f %.1f" $name $reason {*}$location]
     incr repeaters
   } elseif {$reason eq "clock" && [buffer_cell [$driver getInst]]} {
-    set groups [split_by_span $sinks [expr {$eco_clock_span * $units}]]
+    set groups [split_by_location $sinks [llength $sinks] [expr {$eco_clock_span * $units}]]
     copy_driver [$driver getInst] [[$driver getMTerm] getName] $groups split [$net getSigType]
     puts $long_report [format "%-50s %-9s split between %s and %d copies, %d sinks" $name $reason \
       [[$driver getInst] getName] [expr {[llength $groups] - 1}] [llength $sinks]]
@@ -438,13 +440,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utiliz
 # well. At top-route-2 flat timing measured 325 ps from slice 1's clock pin to its ow_data[8] pin where the
 # slow view gives 378 ps, and the slices' outputs missed hold by up to 17 ps in func and 32 in capture while
 # the views held them. The hold repair derates the partitions' arcs early by eco_partition_early_derate.
-if {[info exists eco_partition_early_derate] && [info exists partition_views]} {
-  set partitions {}
-  foreach inst [get_cells *] {
-    if {[dict exists $partition_views [get_property $inst ref_name]]} {
-      lappend partitions $inst
-    }
-  }
+if {[info exists eco_partition_early_derate] && [llength $partitions]} {
   set_timing_derate -early -cell_delay $eco_partition_early_derate $partitions
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $max_utilization}]

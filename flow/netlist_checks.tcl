@@ -123,19 +123,20 @@ proc remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-# Sinks {x y iterm} are halved along the longer side of their box until each group holds at most limit.
-proc split_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Sinks {x y iterm} are halved along the longer side of their box until each group holds at most limit and,
+# where a span is given, has a box of at most that half perimeter, in database units.
+proc split_by_location {sinks limit {span ""}} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $sinks]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && ($span eq "" || $width + $height <= $span))} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
 # A driver keeps the first group of the sinks on its output and stands at that group's centre. Each further
@@ -172,20 +173,4 @@ proc copy_driver {inst output groups suffix type} {
     $copy setPlacementStatus PLACED
     incr index
   }
-}
-
-# Sinks {x y iterm} are halved along the longer side of their box until each group's box has a half
-# perimeter of at most span, in database units.
-proc split_by_span {sinks span} {
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= 1 || $width + $height <= $span} {
-    return [list $sinks]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [split_by_span [lrange $sorted $half end] $span]]
 }
