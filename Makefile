@@ -128,15 +128,20 @@ route_detail: $(BUILD)/9_route_detail.odb
 $(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl $(SETTINGS) $(BUILD)/8_route_global.odb)
 	$(OPENROAD) flow/route_detail.tcl > $(BUILD)/9_route_detail.log 2>&1
 
-# The last hold misses after extraction are mended on the routed database.
-eco: $(BUILD)/9_eco.odb
-$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
+# The last misses after extraction are mended on the routed database. The top takes a second round, on the
+# first one's routed result, whose repairs see the extracted wires of the first one's repeaters.
+ECO_DB := $(if $(filter register_store,$(LEVEL)),$(BUILD)/9_eco_2.odb,$(BUILD)/9_eco.odb)
+eco: $(ECO_DB)
+$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
   $(BUILD)/9_route_detail.odb)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco.log 2>&1
+$(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
+  $(BUILD)/9_eco.odb)
+	INPUT_DB=$(BUILD)/9_eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco_2.log 2>&1
 
 finish: $(BUILD)/10_final.odb
-$(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) $(BUILD)/9_eco.odb)
-	$(OPENROAD) flow/finish.tcl > $(BUILD)/10_finish.log 2>&1
+$(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) $(ECO_DB))
+	INPUT_DB=$(ECO_DB) $(OPENROAD) flow/finish.tcl > $(BUILD)/10_finish.log 2>&1
 	$(call report_modes,10_final,$(BUILD)/10_final.spef)
 
 # The kit's fakeram and fakeregfile macros have no layout, so their cells stay empty in the GDS.

@@ -2,9 +2,22 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
 source flow/netlist_checks.tcl
+source flow/net_names.tcl
 set corners $repair_corners
 source flow/corners.tcl
-read_db $build/9_route_detail.odb
+# A first round runs on the detailed route. A level can run more rounds, each on the one before: each
+# extracts the routed result of the last, so its repairs see the wires of the cells that the last one added.
+if {[info exists ::env(INPUT_DB)]} {
+  set input_db $::env(INPUT_DB)
+  set output_db $::env(OUTPUT_DB)
+} else {
+  set input_db $build/9_route_detail.odb
+  set output_db $build/9_eco.odb
+}
+set stem [file rootname $output_db]
+read_db $input_db
+# A later round's input holds the last round's repeaters, whose nets carry their names.
+puts "eco: [name_nets_apart [ord::get_db_block]] nets renamed apart from instances"
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -19,9 +32,9 @@ set block [ord::get_db_block]
 # last misses are mended here on the routed database, with its own parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco_before.spef
+write_spef ${stem}_before.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/9_eco_before.spef
+  read_spef -corner $corner ${stem}_before.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -81,19 +94,18 @@ proc slew_drivers {margin} {
   return [dict values $drivers]
 }
 
-proc stronger_master {inst} {
+# the masters of an instance's function and threshold voltage that the stage may use, its own among them
+proc same_kind_masters {inst} {
   global eco_dont_use
   set pattern {^(.*?)x[0-9p]+f?(_.*)$}
   if {![regexp $pattern [[$inst getMaster] getName] -> function suffix]} {
-    return ""
+    return {}
   }
-  set width [[$inst getMaster] getWidth]
-  set best ""
+  set masters {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
       set name [$master getName]
-      if {![regexp $pattern $name -> other other_suffix] || $other ne $function || $other_suffix ne $suffix
-          || [$master getWidth] <= $width} {
+      if {![regexp $pattern $name -> other other_suffix] || $other ne $function || $other_suffix ne $suffix} {
         continue
       }
       set allowed 1
@@ -102,9 +114,20 @@ proc stronger_master {inst} {
           set allowed 0
         }
       }
-      if {$allowed && ($best eq "" || [$master getWidth] < [$best getWidth])} {
-        set best $master
+      if {$allowed || $master eq [$inst getMaster]} {
+        lappend masters $master
       }
+    }
+  }
+  return $masters
+}
+
+proc stronger_master {inst} {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach master [same_kind_masters $inst] {
+    if {[$master getWidth] > $width && ($best eq "" || [$master getWidth] < [$best getWidth])} {
+      set best $master
     }
   }
   return $best
@@ -195,7 +218,7 @@ if {[info exists eco_long_nets] && $eco_long_nets && [info exists eco_clock_slew
     }
   }
 }
-set long_report [open $build/9_eco_long_nets.txt w]
+set long_report [open ${stem}_long_nets.txt w]
 set repeaters 0
 set split_nets 0
 dict for {name reason} $long_nets {
@@ -255,6 +278,12 @@ dict for {name reason} $long_nets {
     foreach group [split_by_location $sinks [expr {([llength $sinks] + 1) / 2}]] {
       set xs [lmap sink $group {lindex $sink 0}]
       set ys [lmap sink $group {lindex $sink 1}]
+      # A half of one sink gets its repeater halfway to it, as a net of one distant load does: at top-route-4 a
+      # repeater at each of two slice pins left their driver both wires, up to 237 um (422.6 ps of slew).
+      if {[llength $group] == 1} {
+        lappend xs $driver_x
+        lappend ys $driver_y
+      }
       set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}] \
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]]
       set loads [lmap sink $group {dict get $sta_pins [lindex $sink 2]}]
@@ -367,7 +396,7 @@ if {[info exists eco_port_skew]} {
     dict set port_registers [get_full_name $cell] 1
   }
 
-  set clock_report [open $build/9_eco_port_clocks.txt w]
+  set clock_report [open ${stem}_port_clocks.txt w]
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set corner_times [dict create]
     set leaf_times [dict create]
@@ -436,6 +465,85 @@ if {![info exists eco_hold_margin]} {
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 
+# partition clocks
+# The tree stage places each partition's clock pin by its views' mean inner arrival, but the setup slack of a
+# partition's inputs and of its outputs can still differ: in a second round on top-route-4, slices 1 and 2
+# missed by 10.6 and 9.7 ps at alu_ready, whose only cell at the top is the port buffer, while their outputs
+# held by 15.2 and 16.4 ps; a BUFx4 in place of the BUFx12 at their clock pins left both sides between 1.5
+# and 3.2 ps. The stage times func only: in capture, where the same buffers carry the scan clock, the slices'
+# inputs held by 21.7 ps or more at FF in top-route-4. Where a partition's worst input or output misses setup,
+# the buffer that drives its clock pin takes the size of its kind and threshold voltage that gives the larger
+# of the two worst slacks, as long as the clock pin's slew stays within eco_clock_slew and the hold slack at
+# the partition's inputs and outputs keeps eco_hold_margin (or, where it was less, does not fall). Setup is
+# then repaired again.
+proc partition_slacks {inst} {
+  set slacks [dict create setup_in 1e9 setup_out 1e9 hold_in 1e9 hold_out 1e9]
+  foreach pin [get_pins -of_objects $inst] {
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set side [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+    foreach {kind property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if {$slack ne "INF" && $slack < [dict get $slacks ${kind}_$side]} {
+        dict set slacks ${kind}_$side $slack
+      }
+    }
+  }
+  return $slacks
+}
+
+set trimmed 0
+set trim_report [open ${stem}_partition_clocks.txt w]
+foreach inst $partitions {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set slacks [partition_slacks $inst]
+  if {min([dict get $slacks setup_in], [dict get $slacks setup_out]) >= 0} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+    if {[sta::is_clock $pin]} {
+      set clock_pin $pin
+    }
+  }
+  set driver [[sta::sta_to_db_net [get_nets -of_objects $clock_pin]] getFirstOutput]
+  if {$driver eq "NULL" || ![buffer_cell [$driver getInst]]} {
+    puts $trim_report [format "%-12s left: its clock pin has no buffer of its own" [$db_inst getName]]
+    continue
+  }
+  set buffer [$driver getInst]
+  set original [$buffer getMaster]
+  set best $original
+  set best_score [expr {min([dict get $slacks setup_in], [dict get $slacks setup_out])}]
+  foreach master [same_kind_masters $buffer] {
+    $buffer swapMaster $master
+    set trial [partition_slacks $inst]
+    set score [expr {min([dict get $trial setup_in], [dict get $trial setup_out])}]
+    set hold_kept 1
+    foreach side {in out} {
+      if {[dict get $trial hold_$side] < min($eco_hold_margin, [dict get $slacks hold_$side])} {
+        set hold_kept 0
+      }
+    }
+    if {$hold_kept && [get_property $clock_pin slew_max] <= $eco_clock_slew && $score > $best_score + 1} {
+      set best $master
+      set best_score $score
+    }
+  }
+  $buffer swapMaster $best
+  set final [partition_slacks $inst]
+  puts $trim_report [format "%-12s %-28s %s to %s: setup in %.1f out %.1f ps, then %.1f and %.1f ps" \
+    [$db_inst getName] [$buffer getName] [$original getName] [$best getName] \
+    [dict get $slacks setup_in] [dict get $slacks setup_out] [dict get $final setup_in] [dict get $final setup_out]]
+  if {$best ne $original} {
+    incr trimmed
+  }
+}
+close $trim_report
+if {$trimmed} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+}
+
 # A partition's timing view gives each output one clock-to-output arc, the late one, which hold is timed by as
 # well. At top-route-2 flat timing measured 325 ps from slice 1's clock pin to its ow_data[8] pin where the
 # slow view gives 378 ps, and the slices' outputs missed hold by up to 17 ps in func and 32 in capture while
@@ -462,7 +570,9 @@ check_placement -verbose
 
 # The detailed router does not mend the old wires of nets that gained or lost a pin: run on them, it drew
 # a million markers. Every signal wire goes, and the detailed router starts again from the updated guides,
-# which keep the other nets' paths. A fresh global route instead lost 39 ps of setup at SS.
+# which keep the other nets' paths. A fresh global route instead lost 39 ps of setup at SS. A second round
+# that took away only the wires of nets whose pins or cells had changed drew 1,016,958 markers by 30% of the
+# router's first pass (a trial on top-route-4).
 global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
@@ -475,7 +585,7 @@ puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $resized 
   $split_nets nets split, $moved_registers registers moved, $rerouted nets routed again"
 
 detailed_route \
-  -output_drc $build/9_eco_drc.rpt \
+  -output_drc ${stem}_drc.rpt \
   -save_guide_updates \
   -verbose 1
 
@@ -490,4 +600,4 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-write_db $build/9_eco.odb
+write_db $output_db

@@ -3,20 +3,14 @@ set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
 set corners $repair_corners
 source flow/corners.tcl
-read_db $build/9_eco.odb
+source flow/net_names.tcl
+# the last ECO round's database
+set input_db $::env(INPUT_DB)
+read_db $input_db
 
 # net names
-# Nets and instances share one name space in Verilog. The ECO's insert_buffer numbers a buffer and its output
-# net from one counter, so with one base name a repeater and its net took one name (eco_repeater17108), which
-# the written netlist declared as both and no netlist reader took. Such a net takes the suffix _net.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from instances"
+# The last round's own repeaters and their nets, named alike, are named apart.
+puts "finish: [name_nets_apart [ord::get_db_block]] nets renamed apart from instances"
 
 # macro supply vias
 # A power via onto a macro's M4 supply bar fills the bar's height, 96 nm, four times M4's minimum width, which
@@ -96,16 +90,15 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/10_final.spef
 
 # router markers
+# The last round's router writes its markers beside its database; a missing report stops the stage.
 set markers 0
-if {[file exists $build/9_eco_drc.rpt]} {
-  set file [open $build/9_eco_drc.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    }
+set file [open [file rootname $input_db]_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
   }
-  close $file
 }
+close $file
 set report [open $build/10_final_route.txt w]
 puts $report "router_markers $markers"
 close $report
