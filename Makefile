@@ -129,8 +129,9 @@ $(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl $(SETTINGS) $(BU
 	$(OPENROAD) flow/route_detail.tcl > $(BUILD)/9_route_detail.log 2>&1
 
 # The last misses after extraction are mended on the routed database. The top takes a second round, on the
-# first one's routed result, whose repairs see the extracted wires of the first one's repeaters.
-ECO_DB := $(if $(filter register_store,$(LEVEL)),$(BUILD)/9_eco_2.odb,$(BUILD)/9_eco.odb)
+# first one's routed result, whose repairs see the extracted wires of the first one's repeaters, and then a
+# threshold-voltage trim that changes no wire.
+ECO_DB := $(if $(filter register_store,$(LEVEL)),$(BUILD)/9_eco_vt.odb,$(BUILD)/9_eco.odb)
 eco: $(ECO_DB)
 $(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
   $(BUILD)/9_route_detail.odb)
@@ -138,6 +139,9 @@ $(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl flow/net_n
 $(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
   $(BUILD)/9_eco.odb)
 	INPUT_DB=$(BUILD)/9_eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco_2.log 2>&1
+$(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
+  $(BUILD)/9_eco_2.odb)
+	INPUT_DB=$(BUILD)/9_eco_2.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco_vt.tcl > $(BUILD)/9_eco_vt.log 2>&1
 
 finish: $(BUILD)/10_final.odb
 $(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) $(ECO_DB))

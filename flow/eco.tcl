@@ -584,6 +584,9 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $resized resized, $repeaters repeaters,\
   $split_nets nets split, $moved_registers registers moved, $rerouted nets routed again"
 
+if {[info exists route_threads]} {
+  set_thread_count $route_threads
+}
 detailed_route \
   -output_drc ${stem}_drc.rpt \
   -save_guide_updates \

@@ -1,7 +1,8 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
-set_thread_count 4
+# The detailed router's thread count is fixed, since its result depends on it: four, or a level's route_threads.
+set_thread_count [expr {[info exists route_threads] ? $route_threads : 4}]
 read_db $build/8_route_global.odb
 
 # M1 carries the cells' pins and rails, so signal wires start on M2.

@@ -89,6 +89,9 @@ set eco_hold_margin 10
 set route_hold_margin 8
 
 # routing
+# The detailed routes (the route stage and each ECO round) run on this many threads: at four, top-route-4's
+# detailed route took 61 minutes and each ECO round about an hour.
+set route_threads 8
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # The first tree (before the clock gates were split) left 1,282 endpoints failing by up to 273 ps, and setup

@@ -1,0 +1,182 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/$level/settings.tcl
+source flow/net_names.tcl
+set corners $repair_corners
+source flow/corners.tcl
+
+# Threshold-voltage trim on the routed database
+# Each ECO round that adds cells routes every signal wire again, and the new wires move long paths by 10 to
+# 20 ps: in a trial second round on top-route-4, setup held by 0.06 ps on the round's own extraction and
+# missed by 23.2 ps after its detailed route. This stage changes no wire. A cell of the design's LVT logic on a
+# path within eco_vt_setup_margin (ps) of a setup miss takes its SLVT twin, which has the same outline and
+# pins, so the routed wires stand as they are; a swap that takes the hold slack at the cell's pins below
+# eco_hold_margin (or lower than it was, where it was less) is undone. The stage repeats on the new timing
+# until no path within the margin has a cell left to swap, or for eco_vt_rounds rounds.
+set input_db $::env(INPUT_DB)
+set output_db $::env(OUTPUT_DB)
+set stem [file rootname $output_db]
+read_db $input_db
+puts "eco_vt: [name_nets_apart [ord::get_db_block]] nets renamed apart from instances"
+set block [ord::get_db_block]
+
+if {![info exists eco_vt_setup_margin]} {
+  set eco_vt_setup_margin 3
+}
+if {![info exists eco_vt_rounds]} {
+  set eco_vt_rounds 10
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 4
+}
+
+# extracted timing, as the ECO rounds time it
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef ${stem}_before.spef
+foreach corner $corners {
+  read_spef -corner $corner ${stem}_before.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# As in the ECO rounds' hold repair, the partitions' arcs are derated early (see eco.tcl, hold repair).
+if {[info exists eco_partition_early_derate] && [info exists partition_views]} {
+  set partitions {}
+  foreach inst [get_cells *] {
+    if {[dict exists $partition_views [get_property $inst ref_name]]} {
+      lappend partitions $inst
+    }
+  }
+  if {[llength $partitions]} {
+    set_timing_derate -early -cell_delay $eco_partition_early_derate $partitions
+  }
+}
+
+set eco_dont_use [concat $dont_use {SDF* ICG* DFF* *_ASAP7_75t_R}]
+
+# the SLVT twin of an LVT logic cell, or "" where the cell has none that the stage may use or that matches its
+# outline and pins
+proc vt_twin {inst} {
+  global eco_dont_use
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || ![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ""
+  }
+  set twin_name ${base}_ASAP7_75t_SL
+  foreach excluded $eco_dont_use {
+    if {[string match $excluded $twin_name] || [string match $excluded $name]} {
+      return ""
+    }
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [[$mterm getBBox] xMin] != [[$other getBBox] xMin]
+        || [[$mterm getBBox] yMin] != [[$other getBBox] yMin] || [[$mterm getBBox] xMax] != [[$other getBBox] xMax]
+        || [[$mterm getBBox] yMax] != [[$other getBBox] yMax]} {
+      return ""
+    }
+  }
+  return $twin
+}
+
+# a cell that drives a clock net stays as the tree stage left it
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the least hold slack (ps) at the cell's pins
+proc hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc slacks {} {
+  global corners
+  set text {}
+  foreach corner $corners {
+    append text [format " %s setup %.1f hold %.1f" $corner [sta::worst_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min]]
+  }
+  return $text
+}
+
+set swap_report [open ${stem}_swaps.txt w]
+puts $swap_report "before:[slacks]"
+set swapped 0
+set undone 0
+for {set round 0} {$round < $eco_vt_rounds} {incr round} {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $eco_vt_setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [sta::is_clock $pin]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $candidates [$db_inst getName]] || [drives_clock $db_inst]} {
+        continue
+      }
+      set twin [vt_twin $db_inst]
+      if {$twin ne ""} {
+        dict set candidates [$db_inst getName] [list $db_inst $twin]
+      }
+    }
+  }
+  if {![dict size $candidates]} {
+    break
+  }
+  set trials {}
+  dict for {name candidate} $candidates {
+    lassign $candidate db_inst twin
+    set hold_before [hold_slack $db_inst]
+    set original [$db_inst getMaster]
+    $db_inst swapMaster $twin
+    lappend trials [list $db_inst $original $hold_before]
+  }
+  set kept 0
+  foreach trial $trials {
+    lassign $trial db_inst original hold_before
+    set hold_after [hold_slack $db_inst]
+    if {$hold_after < min($eco_hold_margin, $hold_before)} {
+      $db_inst swapMaster $original
+      puts $swap_report [format "round %d %-50s kept %s: hold %.1f ps would fall to %.1f" $round [$db_inst getName] \
+        [$original getName] $hold_before $hold_after]
+      incr undone
+    } else {
+      puts $swap_report [format "round %d %-50s %s to %s" $round [$db_inst getName] [$original getName] \
+        [[$db_inst getMaster] getName]]
+      incr kept
+    }
+  }
+  incr swapped $kept
+  puts "eco_vt: round $round, [dict size $candidates] candidates, $kept swapped;[slacks]"
+  if {!$kept} {
+    break
+  }
+}
+puts $swap_report "after:[slacks]"
+puts $swap_report "swapped $swapped undone $undone rounds $round"
+close $swap_report
+puts "eco_vt: $swapped cells to SLVT, $undone undone for hold"
+
+write_db $output_db
+# No wire changed, so the router markers of the input's last route stand for this database.
+file copy -force [file rootname $input_db]_drc.rpt ${stem}_drc.rpt
