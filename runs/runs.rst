@@ -349,3 +349,25 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 8,709.1
      - top_eco_rework
+   * - ``top-route-5``
+     - b4f516f (flow: the second ECO round's form, not committed)
+     - ``register_store``
+     - GDS (second ECO round on ``top-route-4``'s first)
+     - -23.2
+     - -341.7
+     - +3.1 (FF)
+     - 0 (``top-route-2``'s global route)
+     - 0 router markers
+     - n/a
+     - top_eco_rounds
+   * - ``top-route-6``
+     - 9d88383
+     - ``register_store``
+     - detailed route, first pass (the machine was restarted)
+     - -45.7 (global route)
+     - -3,547.9 (global route)
+     - +4.7 (global route)
+     - not read
+     - not reached
+     - n/a
+     - top_eco_rounds
