@@ -349,6 +349,17 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 8,709.1
      - top_eco_rework
+   * - ``slice-route-10``
+     - db4f1d5 (flow: four and eight routing threads)
+     - ``store_slice``, 4 entries
+     - GDS and views, at four and at eight routing threads
+     - +7.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - top_eco_rounds
    * - ``top-route-5``
      - b4f516f (flow: the second ECO round's form, not committed)
      - ``register_store``

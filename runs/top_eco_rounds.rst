@@ -76,3 +76,25 @@ as ``top-route-4`` did. The flow's reports, ``func`` at SS:
 
 The detailed route ran on eight threads: its first pass had 14,624 violations at 80% after 11 minutes,
 and the machine was then restarted. No later stage ran.
+
+``slice-route-10``: the slice at eight routing threads
+------------------------------------------------------
+
+The slice built twice from an empty build folder, side by side on one machine: at four routing
+threads (the flow at db4f1d5) and at eight (the same flow with ``route_threads`` set to 8 in the
+slice's settings). Every database from global route on (``8_route_global``, ``9_route_detail``,
+``9_eco`` and ``10_final``) and every view (the LEF, the netlist, the three Liberty views and their
+clock arrivals) came out the same byte for byte, and ``strmcmp`` found no difference between the two
+GDS files; the SPEF files differ only in their date line. The flow's reports match
+``slice-route-9``: ``func`` setup +7.7 ps at SS, hold +5.0 ps at FF, 27,868 cells, 3,633.1 um2 of
+cell area, 0 router markers.
+
+.. code-block:: text
+
+   stage                  four threads    eight threads
+   detailed route         27 min          12 min
+   ECO stage              25 min          15 min
+   synthesis to views     73 min          46 min
+
+The slice now routes on eight threads. A third build, with that setting committed, gave the same
+databases and views again (46 minutes, beside the top's global and detailed route).

@@ -49,6 +49,11 @@ set route_hold_margin 8
 set eco_port_skew 40
 
 # routing
+# The detailed routes (the route stage and the ECO stage) run on this many threads. At four and at eight the
+# routed databases and the views came out the same byte for byte, and the GDS the same layout; with both run
+# side by side, the route stage took 27 minutes at four and 12 at eight, the ECO stage 25 and 15
+# (slice-route-10).
+set route_threads 8
 # At placement the global router used 43% of M2 and M3 and at most 20% above, so the adjustments leave
 # the pin layers the most room for the detailed router.
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.15 M5 0.1 M6 0.1}
