@@ -139,7 +139,7 @@ $(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl flow/net_n
 $(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
   $(BUILD)/9_eco.odb)
 	INPUT_DB=$(BUILD)/9_eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco_2.log 2>&1
-$(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
+$(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
   $(BUILD)/9_eco_2.odb)
 	INPUT_DB=$(BUILD)/9_eco_2.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco_vt.tcl > $(BUILD)/9_eco_vt.log 2>&1
 

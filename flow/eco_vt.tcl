@@ -31,10 +31,12 @@ if {![info exists eco_hold_margin]} {
 }
 
 # extracted timing, as the ECO rounds time it
+# The extraction runs in a session of its own: in this one it would drop the router's patches from the
+# database that the stage writes, as it did in top-route-7, whose sign-off then found thousands of corner
+# spacing and via enclosure misses where the patches had been.
+set ::env(SPEF_FILE) ${stem}_before.spef
+exec openroad -no_init -exit flow/extract.tcl > ${stem}_extract.log 2>@1
 source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${stem}_before.spef
 foreach corner $corners {
   read_spef -corner $corner ${stem}_before.spef
 }

@@ -18,8 +18,106 @@ lefs += [os.path.abspath(path) for path in partition_lefs.split()]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
+# wire ends
+# The detailed router ends some wires with a point a few nanometres past the one before it and no
+# extension, as in "( 152760 * ) ( 152757 * 0 )". The DEF reader joins a segment shorter than half the
+# wire's width to the path before it, and that path then ends without the half-width extension that its
+# last corner has in the database: top-route-7's GDS lacked 6 nm of M2 at 13 such ends. Each such short
+# segment is written as a path of its own, which is the same geometry by the DEF's rules, into a copy of
+# the DEF beside the GDS.
+SHORT_SEGMENT = 40  # DEF units (nm): longer segments the reader splits off itself
+VIA_LAYERS = re.compile(r"(?i)via(\d)_?(\d)")
+
+
+def split_short_ends(tokens):
+    """Rewrites the wiring of one net's tokens; returns the tokens and the number of segments split off."""
+    out = []
+    layer = None
+    last = None  # the last point
+    previous_point = False  # the token before this one closed a point
+    items = 0  # points and vias of the current path
+    before_last = 0  # points and vias of the current path before the last point
+    split = 0
+    i = 0
+    while i < len(tokens):
+        token = tokens[i]
+        if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW") and i + 1 < len(tokens):
+            out += [token, tokens[i + 1]]
+            layer = tokens[i + 1]
+            last = None
+            previous_point = False
+            items = 0
+            i += 2
+            continue
+        if token == "(" and layer is not None:
+            end = tokens.index(")", i)
+            values = tokens[i + 1:end]
+            if len(values) not in (2, 3) or last is None and "*" in values[:2]:
+                raise ValueError(f"unparsed point {' '.join(tokens[i:end + 1])}")
+            x = int(last[0]) if values[0] == "*" else int(values[0])
+            y = int(last[1]) if values[1] == "*" else int(values[1])
+            extension = values[2] if len(values) == 3 else None
+            # a path of two points alone the reader draws as it is
+            if previous_point and before_last > 0 and extension is not None \
+                    and abs(x - last[0]) + abs(y - last[1]) < SHORT_SEGMENT:
+                out += ["NEW", layer, "(", str(last[0]), str(last[1]), ")", "(", str(x), str(y), extension, ")"]
+                split += 1
+            else:
+                out += tokens[i:end + 1]
+            last = (x, y)
+            previous_point = True
+            before_last = items
+            items += 1
+            i = end + 1
+            continue
+        previous_point = False
+        if token == "RECT" and layer is not None:
+            # a patch, a rectangle about the last point
+            end = tokens.index(")", i)
+            out += tokens[i:end + 1]
+            i = end + 1
+            continue
+        if token in ("+", ";"):
+            layer = None
+        elif layer is not None:
+            # the wiring holds only points and vias; any other statement in it stops the stream
+            match = VIA_LAYERS.match(token)
+            if match is None:
+                raise ValueError(f"unparsed token {token} after layer {layer}")
+            pair = [f"M{match.group(1)}", f"M{match.group(2)}"]
+            if layer not in pair:
+                raise ValueError(f"via {token} does not touch {layer}")
+            layer = pair[1] if layer == pair[0] else pair[0]
+            items += 1
+        out.append(token)
+        i += 1
+    return out, split
+
+
+stream_def = os.path.splitext(gds)[0] + "_stream.def"
+split = 0
+with open(design_def) as source, open(stream_def, "w") as target:
+    in_nets = False
+    statement = []
+    for line in source:
+        if not in_nets:
+            target.write(line)
+            in_nets = line.startswith("NETS ")
+            continue
+        if line.startswith("END NETS"):
+            target.write(line)
+            in_nets = False
+            continue
+        statement += line.split()
+        if statement and statement[-1] == ";":
+            tokens, count = split_short_ends(statement)
+            split += count
+            target.write(" ".join(tokens).replace(" NEW ", "\n  NEW ") + "\n")
+            statement = []
+print(f"wire ends: {split} short end segments written as paths of their own")
+
 layout = pya.Layout()
-layout.read(design_def, options)
+layout.read(stream_def, options)
 top = layout.cell(design)
 
 # cell layouts
