@@ -382,3 +382,14 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - not reached
      - n/a
      - top_eco_rounds
+   * - ``top-route-7``
+     - 2a1de7e
+     - ``register_store``
+     - GDS, sign-off run
+     - -9.7 (sign-off)
+     - -27.8 (sign-off)
+     - +4.9 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 8,719.6
+     - top_eco_rounds
