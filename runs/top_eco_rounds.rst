@@ -164,14 +164,19 @@ already wrote its database ahead of extraction for this reason). Without the pat
 in a 3 nm segment without extension, which KLayout's DEF reader joined to the path before it, so
 that the GDS lacked the 6 nm that the segment before had as its half-width extension.
 
-The trim now takes its parasitics from a session of its own (``flow/extract.tcl``), and the stream
-writes such a short end segment as a path of its own, which is the same geometry by the DEF's rules.
-On the patch-less DEF, an XOR of the two GDS files' top-level shapes showed 17 added pieces of 6 to
-9 nm on M2 and nothing removed; on the repaired database the stream found no such segment. The trim
-and finish stages ran again on the second round's result and gave the same 141 swaps and the same
-timing. The slice's GDS was streamed again by the new script (``strmcmp``: no difference from the
-slice's earlier GDS), and its whole sign-off run gave SIGNOFF PASS again, 28 checks, with the
-figures of ``runs/signoff.csv`` unchanged.
+The trim now takes its parasitics from a session of its own (``flow/extract.tcl``). For a while the
+stream also wrote such a short end segment as a path of its own, the same geometry by the DEF's
+rules: on the patch-less DEF, an XOR of the two GDS files' top-level shapes showed 17 added pieces of
+6 to 9 nm on M2 and nothing removed. On the repaired database it found no such segment, and the
+GDS that the second sign-off run judged was streamed with it. Since keeping the patches removes the
+cause, the split was taken out again: the plain stream of the same DEF gave no difference in an XOR of
+the top-level shapes on every layer, and ``strmcmp`` found none in the slice's GDS, so the next
+``make`` streams both GDS files again with the same layout; the slice's own sign-off run must then
+judge its new GDS again before the top's ``levels`` check can pass. The trim and finish stages ran
+again on the second round's result and gave the same 141 swaps and the same timing. The slice's GDS
+was streamed again by the script with the split (``strmcmp``: no difference from the slice's earlier
+GDS), and its whole sign-off run gave SIGNOFF PASS again, 28 checks, with the figures of
+``runs/signoff.csv`` unchanged.
 
 The second whole sign-off run on the top (``signoff run signoff/register_store.toml -j 8
 --record``) passed 27 checks, drc, routing, lvs and levels among them. Slack is open: setup -9.7 ps
