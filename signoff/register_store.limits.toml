@@ -1,7 +1,8 @@
 # register_store: the top of one shading cluster's register store, with four store_slice instances
 kind = "block"
 kit = "asap7"
-cells = 32000                      # ceiling: twice the planned 16,000 of the top's own logic
+cells = 64000                      # ceiling for the top's own logic: synthesized at 46,974 cells, which
+                                   # replaces the first estimate of 16,000, with room for closure changes
 
 [limits]
 ir_drop_pct = 2.0                  # top share (2.5%) of 3% at 1.25x peak, as an upper bound at the workload
@@ -63,4 +64,4 @@ output_ns = [0.0, 0.420]
 
 [[goal]]
 figure = "bench_ipc"               # FIGURE ipc: the workload run, eight-task mix
-min = 0.85                         # at 6 collector entries
+min = 0.85                         # the figure for 6 collector entries, held at every entry count

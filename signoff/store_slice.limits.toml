@@ -29,3 +29,7 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles: request to operands registered at the ALU port, no conflicts
 max = 5
+
+[[goal]]
+figure = "die_area_um2"            # outline frozen at RTL freeze: 56% utilization of the placed scan netlist
+max = 12708                        # 133.326 x 95.31 um die
