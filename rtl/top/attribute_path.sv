@@ -17,7 +17,7 @@ module attribute_path (
 
   output logic [3:0]   aw_valid,
   input  logic [3:0]   aw_ready,
-  output logic [7:0]   aw_addr,
+  output logic [31:0]  aw_addr,
   output logic [511:0] aw_data
 );
 
@@ -32,6 +32,7 @@ module attribute_path (
   logic         finish;
   logic [1:0]   place_valid_next;
   logic [1:0]   load;
+  logic         send_load;
 
   // write queue of two places, sent in acceptance order
   assign accept = attr_valid & attr_ready;
@@ -108,7 +109,33 @@ module attribute_path (
 
   assign write_pending = place_valid;
   assign write_row = {place_row[1], place_row[0]};
-  assign aw_addr = place_row[read_pointer];
-  assign aw_data = place_data[read_pointer];
+
+  // send registers
+  // The head place is copied on every cycle that it waits, so the copy made in the cycle of start is held
+  // through the send, and aw_addr and aw_data leave registers with no select after them. Each slice has
+  // its own clock gate and its own copy of the row, so that each copy can stand near its slice.
+  assign send_load = !sending & place_valid[read_pointer];
+
+  for (genvar k = 0; k < 4; k++) begin : g_send
+    logic         gated_clk;
+    logic [7:0]   row;
+    logic [127:0] data;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(send_load),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      row <= place_row[read_pointer];
+      data <= place_data[read_pointer][128 * k +: 128];
+    end
+
+    assign aw_addr[8 * k +: 8] = row;
+    assign aw_data[128 * k +: 128] = data;
+  end
 
 endmodule

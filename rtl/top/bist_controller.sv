@@ -18,13 +18,24 @@ module bist_controller (
   logic [4:0] part_finished;
 
   // start pulses
-  always_ff @(posedge clk) begin
+  // Each slice and the output store get their own start register, which can stand near its load. keep
+  // stops synthesis from merging the five equal registers into one.
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_bist_start[k] <= 1'b0;
+      end
+      else begin
+        slice_bist_start[k] <= start;
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_bist_start <= 4'd0;
       store_bist_start <= 1'b0;
     end
     else begin
-      slice_bist_start <= {4{start}};
       store_bist_start <= start;
     end
   end

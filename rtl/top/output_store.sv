@@ -42,16 +42,20 @@ module output_store (
   logic         drain_go;
   logic         parked;
   logic [7:0]   parked_row;
+  logic         low_taken;
   logic [8:0]   read_row;
-  logic         capture;
+  logic [1:0]   take;
+  logic         row_taken;
   logic         unpark;
   logic         beat_taken;
-  logic         buffer_valid;
-  logic         buffer_beat;
-  logic [7:0]   buffer_row;
-  logic [255:0] buffer_high;
-  logic [255:0] beat_low;
-  logic [255:0] beat_high;
+  logic [1:0]   beat_valid;
+  logic [1:0]   beat_valid_next;
+  logic         head_beat;
+  logic         head_beat_next;
+  logic         last_row;
+  logic [255:0] read_beat [2];
+  logic [255:0] beat_data [2];
+  logic [7:0]   beat_row [2];
 
   logic [3:0]   write_valid;
   logic [3:0]   write_phase;
@@ -64,14 +68,18 @@ module output_store (
   logic [3:0]   read_start;
 
   // drain sequence
+  // Each beat of the parked row goes into its own buffer entry once that entry is empty, judged from the
+  // registered valid bit alone, so tile_ready reaches no clock gate and no data register. The next row is
+  // read in the cycle that takes beat 1, which keeps one beat a cycle on the port while tile_ready is high.
   // A partial-mask write may read its macro while a drained row waits there for the beat buffer, so
   // ow_ready never waits for tile_ready. The row is then read again, and the scheduler counts a row
-  // as drained only once it is captured.
-  assign drain_go = drain_active & !read_row[8] & !parked & !(|(write_valid & write_phase));
-  assign capture = parked & (!buffer_valid | (buffer_beat & tile_ready));
-  assign unpark = parked & !capture & (|read_start);
-  assign beat_taken = buffer_valid & tile_ready;
-  assign drain_end = beat_taken & buffer_beat & buffer_row == 8'd255;
+  // as drained only once both its beats are taken.
+  assign take[0] = parked & !low_taken & !beat_valid[0];
+  assign take[1] = parked & low_taken & !beat_valid[1];
+  assign row_taken = take[1];
+  assign drain_go = drain_active & !read_row[8] & (!parked | row_taken) & !(|(write_valid & write_phase));
+  assign unpark = parked & !row_taken & (|read_start);
+  assign beat_taken = tile_valid & tile_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,10 +88,7 @@ module output_store (
       drain_row <= '0;
       read_row <= '0;
       parked <= 1'b0;
-      buffer_valid <= 1'b0;
-      buffer_beat <= 1'b0;
-      buffer_row <= '0;
-      tile_last <= 1'b0;
+      low_taken <= 1'b0;
     end
     else begin
       drains_waiting <= drains_waiting + 4'(drain_request) - 4'(!drain_active && drains_waiting != 4'd0);
@@ -102,52 +107,12 @@ module output_store (
         else if (unpark) begin
           read_row <= {1'b0, parked_row};
         end
-        if (capture) begin
+        if (row_taken) begin
           drain_row <= {1'b0, parked_row} + 9'd1;
         end
       end
-      parked <= drain_go | (parked & !capture & !unpark);
-      if (capture) begin
-        buffer_valid <= 1'b1;
-        buffer_beat <= 1'b0;
-        buffer_row <= parked_row;
-        tile_last <= 1'b0;
-      end
-      else if (beat_taken) begin
-        buffer_valid <= !buffer_beat;
-        buffer_beat <= 1'b1;
-        tile_last <= !buffer_beat & buffer_row == 8'd255;
-      end
-    end
-  end
-
-  // beat b of a row carries lanes 2b and 2b+1 of every slice
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      beat_low[64 * k +: 64] = read_data[k][63:0];
-      beat_high[64 * k +: 64] = read_data[k][127:64];
-    end
-  end
-
-  logic buffer_clk;
-
-  // The beat buffer is clocked while a row waits or a beat is held, and tile_ready only selects what it takes,
-  // so that the port's ready does not reach the clock gates of registers spread over the band.
-  clock_gate u_buffer_gate (
-    .clk(clk),
-    .enable(parked | buffer_valid),
-    .test_enable(scan_en),
-    .rst_n(rst_n),
-    .gated_clk(buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk) begin
-    if (capture) begin
-      tile_data <= beat_low;
-      buffer_high <= beat_high;
-    end
-    else if (beat_taken) begin
-      tile_data <= buffer_high;
+      parked <= drain_go | (parked & !row_taken & !unpark);
+      low_taken <= take[0] | (low_taken & !take[1]);
     end
   end
 
@@ -157,8 +122,71 @@ module output_store (
     end
   end
 
-  assign tile_valid = buffer_valid;
-  assign tile_addr = {buffer_row, buffer_beat};
+  // beat b of a row carries lanes 2b and 2b+1 of every slice
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      read_beat[0][64 * k +: 64] = read_data[k][63:0];
+      read_beat[1][64 * k +: 64] = read_data[k][127:64];
+    end
+  end
+
+  // beat buffer, entry b holds beat b of a row
+  for (genvar b = 0; b < 2; b++) begin : g_beat
+    logic         gated_clk;
+    logic [255:0] data;
+    logic [7:0]   row;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(take[b]),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data <= read_beat[b];
+      row <= parked_row;
+    end
+
+    assign beat_data[b] = data;
+    assign beat_row[b] = row;
+  end
+
+  // head of the beat buffer
+  always_comb begin
+    beat_valid_next = beat_valid | take;
+    if (beat_taken) begin
+      beat_valid_next[head_beat] = 1'b0;
+    end
+  end
+
+  assign head_beat_next = head_beat ^ beat_taken;
+
+  // The drain's end is registered, a cycle after the last beat leaves, so that tile_ready loads no more
+  // than these five registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= '0;
+      head_beat <= 1'b0;
+      tile_valid <= 1'b0;
+      drain_end <= 1'b0;
+      last_row <= 1'b0;
+    end
+    else begin
+      beat_valid <= beat_valid_next;
+      head_beat <= head_beat_next;
+      tile_valid <= beat_valid_next[head_beat_next];
+      drain_end <= beat_taken & head_beat & last_row;
+      if (take[1]) begin
+        last_row <= parked_row == 8'd255;
+      end
+    end
+  end
+
+  assign tile_data = head_beat ? beat_data[1] : beat_data[0];
+  assign tile_addr = {head_beat ? beat_row[1] : beat_row[0], head_beat};
+  assign tile_last = tile_valid & head_beat & last_row;
 
   // macro and writer of each slice
   for (genvar k = 0; k < 4; k++) begin : g_slice

@@ -98,7 +98,7 @@ module register_store (
   logic [1:0]   write_clear;
   logic [3:0]   aw_valid;
   logic [3:0]   aw_ready;
-  logic [7:0]   aw_addr;
+  logic [31:0]  aw_addr;
   logic [511:0] aw_data;
 
   logic [3:0]   ow_valid;
@@ -308,7 +308,7 @@ module register_store (
     .rd_id(rd_id[5:0]),
     .aw_valid(aw_valid[0]),
     .aw_ready(aw_ready[0]),
-    .aw_addr(aw_addr),
+    .aw_addr(aw_addr[7:0]),
     .aw_data(aw_data[127:0]),
     .ow_valid(ow_valid[0]),
     .ow_ready(ow_ready[0]),
@@ -350,7 +350,7 @@ module register_store (
     .rd_id(rd_id[11:6]),
     .aw_valid(aw_valid[1]),
     .aw_ready(aw_ready[1]),
-    .aw_addr(aw_addr),
+    .aw_addr(aw_addr[15:8]),
     .aw_data(aw_data[255:128]),
     .ow_valid(ow_valid[1]),
     .ow_ready(ow_ready[1]),
@@ -392,7 +392,7 @@ module register_store (
     .rd_id(rd_id[17:12]),
     .aw_valid(aw_valid[2]),
     .aw_ready(aw_ready[2]),
-    .aw_addr(aw_addr),
+    .aw_addr(aw_addr[23:16]),
     .aw_data(aw_data[383:256]),
     .ow_valid(ow_valid[2]),
     .ow_ready(ow_ready[2]),
@@ -434,7 +434,7 @@ module register_store (
     .rd_id(rd_id[23:18]),
     .aw_valid(aw_valid[3]),
     .aw_ready(aw_ready[3]),
-    .aw_addr(aw_addr),
+    .aw_addr(aw_addr[31:24]),
     .aw_data(aw_data[511:384]),
     .ow_valid(ow_valid[3]),
     .ow_ready(ow_ready[3]),
