@@ -133,18 +133,19 @@ $(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl $(SETTINGS) $(BU
 # threshold-voltage trim that changes no wire.
 ECO_DB := $(if $(filter register_store,$(LEVEL)),$(BUILD)/9_eco_vt.odb,$(BUILD)/9_eco.odb)
 eco: $(ECO_DB)
-$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
-  $(BUILD)/9_route_detail.odb)
+$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
+  $(PARTITION_VIEWS) $(BUILD)/9_route_detail.odb)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco.log 2>&1
-$(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
-  $(BUILD)/9_eco.odb)
+$(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
+  $(PARTITION_VIEWS) $(BUILD)/9_eco.odb)
 	INPUT_DB=$(BUILD)/9_eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco_2.log 2>&1
 $(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
   $(BUILD)/9_eco_2.odb)
 	INPUT_DB=$(BUILD)/9_eco_2.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco_vt.tcl > $(BUILD)/9_eco_vt.log 2>&1
 
 finish: $(BUILD)/10_final.odb
-$(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) $(ECO_DB))
+$(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
+  $(ECO_DB))
 	INPUT_DB=$(ECO_DB) $(OPENROAD) flow/finish.tcl > $(BUILD)/10_finish.log 2>&1
 	$(call report_modes,10_final,$(BUILD)/10_final.spef)
 
@@ -174,6 +175,16 @@ $(VIEWS)/$(LEVEL)_%.lib $(VIEWS)/$(LEVEL)_%_clock.txt: $(call stamp,flow/views.t
 bumps: signoff/register_store.bumps.toml
 signoff/register_store.bumps.toml: $(call stamp,flow/register_store/bumps.tcl build/register_store/4_pdn.odb)
 	BUILD_DIR=build/register_store $(OPENROAD) flow/register_store/bumps.tcl > build/register_store/bumps.log 2>&1
+
+# hand-off to chip integration
+# Both levels' views and reports, from the finished stages of the build folder or of HANDOFF_SOURCE. They are
+# made by a make of its own that has no rule for any stage, so a missing stage output stops it and no stage
+# is run again.
+.PHONY: handoff handoff-check
+handoff:
+	$(MAKE) -f flow/handoff.mk
+handoff-check:
+	$(MAKE) -f flow/handoff.mk check
 
 picture: $(BUILD)/6_place.png
 $(BUILD)/6_place.png: $(call stamp,flow/picture.py $(BUILD)/6_place.odb)

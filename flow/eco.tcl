@@ -30,9 +30,9 @@ set block [ord::get_db_block]
 # extracted timing
 # Hold at global route reads a few picoseconds better than after extraction on short register pairs, so the
 # last misses are mended here on the routed database, with its own parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${stem}_before.spef
+set ::env(INPUT_DB) $input_db
+set ::env(SPEF_FILE) ${stem}_before.spef
+exec openroad -no_init -exit flow/extract.tcl > ${stem}_extract.log 2>@1
 foreach corner $corners {
   read_spef -corner $corner ${stem}_before.spef
 }
@@ -153,18 +153,15 @@ for {set round 0} {$round < 3} {incr round} {
 
 # long nets
 # Where even the widest cell of the driver's kind leaves the slew over the margin, the wire is too long for
-# one driver: a net with one distant load gets a repeater halfway along it, and a net with several loads gets
-# a repeater at the centre of each half of them. A clock leaf net whose registers see more than
-# eco_clock_slew (ps) is split by location into groups of at most eco_clock_span (um) of half perimeter,
-# one for its buffer and one for each copy of it, each at its group's centre, so that all keep one depth.
-# At top-route-3, which halved such a net once, a half's buffer still stood up to 88 um from its registers,
-# which saw 72 ps at TT. Each slice input over eco_partition_slew (ps) counts as a long net: the slices'
-# views were written with a sharp edge at their inputs, and flat timing of top-route-2 showed a hold buffer
-# inside slice 3 that took 353 ps behind 350 ps of slew at its aw_data pin. A slice output that drives more
-# than eco_partition_load (fF) gets a repeater at its pin. At top-route-3, which split data nets between
-# their buffer and a copy at each half's centre, the buffer's own driver then drove both halves' wires
-# (777 ps of slew). A level turns all this on with eco_long_nets; the slice, signed off without it, leaves
-# it off.
+# one driver. A net with one distant load gets a repeater halfway along it, and a net with several loads gets
+# a repeater at the centre of each half of them. A copy of the driver would leave the driver's own driver
+# both halves' wires. A clock leaf net whose registers see more than eco_clock_slew (ps) is split by location
+# into groups of at most eco_clock_span (um) of half perimeter, one for its buffer and one for each copy of
+# it, each at its group's centre, so that all keep one depth. Halving such a net once can still leave a
+# half's buffer far from its registers. Each slice input over eco_partition_slew (ps) counts as a long net,
+# since the slices' views were written with a sharp edge at their inputs and hide what a slow edge costs the
+# hold buffers inside. A slice output that drives more than eco_partition_load (fF) gets a repeater at its
+# pin. A level turns all this on with eco_long_nets, and the slice leaves it off.
 if {![info exists eco_repeater]} {
   set eco_repeater BUFx4f_ASAP7_75t_L
 }
@@ -278,8 +275,8 @@ dict for {name reason} $long_nets {
     foreach group [split_by_location $sinks [expr {([llength $sinks] + 1) / 2}]] {
       set xs [lmap sink $group {lindex $sink 0}]
       set ys [lmap sink $group {lindex $sink 1}]
-      # A half of one sink gets its repeater halfway to it, as a net of one distant load does: at top-route-4 a
-      # repeater at each of two slice pins left their driver both wires, up to 237 um (422.6 ps of slew).
+      # A half of one sink gets its repeater halfway to it, as a net of one distant load does. A repeater at
+      # the sink's own pin would leave the driver the whole wire.
       if {[llength $group] == 1} {
         lappend xs $driver_x
         lappend ys $driver_y
@@ -455,10 +452,10 @@ if {[info exists eco_port_skew]} {
 }
 
 # setup and hold repair
-# Setup is repaired first: a moved register loses the clock lead that its input paths had, and at the top
-# the extracted wires of top-route-2 left 131 endpoints short by up to 30 ps where the global-route repair had
-# stopped; a trial with threshold voltage and size alone left them at -11.6 ps. The hold margin covers the
-# difference between this session's extraction and the sign-off's.
+# Setup is repaired first, since a moved register loses the clock lead that its input paths had, and the
+# extracted wires leave some endpoints short where the global-route repair stopped. The repair buffers as
+# well as resizing, because threshold voltage and size alone leave such endpoints failing. The hold margin
+# covers the difference between this session's extraction and the sign-off's.
 set eco_setup_margin 5
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 4
@@ -466,16 +463,13 @@ if {![info exists eco_hold_margin]} {
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 
 # partition clocks
-# The tree stage places each partition's clock pin by its views' mean inner arrival, but the setup slack of a
-# partition's inputs and of its outputs can still differ: in a second round on top-route-4, slices 1 and 2
-# missed by 10.6 and 9.7 ps at alu_ready, whose only cell at the top is the port buffer, while their outputs
-# held by 15.2 and 16.4 ps; a BUFx4 in place of the BUFx12 at their clock pins left both sides between 1.5
-# and 3.2 ps. The stage times func only: in capture, where the same buffers carry the scan clock, the slices'
-# inputs held by 21.7 ps or more at FF in top-route-4. Where a partition's worst input or output misses setup,
-# the buffer that drives its clock pin takes the size of its kind and threshold voltage that gives the larger
-# of the two worst slacks, as long as the clock pin's slew stays within eco_clock_slew and the hold slack at
-# the partition's inputs and outputs keeps eco_hold_margin (or, where it was less, does not fall). Setup is
-# then repaired again.
+# The tree stage places each partition's clock pin by its views' mean inner arrival, but a partition's inputs
+# can still miss setup while its outputs have slack to spare, or the other way round. Where a partition's
+# worst input or output misses setup, the buffer that drives its clock pin takes the size of its kind and
+# threshold voltage that gives the larger of the two worst slacks, as long as the clock pin's slew stays
+# within eco_clock_slew and the hold slack at the partition's inputs and outputs keeps eco_hold_margin (or,
+# where it was less, does not fall). Setup is then repaired again. The trim times func only, although the
+# same buffers carry the scan clock in capture, whose hold the sign-off judges.
 proc partition_slacks {inst} {
   set slacks [dict create setup_in 1e9 setup_out 1e9 hold_in 1e9 hold_out 1e9]
   foreach pin [get_pins -of_objects $inst] {
@@ -545,9 +539,8 @@ if {$trimmed} {
 }
 
 # A partition's timing view gives each output one clock-to-output arc, the late one, which hold is timed by as
-# well. At top-route-2 flat timing measured 325 ps from slice 1's clock pin to its ow_data[8] pin where the
-# slow view gives 378 ps, and the slices' outputs missed hold by up to 17 ps in func and 32 in capture while
-# the views held them. The hold repair derates the partitions' arcs early by eco_partition_early_derate.
+# well, so the views hold outputs that miss hold in flat timing. The hold repair derates the partitions' arcs
+# early by eco_partition_early_derate.
 if {[info exists eco_partition_early_derate] && [llength $partitions]} {
   set_timing_derate -early -cell_delay $eco_partition_early_derate $partitions
 }
@@ -568,11 +561,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The detailed router does not mend the old wires of nets that gained or lost a pin: run on them, it drew
-# a million markers. Every signal wire goes, and the detailed router starts again from the updated guides,
-# which keep the other nets' paths. A fresh global route instead lost 39 ps of setup at SS. A second round
-# that took away only the wires of nets whose pins or cells had changed drew 1,016,958 markers by 30% of the
-# router's first pass (a trial on top-route-4).
+# Every signal wire goes, and the detailed router starts again from the updated guides, which keep the other
+# nets' paths. The router does not mend the old wires of nets that gained or lost a pin, and taking away the
+# wires of those nets alone still left it about a million markers. A fresh global route would lose the setup
+# that the kept guides hold.
 global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
@@ -584,9 +576,7 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $resized resized, $repeaters repeaters,\
   $split_nets nets split, $moved_registers registers moved, $rerouted nets routed again"
 
-if {[info exists route_threads]} {
-  set_thread_count $route_threads
-}
+set_thread_count [expr {[info exists route_threads] ? $route_threads : 8}]
 detailed_route \
   -output_drc ${stem}_drc.rpt \
   -save_guide_updates \

@@ -7,12 +7,12 @@ source flow/corners.tcl
 
 # Threshold-voltage trim on the routed database
 # Each ECO round that adds cells routes every signal wire again, and the new wires move long paths by 10 to
-# 20 ps: in a trial second round on top-route-4, setup held by 0.06 ps on the round's own extraction and
-# missed by 23.2 ps after its detailed route. This stage changes no wire. A cell of the design's LVT logic on a
-# path within eco_vt_setup_margin (ps) of a setup miss takes its SLVT twin, which has the same outline and
-# pins, so the routed wires stand as they are; a swap that takes the hold slack at the cell's pins below
-# eco_hold_margin (or lower than it was, where it was less) is undone. The stage repeats on the new timing
-# until no path within the margin has a cell left to swap, or for eco_vt_rounds rounds.
+# 20 ps, so a round that meets setup on its own extraction can miss after its route. This stage changes no
+# wire. A cell of the design's LVT logic on a path within eco_vt_setup_margin (ps) of a setup miss takes its
+# SLVT twin, which has the same outline and pins, so the routed wires stand as they are; a swap that takes
+# the hold slack at the cell's pins below eco_hold_margin (or lower than it was, where it was less) is undone.
+# The stage repeats on the new timing until no path within the margin has a cell left to swap, or for
+# eco_vt_rounds rounds.
 set input_db $::env(INPUT_DB)
 set output_db $::env(OUTPUT_DB)
 set stem [file rootname $output_db]
@@ -31,9 +31,6 @@ if {![info exists eco_hold_margin]} {
 }
 
 # extracted timing, as the ECO rounds time it
-# The extraction runs in a session of its own: in this one it would drop the router's patches from the
-# database that the stage writes, as it did in top-route-7, whose sign-off then found thousands of corner
-# spacing and via enclosure misses where the patches had been.
 set ::env(SPEF_FILE) ${stem}_before.spef
 exec openroad -no_init -exit flow/extract.tcl > ${stem}_extract.log 2>@1
 source $platform/setRC.tcl

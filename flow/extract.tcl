@@ -1,7 +1,5 @@
-# Extraction of a routed database in a session of its own
-# extract_parasitics drops the router's patches from the database in memory (see finish.tcl), so a stage
-# that times on extracted wires and then writes its database takes the parasitics from this session. It
-# reads INPUT_DB, names nets apart from instances as the stages do, and writes SPEF_FILE.
+# Each stage extracts in a session of this script's own, since extract_parasitics drops the router's
+# patches from the database in memory, and a database written after it would lack them.
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 source flow/net_names.tcl

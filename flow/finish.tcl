@@ -78,16 +78,16 @@ foreach net {VDD VSS} {
 }
 puts "macro supply vias replaced: $replaced"
 
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
+# database, layout and netlist
 write_db $build/10_final.odb
 write_def $build/10_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/10_final.v
 
 # parasitics
 # The kit has one extraction rule set, so one SPEF serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_final.spef
+set ::env(INPUT_DB) $build/10_final.odb
+set ::env(SPEF_FILE) $build/10_final.spef
+exec openroad -no_init -exit flow/extract.tcl > $build/10_final_extract.log 2>@1
 
 # router markers
 # The last round's router writes its markers beside its database; a missing report stops the stage.

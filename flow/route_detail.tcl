@@ -1,8 +1,9 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
-# The detailed router's thread count is fixed, since its result depends on it: four, or a level's route_threads.
-set_thread_count [expr {[info exists route_threads] ? $route_threads : 4}]
+# The router runs on a level's route_threads, or eight. The slice's routed databases and views came out the
+# same byte for byte at four and at eight threads, and at eight the route stage took under half the time.
+set_thread_count [expr {[info exists route_threads] ? $route_threads : 8}]
 read_db $build/8_route_global.odb
 
 # M1 carries the cells' pins and rails, so signal wires start on M2.

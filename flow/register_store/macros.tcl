@@ -43,13 +43,13 @@ foreach {index place} $slice_places {
 }
 
 # output store
-# The band's east-west traffic, which the first global route measured, is lightest near the west and east
-# edges: the attribute port enters at the east edge and reaches every slice, and the scheduler in the centre
-# feeds every lane of every slice. A macro blocks M1 to M4 over its whole height, so the macros stand as two
-# back-to-back pairs near the edges, the west pair for slices 0 and 3 and the east pair for slices 1 and 2.
-# A strip of macro_edge_strip stays between each pair and its edge for the edge ports, their buffers and the
-# pins of the outer macro, whose pins face that edge. The inner macro is mirrored, so its pins face the centre.
-# Rows above and below the macros, macro_clearance high, carry the rest of the band's traffic on M2 and M4.
+# The band's east-west traffic is lightest near the west and east edges: the attribute port enters at the east
+# edge and reaches every slice, and the scheduler in the centre feeds every lane of every slice. A macro
+# blocks M1 to M4 over its whole height, so the macros stand as two back-to-back pairs near the edges, the
+# west pair for slices 0 and 3 and the east pair for slices 1 and 2. A strip of macro_edge_strip stays between
+# each pair and its edge for the edge ports, their buffers and the pins of the outer macro, whose pins face
+# that edge. The inner macro is mirrored, so its pins face the centre. Rows above and below the macros,
+# macro_clearance high, carry the rest of the band's traffic on M2 and M4.
 set store_width [microns [[$stores(0) getMaster] getWidth]]
 set store_height [microns [[$stores(0) getMaster] getHeight]]
 set band_bottom [expr {$lower_y + $slice_height}]

@@ -60,37 +60,33 @@ set macro_clock_lead 1
 set leaf_buffer_distance 15
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10
-# The slices' registers are clocked this much (ps) before the core's mean. At the tree of top-cts-4, with the
-# slices 20 ps after it, the worst path from a slice (a 640 ps clock-to-output, then 510 ps of the scheduler's
-# eligibility logic) missed by 101 ps and the worst into a slice held by 4 ps.
-set partition_clock_offset -45
 # A clock gate whose registers arrive more than this (ps) before the clock's mean gets delay ahead of it.
 set gate_balance_skew 20
 # A port register clocked further than this (ps) from the mean moves to a nearer leaf in the ECO stage.
 set eco_port_skew 40
 # The ECO stage gives a repeater or a second driver to each net whose slew no wider driver mends, to each
 # slice input over eco_partition_slew (ps), and to each clock leaf net whose registers see more than
-# eco_clock_slew (ps), both at SS: top-route-2's worst clock pin had 97.7 ps at SS where sign-off found 87.4
-# at TT, against its 60.
+# eco_clock_slew (ps), both at SS. The clock limit is the sign-off's at TT, held at SS, where slews read about
+# a tenth slower.
 set eco_long_nets 1
 set eco_partition_slew 150
 set eco_clock_slew 60
 # A slice output that drives more than this (fF), the load of the slice's own budgets, gets a repeater at the
-# pin: at top-route-3 slice 0's cmp_id[1] drove 22.4 fF, and the view's clock-to-output grows by 2 ps a fF.
+# pin, since the view's clock-to-output grows by about 2 ps a fF beyond it.
 set eco_partition_load 10
-# The ECO's hold repair derates the slices' arcs early to this. Flat timing of top-route-2 measured 325 ps from
-# slice 1's clock pin to its ow_data[8] pin where the slow view gives 378 (0.86), and the slices' outputs held
-# 15 ps worse in capture than in func, which the func repair covers by 0.04 more.
+# The ECO's hold repair derates the slices' arcs early to this. Flat timing gives a slice's early clock to
+# output about 0.86 of the slow view's arc, and 0.04 less covers capture, where the slices' outputs hold worse
+# than in func, which the repair times.
 set eco_partition_early_derate 0.82
-# Flat timing of top-route-2 found a hold 12 ps worse than sign-off's on a register to macro path of the top.
+# Flat timing can read a hold about 12 ps worse than sign-off's on a register to macro path of the top.
 set eco_hold_margin 10
 # At 20 ps the repair on the global route met 6,539 endpoints and had not ended its first pass after 25
 # minutes. As in the slice, the ECO stage mends what extraction shows.
 set route_hold_margin 8
 
 # routing
-# The detailed routes (the route stage and each ECO round) run on this many threads: at four, top-route-4's
-# detailed route took 61 minutes and each ECO round about an hour.
+# The detailed routes (the route stage and each ECO round) run on this many threads, since at four each takes
+# about an hour here.
 set route_threads 8
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -44,15 +44,15 @@ set hold_margin 10
 # A 20 ps margin at global route added 3,100 hold buffers, most of them on shift paths between flops of one
 # clock leaf. The few paths that extraction makes worse than this margin are mended on the routed database.
 set route_hold_margin 8
-# The port budgets count from the port registers' mean clock arrival, and the sign-off holds their spread to
-# 46.9 ps at SS. The ECO moves a port register further than this from the mean to a nearer leaf.
+# The port budgets count from the mean clock arrival at the slice's registers, and the sign-off holds the port
+# registers within 46.9 ps of it at SS. The ECO moves a port register further than this from the mean to a
+# nearer leaf.
 set eco_port_skew 40
 
 # routing
 # The detailed routes (the route stage and the ECO stage) run on this many threads. At four and at eight the
-# routed databases and the views came out the same byte for byte, and the GDS the same layout; with both run
-# side by side, the route stage took 27 minutes at four and 12 at eight, the ECO stage 25 and 15
-# (slice-route-10).
+# routed databases and the views came out the same byte for byte, and eight took under half the route stage's
+# time and three fifths of the ECO stage's.
 set route_threads 8
 # At placement the global router used 43% of M2 and M3 and at most 20% above, so the adjustments leave
 # the pin layers the most room for the detailed router.
