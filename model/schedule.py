@@ -28,7 +28,10 @@ DISPATCH_TO_RESULT = 5   # ALU output register and the testbench ALU latency of 
 RESULT_TO_CMP = 2        # temporary written in the cycle after res_, cmp_ pulse from a register set by the write
 RESULT_TO_OW = 1         # ow_ port register
 OUTPUT_WRITE = 1         # full mask, the output macro is written in the cycle after the ow_ transfer
-REPORT_TO_PICK = 1       # rd_, cmp_ and ow_ completions update the in-flight table at the end of their cycle
+ACCEPT_TO_PICK = 3       # dec_ port register, task head register, registered eligibility
+TASK_PICK_GAP = 3        # a task's next head is registered and judged again before the task can win
+REPORT_TO_PICK = 2       # rd_ and cmp_ pulses are registered on arrival, then update the in-flight table
+OUTPUT_DONE_TO_PICK = 1  # the output store's completion updates the in-flight table at the end of its cycle
 CREDIT_TO_PICK = 2       # iss_credit is a registered pulse, counted at the end of its cycle
 DRAIN_ROW_CYCLES = 2     # one macro read gives the two beats of a row
 
@@ -129,6 +132,11 @@ class CycleModel:
         self.credits = ISSUE_QUEUE_PLACES
         self.credit_returns = deque()
         self.dec_ready = True
+        self.occupancy = 0
+        self.accepted_now = 0
+        self.picked_now = 0
+        self.pick_registered = 0
+        self.last_pick = {}
         self.attr_ready = True
         self.aw_ready = True
         self.idle = [True] * TASK_SLOTS
@@ -173,6 +181,8 @@ class CycleModel:
 
     def step(self):
         t = self.cycle
+        self.accepted_now = 0
+        self.picked_now = 0
         self.decoder(t)
         self.scheduler(t)
         self.attribute_sender(t)
@@ -260,6 +270,7 @@ class CycleModel:
         self.instruction_log.append((t, instruction))
         record = Record(self.next_sequence(), t, instruction, self.open_tile)
         self.pool.append(record)
+        self.accepted_now = 1
         if instruction.is_marker:
             self.open_tile += 1
             return
@@ -294,6 +305,7 @@ class CycleModel:
         for record in list(heads.values()):
             if record.instruction.is_marker and self.marker_eligible(record, t):
                 self.pool.remove(record)
+                self.take_pick(record, t)
                 del heads[record.instruction.task]
                 start = max(t + 1, self.drain_end)
                 self.drain_start[self.markers_taken] = start
@@ -314,12 +326,22 @@ class CycleModel:
         used = {other.index for other in self.in_flight[record.instruction.task]}
         record.index = min(set(range(IN_FLIGHT_PLACES)) - used)
         record.picked = t
+        self.take_pick(record, t)
         self.in_flight[record.instruction.task].append(record)
         self.credits -= 1
         self.issue_queue.append(record)
 
+    def take_pick(self, record, t):
+        self.picked_now = 1
+        self.last_pick[record.instruction.task] = t
+
+    def head_ready(self, record, t):
+        if record.accepted + ACCEPT_TO_PICK > t:
+            return False
+        return self.last_pick.get(record.instruction.task, -NEVER) + TASK_PICK_GAP <= t
+
     def marker_eligible(self, record, t):
-        if record.accepted >= t:
+        if not self.head_ready(record, t):
             return False
         for other in self.records:
             if other.sequence < record.sequence and other.instruction.output_row() is not None:
@@ -329,7 +351,7 @@ class CycleModel:
 
     def eligible(self, record, t):
         instruction = record.instruction
-        if record.accepted >= t:
+        if not self.head_ready(record, t):
             return False
         flights = self.in_flight[instruction.task]
         if len(flights) >= IN_FLIGHT_PLACES:
@@ -440,7 +462,7 @@ class CycleModel:
                 write = record.completed + OUTPUT_WRITE
                 if self.partial_output(record.instruction.mask):
                     write += 1
-                record.written = write + REPORT_TO_PICK
+                record.written = write + OUTPUT_DONE_TO_PICK
 
     @staticmethod
     def partial_output(mask):
@@ -452,8 +474,10 @@ class CycleModel:
         return False
 
     def end_of_cycle(self, t):
-        waiting = len(self.pool)
-        self.dec_ready = POOL_PLACES - waiting >= 2
+        # dec_ready follows the registered occupancy, which counts a pick one cycle after it
+        self.dec_ready = POOL_PLACES - self.occupancy >= 2
+        self.occupancy += self.accepted_now - self.pick_registered
+        self.pick_registered = self.picked_now
         self.attr_ready = len(self.attribute_path) < ATTRIBUTE_PLACES
         self.aw_ready = len(self.aw_buffer) < AW_PLACES
         busy = set()

@@ -146,6 +146,29 @@ module task_scheduler (
   end
 
   // slice reports
+  // rd_ and cmp_ are registered on arrival, before any compare, because they leave the slices late in
+  // the cycle. A report therefore counts from the cycle after it.
+  logic [3:0]  read_valid;
+  logic [23:0] read_id;
+  logic [3:0]  written_valid;
+  logic [23:0] written_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      written_valid <= '0;
+    end
+    else begin
+      read_valid <= rd_valid;
+      written_valid <= cmp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_id <= rd_id;
+    written_id <= cmp_id;
+  end
+
   logic [3:0]  written_now [64];
   logic [3:0]  read_now [64];
   logic [63:0] written_all;
@@ -156,9 +179,9 @@ module task_scheduler (
     for (int g = 0; g < 64; g++) begin
       for (int k = 0; k < 4; k++) begin
         written_now[g][k] = flight_written[g][k]
-                          | (cmp_valid[k] & cmp_id[6 * k +: 6] == 6'(g))
+                          | (written_valid[k] & written_id[6 * k +: 6] == 6'(g))
                           | (output_done[k] & output_done_id[6 * k +: 6] == 6'(g));
-        read_now[g][k] = flight_read[g][k] | (rd_valid[k] & rd_id[6 * k +: 6] == 6'(g));
+        read_now[g][k] = flight_read[g][k] | (read_valid[k] & read_id[6 * k +: 6] == 6'(g));
       end
       written_all[g] = &written_now[g];
       read_all[g] = &read_now[g];
