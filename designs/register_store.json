@@ -76,7 +76,7 @@
       "+test=bist_fault",
       "+test=review",
       "+test=random +seed=1",
-      "+test=random +seed=7"
+      "+test=ready +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

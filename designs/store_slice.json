@@ -49,7 +49,9 @@
       "+test=bist",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ready +seed=3",
+      "+test=ready +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,8 +7,10 @@ Both are self-checking. They compute every operand delivered to the ALU, every r
 every drained beat from the interface specification, and compare them at the ports. Neither
 overrides a parameter, reaches inside the design, uses DPI or writes a file, so the same runs serve
 the RTL, the netlists, the coverage and the mutants. Each run ends with ``BENCH PASS`` or
-``BENCH FAIL`` and has a watchdog that fails it when no port makes progress. The runs of one
-testbench must take less than 40 seconds together, and a testbench has at most twelve runs.
+``BENCH FAIL`` and has a watchdog that fails it when no port makes progress. The watchdog also
+names an instruction that reached the ALU port of some slices only, or that a slice never offered
+or withdrew without a transfer, and the beat that a drain still owes. The runs of one testbench
+must take less than 40 seconds together, and a testbench has at most twelve runs.
 
 Gate-level runs start every register, memory and unset variable at random or at all ones. Neither
 testbench therefore judges an output before the first reset has reached the design's registers,
@@ -34,7 +36,8 @@ The ALU of both testbenches is a model at the ``alu_`` and ``res_`` ports of eac
    * - latency
      - ``res_valid`` rises 4 cycles after the ``alu_valid`` and ``alu_ready`` transfer
    * - ``alu_ready``
-     - high, except in a run that applies backpressure
+     - high, except in the runs that apply backpressure, which draw it in every cycle from a
+       percentage or a fair coin, or hold each level over a random stretch of 1 to 400 cycles
    * - order
      - results return in operand order within each slice
    * - result of lane j
@@ -223,13 +226,22 @@ specification.
        epochs, with the registers of the task slots moved between slots from one epoch to the next.
        Three times in each epoch ``test_mode`` is raised for 4 to 28 cycles in mid-traffic with the
        scan clocks low, which stops every clock group, and the store must go on where it stopped.
+   * - ``ready``
+     - The stream of the ``random`` run with a seed of its own and four times as many tile markers.
+       In two epochs ``tile_ready`` and each slice's ``alu_ready`` are drawn afresh in every cycle
+       by a fair coin, and in the other two each holds a random level over stretches of 1 to 400
+       cycles. Every beat arrives once and in order with its address, ``tile_last`` and data, and
+       every tile ends after exactly 512 beats. Each slice takes exactly one operand transfer for
+       each instruction, whose operands, control and tag hold while ``alu_valid`` waits. No lane
+       that is compared lacks a known value.
 
 Slice testbench runs
 --------------------
 
 The slice testbench stands in for the top. It issues only what the top's eligibility rules allow,
 from the reports that the slice has made in earlier cycles, and returns credits and attribute
-writes as the top does.
+writes as the top does. An instruction reported on ``rd_`` has been dispatched into the ALU output
+register, so in every run it must reach the ALU port before two later transfers pass it.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +283,12 @@ writes as the top does.
        reported, and the slice takes an instruction in the first cycle after it.
    * - ``random``
      - Random legal traffic over the whole slice, with random backpressure.
+   * - ``ready``
+     - Random legal traffic in eight phases, with results returned out of order. ``alu_ready`` is
+       drawn afresh in every cycle by a fair coin in alternate phases and holds a random level over
+       stretches of 1 to 400 cycles in the others. Each transfer names an instruction not sent
+       before, with its operands, control and tag, and these hold while ``alu_valid`` waits. No lane
+       that is compared lacks a known value. The run is made with two seeds.
 
 Reference model
 ---------------
@@ -370,8 +388,8 @@ on the RTL and testbenches as they stand. Every run of both testbenches passes.
    * - ``register_store``
      - 29 of 30
      - 20 of 20
-     - 100% (753 of 753)
-     - 100% (290 of 290)
+     - 100% (780 of 780)
+     - 100% (299 of 299)
 
 Two survivors of the earlier draws were answered with tests. The attribute picker's request of entry
 2, source 1, dropped from ``survivor_any``, the flag of a leftover request, made that request wait

@@ -194,6 +194,12 @@ module register_store_tb;
   bit tile_hold = 0;
   logic [3:0] alu_hold = '0;
 
+  // ready patterns of the alu lanes and the drain
+  bit ready_toss = 0;
+  bit ready_stretch = 0;
+  int alu_stretch [4] = '{0, 0, 0, 0};
+  int tile_stretch = 0;
+
   // bench counts for the counter registers
   int     issued_count = 0;
   int     stall_count = 0;
@@ -228,6 +234,13 @@ module register_store_tb;
   logic [448:0] previous_alu_payload [4];
   bit           previous_tile_stall = 0;
   logic [265:0] previous_tile_payload;
+
+  // transfers counted apart from the scoreboard
+  int alu_transfers [4] = '{0, 0, 0, 0};
+  int beat_transfers = 0;
+  int tile_beats = 0;
+  int tile_lasts = 0;
+  int unchecked_lanes = 0;
 
   // eight-task mix decoder
   bit     mix_active = 0;
@@ -495,6 +508,9 @@ module register_store_tb;
         expected = i == 0 ? records[serial].expect0 : i == 1 ? records[serial].expect1 : records[serial].expect2;
         known = i == 0 ? records[serial].known0 : i == 1 ? records[serial].known1 : records[serial].known2;
         for (int l = 0; l < 4; l++) begin
+          if (!known[4*k+l]) begin
+            unchecked_lanes++;
+          end
           if (known[4*k+l] && operand[i][32*l+:32] !== expected[32*(4*k+l)+:32]) begin
             operand_errors++;
             fail($sformatf("slot %0d destination %03h control %012h: source %0d lane %0d is %08h, expected %08h (accepted in cycle %0d)",
@@ -562,6 +578,9 @@ module register_store_tb;
         lane = 4 * k + 2 * drain_beat + h;
         lane_value = tile_data[64*k+32*h+:32];
         tile_checksum += lane_value;
+        if (!snap_known[place][drain_row][lane]) begin
+          unchecked_lanes++;
+        end
         if (snap_known[place][drain_row][lane] && lane_value !== snap_value[place][drain_row][lane]) begin
           beat_errors++;
           fail($sformatf("tile %0d row %0d lane %0d drained %08h, expected %08h", tiles_drained, drain_row, lane,
@@ -647,6 +666,7 @@ module register_store_tb;
     snap_count = 0;
     drain_row = 0;
     drain_beat = 0;
+    tile_beats = 0;
     tile_checksum = '0;
     reset_flushed = 1;
     first_attr_pending = 1;
@@ -675,6 +695,45 @@ module register_store_tb;
     if (mix_active) begin
       $display("state: mix task %0d next, %0d live, waits attribute %0d slot %0d marker %0d", mix_next_task,
                mix_live.size(), mix_wait_attribute, mix_wait_slot, mix_wait_tile);
+    end
+  endfunction
+
+  // next level of a ready input
+  // A stretch holds a level for 1 to 400 cycles, so that both long stalls and long runs of ready are seen.
+  function automatic bit ready_level(bit level, inout int left, input int stall_pct);
+    int pick;
+
+    if (ready_stretch) begin
+      if (left == 0) begin
+        pick = $urandom_range(99);
+        left = pick < 40 ? 1 + $urandom_range(7) : pick < 75 ? 9 + $urandom_range(55) : 65 + $urandom_range(335);
+        level = $urandom_range(1);
+      end
+      left--;
+      return level;
+    end
+    if (ready_toss) begin
+      return $urandom_range(1);
+    end
+    return stall_pct == 0 || $urandom_range(99) >= stall_pct;
+  endfunction
+
+  // transfers that stopped short
+  function automatic void report_lost();
+    int shown;
+
+    shown = 0;
+    for (int serial = flush_base; serial < record_count && shown < 4; serial++) begin
+      if (!records[serial].abandoned && records[serial].dispatched != 4'h0 && records[serial].dispatched != 4'hF) begin
+        fail($sformatf("instruction accepted in cycle %0d (slot %0d destination %03h control %012h) reached the alu port of slices %04b only",
+                       accept_cycle[serial], records[serial].slot, records[serial].destination, records[serial].control,
+                       records[serial].dispatched));
+        shown++;
+      end
+    end
+    if (snap_count != 0) begin
+      fail($sformatf("tile %0d stopped before row %0d beat %0d, tile_valid %0b", tiles_drained, drain_row, drain_beat,
+                     tile_valid));
     end
   endfunction
 
@@ -984,6 +1043,7 @@ module register_store_tb;
       previous_alu_payload[k] = {alu_src0[128*k+:128], alu_src1[128*k+:128], alu_src2[128*k+:128],
                                  alu_ctrl[48*k+:48], alu_tag[17*k+:17]};
       if (alu_valid[k] && alu_ready[k] && !power_up) begin
+        alu_transfers[k]++;
         check_dispatch(k);
         progress = 1;
       end
@@ -1006,6 +1066,17 @@ module register_store_tb;
     if (tile_valid && tile_ready && !power_up) begin
       check_beat();
       progress = 1;
+
+      // beats of one tile counted apart from their addresses
+      beat_transfers++;
+      tile_beats++;
+      if (tile_last) begin
+        tile_lasts++;
+        if (tile_beats != 512) begin
+          fail($sformatf("tile_last after %0d beats of a tile, expected 512", tile_beats));
+        end
+        tile_beats = 0;
+      end
     end
 
     // bist runs seen as dec_ready low with nothing to do
@@ -1034,6 +1105,7 @@ module register_store_tb;
     end
     else if (cycle - last_progress > 6000) begin
       fail("no transfer on any port for 6000 cycles with work outstanding");
+      report_lost();
       report_state();
       finish_run();
     end
@@ -1067,7 +1139,7 @@ module register_store_tb;
 
     // alu lanes
     for (int k = 0; k < 4; k++) begin
-      alu_ready[k] <= !alu_hold[k] && (alu_stall_pct == 0 || $urandom_range(99) >= alu_stall_pct);
+      alu_ready[k] <= !alu_hold[k] && ready_level(alu_ready[k], alu_stretch[k], alu_stall_pct);
       if (!res_valid[k] || res_ready[k]) begin
         if (alu_fifo[k].size() != 0 && alu_fifo[k][0].due <= cycle) begin
           res_valid[k] <= 1'b1;
@@ -1085,7 +1157,7 @@ module register_store_tb;
     end
 
     // tile write-back
-    tile_ready <= !tile_hold && (tile_stall_pct == 0 || $urandom_range(99) >= tile_stall_pct);
+    tile_ready <= !tile_hold && ready_level(tile_ready, tile_stretch, tile_stall_pct);
 
     if (cycle > max_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
@@ -2309,17 +2381,17 @@ module register_store_tb;
              last_result_cycle + 2 - mix_first_cycle);
   endtask
 
-  // random legal stream, with register blocks moved between slots once all slots are idle
-  task automatic test_random();
+  // random legal stream in four epochs, with register blocks moved between slots once all slots are idle
+  task automatic random_epochs(bit switch_ready, int marker_rate);
     int shift;
     int moved [16];
 
-    prologue(1);
-    alu_stall_pct = $urandom_range(20);
-    tile_stall_pct = $urandom_range(40);
-    dec_gap_pct = $urandom_range(10);
     for (int epoch = 0; epoch < 4; epoch++) begin
-      random_stream(700, 8, 3, 8 + $urandom_range(24), 8 + $urandom_range(120), 0);
+      if (switch_ready) begin
+        ready_toss = epoch % 2 == 0;
+        ready_stretch = epoch % 2 == 1;
+      end
+      random_stream(700, 8, marker_rate, 8 + $urandom_range(24), 8 + $urandom_range(120), 0);
       for (int hold = 0; hold < 3; hold++) begin
         clocks(40 + $urandom_range(150));
         hold_in_test_mode(4 + $urandom_range(24));
@@ -2339,6 +2411,69 @@ module register_store_tb;
     end
     wait_quiet();
     block_of = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
+  endtask
+
+  task automatic test_random();
+    prologue(1);
+    alu_stall_pct = $urandom_range(20);
+    tile_stall_pct = $urandom_range(40);
+    dec_gap_pct = $urandom_range(10);
+    random_epochs(0, 3);
+  endtask
+
+  // random stream with the ready inputs tossed or held
+  task automatic test_ready();
+    int first_serial;
+    int first_markers;
+    int first_tiles;
+    int first_beats;
+    int first_lasts;
+    int first_transfers [4];
+    int instructions;
+
+    prologue(1);
+    first_serial = record_count;
+    first_markers = markers_accepted;
+    first_tiles = tiles_drained;
+    first_beats = beat_transfers;
+    first_lasts = tile_lasts;
+    first_transfers = alu_transfers;
+    unchecked_lanes = 0;
+    dec_gap_pct = $urandom_range(10);
+    random_epochs(1, 12);
+    ready_toss = 0;
+    ready_stretch = 0;
+
+    // each transfer exactly once
+    instructions = record_count - first_serial;
+    for (int k = 0; k < 4; k++) begin
+      if (alu_transfers[k] - first_transfers[k] != instructions) begin
+        fail($sformatf("slice %0d took %0d operand transfers for %0d instructions", k,
+                       alu_transfers[k] - first_transfers[k], instructions));
+      end
+    end
+    for (int serial = first_serial; serial < record_count; serial++) begin
+      if (records[serial].dispatched != 4'hF || records[serial].returned != 4'hF) begin
+        fail($sformatf("instruction accepted in cycle %0d: operands at slices %04b, results from slices %04b",
+                       accept_cycle[serial], records[serial].dispatched, records[serial].returned));
+        break;
+      end
+    end
+    if (tiles_drained - first_tiles != markers_accepted - first_markers ||
+        tile_lasts - first_lasts != tiles_drained - first_tiles ||
+        beat_transfers - first_beats != 512 * (tiles_drained - first_tiles)) begin
+      fail($sformatf("%0d markers gave %0d tiles, %0d tile_last beats and %0d beats", markers_accepted - first_markers,
+                     tiles_drained - first_tiles, tile_lasts - first_lasts, beat_transfers - first_beats));
+    end
+
+    // no lane unchecked
+    if (unchecked_lanes != 0) begin
+      fail($sformatf("%0d operand or beat lanes had no known value to compare", unchecked_lanes));
+    end
+    $display("ready: %0d instructions, %0d tiles, %0d beats, operand transfers %0d %0d %0d %0d", instructions,
+             tiles_drained - first_tiles, beat_transfers - first_beats, alu_transfers[0] - first_transfers[0],
+             alu_transfers[1] - first_transfers[1], alu_transfers[2] - first_transfers[2],
+             alu_transfers[3] - first_transfers[3]);
   endtask
 
   // main sequence
@@ -2370,6 +2505,7 @@ module register_store_tb;
       "bist_fault": test_bist_fault();
       "review": test_review();
       "random": test_random();
+      "ready": test_ready();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d instructions, %0d attribute writes, %0d tiles, %0d cycles", test_name, record_count,

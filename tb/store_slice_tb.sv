@@ -157,6 +157,7 @@ module store_slice_tb;
   bit flight_seen [ID_COUNT];
   bit flight_dispatched [ID_COUNT];
   bit flight_read [ID_COUNT];
+  int flight_passed [ID_COUNT];
   bit flight_result [ID_COUNT];
   longint flight_result_cycle [ID_COUNT];
   logic [127:0] flight_result_data [ID_COUNT];
@@ -173,6 +174,12 @@ module store_slice_tb;
   int alu_extra_latency;
   bit alu_out_of_order;
   bit alu_hold;
+  bit ready_toss;
+  bit ready_stretch;
+  bit ready_level;
+  int ready_left;
+  longint alu_transfers;
+  longint unchecked_lanes;
   logic [127:0] alu_hold_src [3];
   logic [47:0] alu_hold_ctrl;
   logic [16:0] alu_hold_tag;
@@ -350,6 +357,12 @@ module store_slice_tb;
     ow_ready_percent = 100;
     alu_extra_latency = 0;
     alu_out_of_order = 0;
+    ready_toss = 0;
+    ready_stretch = 0;
+    ready_level = 1;
+    ready_left = 0;
+    alu_transfers = 0;
+    unchecked_lanes = 0;
     order_next = 0;
     reset_edges = 0;
     reset_port_cycles = 0;
@@ -467,6 +480,7 @@ module store_slice_tb;
     flight_seen[id] = 0;
     flight_dispatched[id] = 0;
     flight_read[id] = 0;
+    flight_passed[id] = 0;
     flight_result[id] = 0;
     flight_done[id] = 0;
     for (int position = 0; position < 3; position++) begin
@@ -529,11 +543,47 @@ module store_slice_tb;
                      aw_queue.size() + int'(aw_active), aw_active ? " (aw_valid high)" : "", text);
   endfunction
 
+  // alu_ready of the next cycle
+  // A stretch holds a level for 1 to 400 cycles, so that both long stalls and long runs of ready are seen.
+  function automatic bit next_alu_ready();
+    int choice;
+
+    if (ready_stretch) begin
+      if (ready_left == 0) begin
+        choice = random_below(100);
+        ready_left = choice < 40 ? 1 + random_below(8) : choice < 75 ? 9 + random_below(56) : 65 + random_below(336);
+        ready_level = chance(50);
+      end
+      ready_left--;
+      return ready_level;
+    end
+    if (ready_toss) begin
+      return chance(50);
+    end
+    return chance(alu_ready_percent);
+  endfunction
+
+  // instruction lost at the alu port
+  function automatic string lost();
+    for (int id = 0; id < ID_COUNT; id++) begin
+      if (flight_valid[id] && !flight_dispatched[id] && cycle - flight_issue_cycle[id] > PROGRESS_LIMIT) begin
+        if (!flight_seen[id]) begin
+          return $sformatf("; id %0d, issued in cycle %0d, never reached the alu port", id, flight_issue_cycle[id]);
+        end
+        if (!alu_valid || int'(alu_tag[16:11]) != id) begin
+          return $sformatf("; id %0d, issued in cycle %0d, left the alu port without a transfer", id,
+                           flight_issue_cycle[id]);
+        end
+      end
+    end
+    return "";
+  endfunction
+
   // input agents
   function automatic void drive_alu();
     int pick;
 
-    alu_ready = chance(alu_ready_percent);
+    alu_ready = next_alu_ready();
     if (!slice_rst_n && reset_port_cycles > 0) begin
       // the alu is outside the slice, so it keeps offering a stale result in reset
       if (!res_active) begin
@@ -665,6 +715,25 @@ module store_slice_tb;
     end
 
     if (alu_ready) begin
+      // An instruction reported on rd_ has been dispatched into the alu output register, so no more than
+      // one other transfer can pass it before it reaches the port.
+      for (int other = 0; other < ID_COUNT; other++) begin
+        if (other != id && flight_valid[other] && flight_read[other] && !flight_seen[other]) begin
+          flight_passed[other]++;
+          if (flight_passed[other] > 1) begin
+            fail($sformatf("id %0d was reported on rd_ and has not reached the alu port behind two later transfers",
+                           other));
+          end
+        end
+      end
+      alu_transfers++;
+      for (int position = 0; position < 3; position++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (!flight_known[id][position][lane]) begin
+            unchecked_lanes++;
+          end
+        end
+      end
       if (order_check) begin
         if (flight_serial[id] != order_next) begin
           fail($sformatf("dispatch out of order: instruction %0d before %0d", flight_serial[id], order_next));
@@ -914,10 +983,10 @@ module store_slice_tb;
     observe();
     bench_busy = busy();
     if (cycle > CYCLE_LIMIT) begin
-      fail("watchdog: cycle limit");
+      fail({"watchdog: cycle limit", lost()});
     end
     if (bench_busy && rst_n && cycle - last_progress > PROGRESS_LIMIT) begin
-      fail({"watchdog: no progress, ", status()});
+      fail({"watchdog: no progress, ", status(), lost()});
     end
     cycle++;
   end
@@ -1727,6 +1796,36 @@ module store_slice_tb;
     drain();
   endtask
 
+  // random traffic with alu_ready tossed or held
+  task automatic test_ready();
+    longint first_issued;
+    longint first_transfers;
+
+    default_pools();
+    prepare();
+    first_issued = issued_count;
+    first_transfers = alu_transfers;
+    unchecked_lanes = 0;
+    alu_out_of_order = 1;
+    alu_extra_latency = 3;
+    for (int phase = 0; phase < 8; phase++) begin
+      ready_toss = phase % 2 == 0;
+      ready_stretch = phase % 2 == 1;
+      ow_ready_percent = 40 + random_below(61);
+      random_traffic(300, 50 + random_below(51), random_below(10));
+    end
+    drain();
+    ready_toss = 0;
+    ready_stretch = 0;
+
+    // no lane unchecked
+    if (unchecked_lanes != 0) begin
+      fail($sformatf("%0d operand lanes had no known value to compare", unchecked_lanes));
+    end
+    $display("ready: %0d instructions, %0d operand transfers", issued_count - first_issued,
+             alu_transfers - first_transfers);
+  endtask
+
   // clock
   initial begin
     period_ns = 0.938;
@@ -1785,6 +1884,7 @@ module store_slice_tb;
       "bist": test_bist();
       "reset": test_reset();
       "random": test_random();
+      "ready": test_ready();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
