@@ -2,9 +2,18 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set slice_netlist $::env(SLICE_NETLIST)
 set slice_spef $::env(SLICE_SPEF)
+set slice_views $::env(SLICE_VIEWS)
 set top_netlist $::env(TOP_NETLIST)
+set top_database $::env(TOP_DATABASE)
 set top_spef $::env(TOP_SPEF)
+set reference $::env(REFERENCE)
 set result $::env(RESULT)
+set scan_clocks {scan_clk_top scan_clk_s0 scan_clk_s1 scan_clk_s2 scan_clk_s3}
+if {$mode eq "capture_groups"} {
+  set sdc checks/flat_timing.sdc
+} else {
+  set sdc constraints/register_store/$mode.sdc
+}
 
 # libraries of one corner
 set libdir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -17,6 +26,51 @@ foreach vt {LVT RVT SLVT} {
 }
 foreach macro {fakeregfile_128x64 fakeram_256x128} {
   read_liberty $libdir/$macro.lib
+}
+
+# With scan_en held at 1 on the clock gates, OpenSTA passes no clock edge through them, and the registers
+# behind them go untimed. In shift the constant therefore stays on the flops' scan enables alone.
+proc hold_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+}
+
+# port budget reference
+# The top's database alone, its slices and macros by their Liberty as the sign-off reads them, gives the
+# register that each budget counts from. A session of netlists would count the slices' clock pins as
+# registers. The flat session below takes the same registers.
+if {$::env(ROLE) eq "reference"} {
+  read_liberty $slice_views/store_slice_$corner.lib
+  read_db $top_database
+  read_spef $top_spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  # The registers are picked again once the clock gates pass the clock in shift, as the sign-off times them.
+  if {$mode eq "shift"} {
+    hold_scan_enable
+  }
+  set file [open $reference w]
+  foreach clock [dict keys $::port_reference_used] {
+    set words [at_mean_arrival $clock]
+    set pin [expr {[llength $words] > 2 ? [get_full_name [lindex $words 3]] : ""}]
+    if {$pin ne "" && [get_full_name [get_pins $pin]] ne $pin} {
+      error "reference pin $pin of $clock is not found again by its name"
+    }
+    puts $file [join [list $clock [expr {$pin eq "" ? "none" : $pin}] [format %.1f [mean_clock_arrival $clock]]] "\t"]
+  }
+  close $file
+  exit
+}
+set ::port_reference_pins [dict create]
+set file [open $reference]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [split $line "\t"] clock pin mean
+  dict set ::port_reference_pins $clock [expr {$pin eq "none" ? "" : $pin}]
+  lappend references [list $clock $pin $mean]
+}
+close $file
+if {![dict size $::port_reference_pins]} {
+  error "$reference names no port budget reference"
 }
 
 # both levels, flat
@@ -32,13 +86,14 @@ foreach slice $slices {
   read_spef -path [get_full_name $slice] $slice_spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/register_store/$mode.sdc
+read_sdc $sdc
 
-# With scan_en held at 1 on the clock gates, OpenSTA passes no clock edge through them, and the registers
-# behind them go untimed. The constant therefore stays on the flops' scan enables alone.
+# The budgets here take their registers by name, so no at_mean_arrival propagates the clocks as it does in the
+# sign-off's sessions. They are propagated here.
+set_propagated_clock [all_clocks]
+
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  hold_scan_enable
 }
 
 # Slacks come in the libraries' unit, ps.
@@ -51,6 +106,10 @@ proc worst {delay args} {
 }
 
 set file [open $result w]
+foreach item $references {
+  lassign $item clock pin mean
+  puts $file [format "%-8s %-3s reference %-12s %s mean_ps %s" $mode $corner $clock $pin $mean]
+}
 puts $file [format "%-8s %-3s setup_wns_ps %s hold_wns_ps %s" $mode $corner \
   [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]]]
 
@@ -62,6 +121,35 @@ if {$mode eq "shift"} {
       error "no path from $from to $to: the chains do not cross there"
     }
     puts $file [format "%-8s %-3s crossing %-12s -> %-12s hold_wns_ps %s" $mode $corner $from $to $slack]
+  }
+}
+
+# capture groups
+# Each group's own paths must be timed, or its clock reached none of its registers. Every pair of groups with
+# paths between them is reported apart.
+if {$mode eq "capture_groups"} {
+  foreach clock $scan_clocks {
+    if {![llength [all_registers -clock [get_clocks $clock]]]} {
+      error "$clock reaches no register"
+    }
+  }
+  foreach from $scan_clocks {
+    foreach to $scan_clocks {
+      set setup [worst max -from [get_clocks $from] -to [get_clocks $to]]
+      set hold [worst min -from [get_clocks $from] -to [get_clocks $to]]
+      if {$from eq $to && ($setup eq "" || $hold eq "")} {
+        error "no path within the group of $from"
+      }
+      if {$setup eq "" && $hold eq ""} {
+        continue
+      }
+      if {$setup eq "" || $hold eq ""} {
+        error "from $from to $to, setup [expr {$setup eq "" ? "untimed" : $setup}] and hold [expr {$hold eq "" ? "untimed" : $hold}]"
+      }
+      set kind [expr {$from eq $to ? "group" : "crossing"}]
+      puts $file [format "%-8s %-3s %-8s %-12s -> %-12s setup_wns_ps %s hold_wns_ps %s" $mode $corner $kind $from $to \
+        $setup $hold]
+    }
   }
 }
 close $file

@@ -18,7 +18,7 @@ set slice_clocks {scan_clk scan_clk scan_clk scan_clk}
 source [file join [file dirname [info script]] common.tcl]
 
 # scan chains, 40% of the period outside
-set outside [at_mean_arrival scan_clk]
+set outside [port_reference scan_clk]
 set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]

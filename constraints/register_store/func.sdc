@@ -16,7 +16,7 @@ set slice_clocks {clk clk clk clk}
 source [file join [file dirname [info script]] common.tcl]
 
 # scan chains, 40% of the clk period outside
-set outside [at_mean_arrival clk]
+set outside [port_reference clk]
 set_input_delay {*}$outside -max 375 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 375 [get_ports scan_out*]

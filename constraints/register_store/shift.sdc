@@ -27,9 +27,9 @@ source [file join [file dirname [info script]] common.tcl]
 # scan chains
 # The tester drives scan_in 1.5 to 3.6 ns after the slice 3 edge, as a further group would, and samples scan_out
 # from 6.0 ns after the top's own edge.
-set outside [at_mean_arrival scan_clk_s3]
+set outside [port_reference scan_clk_s3]
 set_input_delay {*}$outside -max 3600 [get_ports scan_in*]
 set_input_delay {*}$outside -min 1500 [get_ports scan_in*]
-set outside [at_mean_arrival scan_clk_top]
+set outside [port_reference scan_clk_top]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
