@@ -302,3 +302,114 @@ reviewed in the same way, against the requirements and the specification alone.
      - low
      - The specification's sizes give the 108 um band and the placed cell count.
      - ``top-place-3``
+
+Review of the changes after RTL freeze
+--------------------------------------
+
+Three RTL commits followed the freeze: the output store's beat buffer with one entry for each beat,
+the attribute send registers and one BIST start register for each part (4af2bcb), and the
+scheduler's arrival registers for ``rd_`` and ``cmp_`` (76c91fb). They were reviewed against the
+requirements, the specification and the interface, by cycle tables and by simulations of the
+output store alone and of the whole store. The simulations ran in a harness of their own with a
+reference model, outside the repository, and are not testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - With ``tile_ready`` high, every row waits one cycle between the take of beat 0 and the take
+       of beat 1. A full-mask output write of the next tile to an earlier row can be granted in that
+       cycle, because only a read unparks the row. If the macro's read data follows a write, as in
+       the kit's behavioural model of fakeram_256x128, beat 1 of row 5 then carries slice 0's lanes
+       2 and 3 of row 2. Before 4af2bcb both halves were taken on one edge, so only a row that
+       waited for a full buffer was exposed. The project's macro model holds its read data on a
+       write, so the testbench cannot see this, but the specification does not state what the
+       macro's read data does on a write or an idle cycle, although the drain relies on it holding.
+     - medium
+     - A write to the macro unparks a waiting row as a read does, so the row is read again, or the
+       specification states that the output store's macros hold their read data through write and
+       idle cycles. The first costs one extra read for each such write. It passed every run of the
+       output store below with both kinds of macro model.
+     - The specification now states the hold (Register store specification, section Function),
+       and the RTL is unchanged. Open: the testbench's macro model holds its read data, so no run
+       shows the case. The output store simulation shows the wrong beat with a model whose read
+       data follows a write, and none with one that holds it.
+   * - C2
+     - Counting ``rd_`` and ``cmp_`` a cycle after arrival adds a cycle to every release of a hazard
+       and to every retirement. A dependent chain in one task slows from 9.9 to 10.9 cycles an
+       instruction at an ALU latency of 4. On random eight-task mixes with six registers a task and
+       4 entries, issue fell from 0.81 to 0.84 instructions a cycle to 0.76 to 0.79 (whole-store
+       simulation, six runs before and six after). The throughput figures of finding 1 were
+       measured before the change.
+     - medium
+     - None. The testbench's mix stays above 0.85.
+     - ``register_store_tb +test=workload`` on the RTL of 76c91fb: 0.8922 at 4 entries (0.9192
+       before), 0.8985 at 6 and 0.8990 at 8. The conflict-free stream stays at 0.9958.
+   * - C3
+     - The drain was worked through with ``tile_ready`` high throughout, toggling every cycle,
+       random, in stretches of 1 to 40 cycles and low for 300 cycles. Partial-mask writes of the
+       next tile to the row below ``drain_row`` unparked rows before beat 0 was taken and between
+       the two takes, and a second drain was queued behind the first. Every beat matched its row as
+       it stood when its drain started, a held beat never changed, ``tile_last`` marked beat 1 of row
+       255 and ``drain_end`` came exactly one cycle after it. With ``tile_ready`` high a drain sends
+       512 beats in 512 cycles, and a queued drain sends its first beat five cycles after the last
+       beat of the one before.
+     - none
+     - No change.
+     - Output store simulation, 50 runs with writes and 64 with a reset at beats 0 to 511. Open:
+       needs a test that lowers ``tile_ready`` while beat 1 of row R-1 is on the port, so that beat
+       0 of row R waits in the buffer, then sends a partial-mask write to row R-1 and checks both
+       beats of row R.
+   * - C4
+     - A core reset was worked through while reports were in the arrival registers, an attribute
+       write was half accepted and both beat-buffer entries were full. The slices enter reset on
+       the same edge as the top and hold ``rd_valid`` and ``cmp_valid`` low, so no valid report is
+       left in the arrival registers after the first cycle of reset, even without their own reset.
+       The ids, which have no reset, never act without a valid.
+     - none
+     - No change.
+     - Whole-store simulation, 111 runs in which the reset reached the scheduler with
+       ``read_valid`` and ``written_valid`` up to 1111, with ``aw_valid`` at 1111, or with both
+       beats held. No ready or valid output was high in reset, and operands and drains after it
+       were correct.
+   * - C5
+     - Each slice's ``aw_addr`` and ``aw_data`` were compared at every transfer with its next write
+       in acceptance order: back to back, a write accepted in the cycle that the previous one
+       finishes, long waits for ``write_clear``, and slices that accept in different cycles. The copy
+       loaded on the edge that raises ``aw_valid`` is held while the send lasts, and the place under
+       the write pointer is never the head while ``attr_ready`` is high.
+     - none
+     - No change.
+     - Whole-store simulation, 16 runs with an attribute write offered in 40 to 60% of cycles.
+       Each run had 13 to 41 acceptances in a finishing cycle, and the eight runs without tiles had
+       36 to 57 cycles of split acceptance.
+   * - C6
+     - Every ordering rule was worked through with reports counted one cycle later, and each only
+       releases later. A place is freed only once all four slices have written it. A slice reports
+       ``rd_`` before ``cmp_`` for one instruction and both pass the same arrival register, and
+       ``output_done`` comes at least two cycles after the delayed ``rd_`` report, so no report of
+       an old instruction is left when its place is reused. A new instruction reaches the slices a
+       cycle after its place is allocated, so no report names a place in its allocation cycle.
+     - none
+     - No change.
+     - Whole-store simulation, 100 runs with operands checked against a reference model in
+       acceptance order, random ALU latency and back-pressure, attribute and output writes, tiles,
+       and registers passed from idle slots. Removing the read-after-write term of the eligibility
+       was caught. Removing the write-after-read term was not, because no younger result reached a
+       bank before the older reader's grant.
+   * - C7
+     - The five BIST start registers share input, clock and reset, and a synthesis that merges
+       equal registers leaves one register driving all five loads. With ``(* keep *)`` the
+       attribute reaches each register through read_slang, and a synthesis of ``bist_controller``
+       alone to ASAP7 flip-flops keeps all five. Without it the same synthesis keeps one. The
+       attribute send registers need no attribute, since each slice's copy has its own clock gate.
+     - none
+     - No change.
+     - Yosys synthesis of ``bist_controller`` alone, with and without the attribute. The top's
+       synthesized netlist at 76c91fb has all five start registers.

@@ -325,7 +325,10 @@ A task head is eligible when
 - its task has a free in-flight place.
 
 An in-flight instruction is read when all four slices have reported it on ``rd_``, and written
-when each slice has reported it on ``cmp_`` or the top has written its output for that slice.
+when each slice has reported it on ``cmp_`` or the top has written its output for that slice. The
+top registers ``rd_`` and ``cmp_`` on arrival and counts a report from the next cycle, for the rules
+above, for attribute writes and for ``dec_task_idle``. A task head that waits only for a report
+raises ``iss_valid`` three cycles after it at the earliest.
 
 Write-through. A result that a slice reports on ``cmp_`` in some cycle is seen by every instruction
 issued to that slice in a later cycle. Once a slice has reported an instruction on ``rd_``, its

@@ -34,30 +34,45 @@ Register store interface, section Order of instructions. The pick is registered 
 ``iss_`` registers, which send the instruction with its in-flight index to all four slices in the
 same cycle. The fetch sequencer issues only while every slice holds a credit, counted for each
 slice, and a slice returns a credit when its issue queue hands an instruction to a collector entry.
-A credit spent in one cycle can therefore be spent again four cycles later, and a ``cmp_`` report
-raises a dependent instruction's ``iss_valid`` two cycles after it.
+A credit spent in one cycle can therefore be spent again four cycles later.
 
 A slice reports the sources of an instruction as read on ``rd_`` when it dispatches it, and each
 result with a temporary destination or no destination as written on ``cmp_``. Output results go to
 the top on ``ow_``, and the top marks them written from ``ow_id`` once the output store has written
 them. The scheduler releases a write-after-read hold when all four slices have read the
-instruction, and retires it when all four have written it. ``dec_task_idle[15:0]`` tells the
-decoder which task slots hold nothing in the pool or in flight, so that a physical register can
-pass to another slot safely.
+instruction, and retires it when all four have written it. It takes the ``rd_`` and ``cmp_``
+reports into registers on arrival and compares them in the next cycle. An instruction that waits
+only for a report therefore raises ``iss_valid`` three cycles after it, a ``cmp_`` report for a
+read or write after write and an ``rd_`` report for a write after read. ``dec_task_idle[15:0]``
+tells the decoder which task slots hold nothing in the pool or in flight, so that a physical
+register can pass to another slot safely.
 
 Attribute writes arrive on the 512-bit ``attr_`` port. They are ordered against instructions by
-acceptance, and an instruction accepted in the same cycle as a write comes first. The write is
-registered in the top and sent to the four slices, 128 bits each.
+acceptance, and an instruction accepted in the same cycle as a write comes first. The write waits
+in a queue of two places in the top. While the head place waits, send registers copy it on every
+cycle, and the copy taken on the edge that raises ``aw_valid`` is held until all four slices have
+accepted the write. Each slice has its own copy of the row and its own 128 bits of data.
 
 The output store is four fakeram_256x128 macros. Macro k holds slice k's four lanes, and a row holds
 one 32-bit output of 16 pixels, so the 256 rows hold four outputs of each of the 64 task positions
 of a 32x32 tile. The macros have no write mask, so a write with a partial lane mask is a
 read-modify-write. A tile marker waits until every earlier output write has been written, then the
-drain reads the 256 rows in order into its beat buffer and sends each as two 256-bit beats on
-``tile_``. The scheduler holds an output write of a later tile until the drain has taken its row
-into the beat buffer, by the tile rule of the interface document. A partial-mask write may read its
-macro while the drain waits for ``tile_ready``, and the drain then reads that row again, so
-``ow_ready`` waits only for arbitration of the macro.
+drain reads the 256 rows in order and sends each as two 256-bit beats on ``tile_``.
+
+The drain's beat buffer has one entry for each beat of a row. Each entry takes its half of the row
+at the macro outputs as soon as the entry is empty, and the next row is read in the cycle in which
+beat 1 is taken, so the port carries one beat a cycle while ``tile_ready`` stays high. An entry is
+loaded, and its clock gate opened, on registered state alone, and ``tile_data`` is selected from the
+two entries by a registered head pointer. ``tile_ready`` therefore loads only five registers: the
+valid bits of the two entries, the head pointer, ``tile_valid`` and the end of the drain, which is
+registered and comes one cycle after the last beat. The scheduler holds an output write of a later
+tile until the drain has taken both beats of its row, by the tile rule of the interface document. A
+partial-mask write may read its macro while a row waits there for the beat buffer, and the drain
+then reads that row again, so ``ow_ready`` waits only for arbitration of the macro. A waiting row
+is not read again after a write, because the drain relies on the macros holding their read data
+through write and idle cycles, as the project's model of fakeram_256x128 does. The kit's behavioural
+model drives its read data unknown on an idle cycle, so a macro built to it would need the drain
+changed.
 
 The APB3 completer runs on ``pclk`` and holds identification, status, BIST control and results, and
 four event counters. Values cross between ``pclk`` and ``clk`` by two-stage synchronizers and
@@ -244,7 +259,12 @@ after slice 3 would, and the timing budgets below give its window.
 
 In ``capture`` the tester pulses one group's scan clock at a time and keeps the other four low, so
 no path between two groups is launched and captured by one pulse. The constraints still time the
-five ports as the single clock ``scan_clk``, which is the stricter case.
+five ports as the single clock ``scan_clk``, which also covers a pulse of every group together. The
+flat timing of the cluster times capture once more with each group's port as a clock of its own.
+Between the registers of two groups it checks setup against the receiving group's next edge, one
+period after the launch, and hold against that group's last edge, one period before it. Paths from
+and to the ports, the clock gates and the macros keep the edge that all groups share with the
+tester.
 
 The macros' read and write enables are held off while ``scan_en`` and ``test_mode`` are both high,
 so shifting does not disturb their contents. The clock gates are forced open by ``scan_en`` during
@@ -451,8 +471,18 @@ and the tree. Placed with scan and repair (run ``top-place-3``), the top has 51,
 Timing budgets
 --------------
 
-A port budget is the time that the outside of a level takes from the clock edge, counted from the
-mean clock arrival at the level's registers. What is left of the period, less the 30 ps setup
+A port budget is the time that the outside of a level takes from the clock edge. It counts from
+the clock's arrival at the level's clock pin plus the level's insertion delay, which is where the
+level above places the registers that face the level's ports. The insertion delay is the mean clock
+arrival at the level's own registers at each corner, measured from the clock pin, and the level
+publishes it beside each of its Liberty views. At the top the slices' registers are not part of
+that mean, since they stand behind the slices' own clock pins. In the constraints a
+BUFx4_ASAP7_75t_R drives every input, the clock pins too, so the clock reaches the pin that buffer's
+delay after its edge, and the sum is the mean arrival at the level's own registers. Every budget
+counts from the register whose clock arrives nearest to that mean. The sign-off and the flat timing
+of the cluster both take that register from the top alone. A clock that reaches none of the top's
+own registers, such as a slice's scan clock in ``shift``, has no insertion delay at the top, and the
+budgets against it count from its edge at the port. What is left of the period, less the 30 ps setup
 uncertainty, belongs to the inside. The minimum delay outside is taken as 0, so hold is checked as
 if the outside added nothing. At both levels every input is driven by a BUFx4_ASAP7_75t_R and every
 output drives 10 fF, about 50 um of wire and the pin of the next cell.
@@ -514,6 +544,11 @@ last register of its chain in the top, gets the same 400 ps outside, and is regi
 port. The buffer tree from that register to every register and clock gate of the slice therefore
 has a whole cycle, less the clock gates' earlier place in the clock tree.
 
+In the top, ``rd_`` and ``cmp_`` end in the scheduler's arrival registers with only the wire's
+buffers before them. ``iss_credit`` is not registered there. It passes through the credit counters
+into the registered ``credit_ok``, because a register ahead of the counters would make the credit
+loop five cycles long and cap issue at four instructions in five cycles.
+
 The ALU ports of the slice reach the cluster's edge through the top's port buffer and a short wire
 in the 4 um strip, which take 60 ps. The outside of the slice is therefore the top's 470 ps plus
 60 ps, or 530 ps, and the inside is 938 - 30 - 530 = 378 ps. The top's inside for the same port is
@@ -547,6 +582,60 @@ receiver may need for hold).
    * - ``scan_out`` in ``shift``
      - 1,100 to 1,900 ps
      -
+
+Launch registers of the slice inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bus from the top into a slice leaves a register of the top with only buffers after it, so
+the 400 ps outside the slice carry the register's clock-to-output delay, the wire and its buffers
+alone. The kit's flip-flop has only an inverted output, so in the netlist an inverter follows each
+of these registers. The ``iss_`` buses go to all four slices from one set of registers. Every other
+bus has a register for each slice, which can be placed towards its slice, and ``aw_data`` and
+``aw_addr`` have a clock gate for each slice as well. In the table, k is the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice input
+     - bits
+     - launch register in the top
+     - registers
+   * - ``iss_valid``
+     - 1
+     - ``u_fetch_sequencer.iss_valid``
+     - one for the four slices
+   * - ``iss_instr``
+     - 96
+     - ``u_fetch_sequencer.iss_instr``
+     - one set for the four slices
+   * - ``iss_index``
+     - 2
+     - ``u_fetch_sequencer.iss_index``
+     - one set for the four slices
+   * - ``aw_valid``
+     - 1
+     - ``u_attribute_path.aw_valid[k]``
+     - one for each slice
+   * - ``aw_addr``
+     - 8
+     - ``u_attribute_path.g_send[k].row``
+     - one set for each slice
+   * - ``aw_data``
+     - 128
+     - ``u_attribute_path.g_send[k].data``
+     - one set for each slice
+   * - ``ow_ready``
+     - 1
+     - ``u_output_store.ow_ready[k]``
+     - one for each slice
+   * - ``bist_start``
+     - 1
+     - ``u_bist_controller.slice_bist_start[k]``
+     - one for each slice
+   * - ``rst_n``
+     - 1
+     - ``u_reset_control.slice_rst_n[k]``
+     - one for each slice
 
 Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
