@@ -2,108 +2,336 @@ Register store integration notes
 ================================
 
 The register store of one shading cluster is delivered as the hard macro ``register_store``, a
-block in ASAP7 of 274.27 x 307.80 um, that contains four instances of the hardened partition
-``store_slice``.
-It runs at 1066 MHz on ``clk`` with an APB3 completer on ``pclk`` at 100 MHz. The GPU places eight
-such clusters. The ports and registers are specified in the Register store interface document, and
-the design, floorplan and budgets in the Register store specification.
+block in ASAP7 of 274.266 x 307.8 um that contains four instances of the hardened partition
+``store_slice``. It runs at 1066 MHz on ``clk``, with an APB3 completer on ``pclk`` at 100 MHz.
+The GPU places eight such clusters. The ports and registers are specified in the Register store
+interface document, and the design, floorplan, clocks and budgets in the Register store
+specification.
 
-Views delivered
----------------
+The figures below come from the hand-off of run ``top-route-7`` with the slice of run
+``slice-route-10``, written by the hand-off's make file from copies of those runs' routed
+databases. That run is not signed off, because its ``func`` setup misses at SS (section Timing of
+the hand-off).
 
-The Makefile builds every view from a clean checkout. The chip uses the views of ``register_store``.
-Those of ``store_slice`` serve the top's own build and a flat timing run of the cluster.
+Views
+-----
+
+``make handoff HANDOFF_RUN=<top run> HANDOFF_SLICE_RUN=<slice run>`` writes the views and reports
+of both levels into ``build/handoff/register_store`` and ``build/handoff/store_slice``. It reads
+the finished stages' outputs (``10_final`` database, GDS, netlist and SPEF, and the slice's
+``views``) and runs no stage again. ``HANDOFF_SOURCE`` names another folder that holds the same
+files, ``HANDOFF_DIR`` another output folder. The chip uses the views of ``register_store``. Those
+of ``store_slice`` serve the top's own build and a flat timing run of the cluster.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the routed layout, slices and macros merged
-   * - LEF
-     - abstract with pins, obstructions on M1 to M7, and supply pins on M9
-   * - Liberty
-     - one timing view for each corner (SS, TT, FF), each written in a session with that corner
-       alone
-   * - netlist
-     - the final Verilog netlist, scan inserted
-   * - SPEF
-     - parasitics of the routed layout for each corner
-   * - SDC
-     - the constraints of the modes ``func``, ``shift`` and ``capture``
+     - use
+   * - ``register_store.gds``
+     - the routed layout, with the four slices' layouts merged under the cell ``store_slice``
+     - tape-out, chip DRC and LVS
+   * - ``register_store.lef``
+     - abstract written by ``write_abstract_lef -bloat_occupied_layers``: 3,436 signal pins,
+       ``VDD`` and ``VSS`` as the stripes of the M9 mesh, obstructions over the whole block on M1
+       to M9
+     - chip floorplan and routing
+   * - ``register_store_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the ``func`` constraints, one for each corner
+     - chip timing with the cluster as a black box
+   * - ``register_store_ss_clock.txt`` and the TT and FF files
+     - the insertion delay of ``clk`` at that corner, in ps
+     - clock tree of the chip
+   * - ``register_store.v``
+     - routed netlist with scan, slices as ``store_slice`` instances, without fill and tap cells
+     - flat timing, gate-level simulation, equivalence
+   * - ``register_store.spef``
+     - parasitics of the routed layout, one file for every corner
+     - flat timing
+   * - ``register_store_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - the constraints of each mode, resolved on the routed layout
+     - timing of the cluster on its netlist and SPEF
+   * - ``register_store_pins.txt``
+     - the pin order, see below
+     - chip floorplan
+   * - ``timing/``
+     - timing reports of every mode at SS and FF
+     - review of the hand-off
+   * - ``peak_ir.rpt``
+     - static IR drop at 1.25 times the ``func`` and ``shift`` peaks, both levels
+     - power grid of the chip
 
-The slice's Liberty views are written from its functional constraints without a driving cell on the
-inputs, because the timing-model writer would otherwise add the driver's delay to every arc. Beside
-each, a one-line file gives the mean clock arrival of the slice's registers at that corner (235.0 ps
-at SS in ``slice-route-9``), which the top's clock tree adds to the arrival at the slice's clock
-pin. The slice's abstract draws each M6 supply strap as pieces of one strap pitch (5.4 um): the drop
-analysis feeds a block's pin at the centre of each of its shapes, and a strap as wide as the slice
-put the slice's whole current on its middle column. The SRAM macros have only a typical timing view. Their delays are derated by 10% early and late, and
-every timing figure that rests on them is an estimate.
+The slice's folder holds the same files. Its LEF and Liberty views are the ones that the top was
+built on, copied from the slice's ``views`` folder.
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session with its corner
+alone, because with several corners loaded every view takes the slow corner's clock-to-output. The
+session reads the ``func`` constraints without a driving cell on the inputs, since the model writer
+would add the driver's delay to every arc, and frees ``scan_en`` and ``test_mode``. The views
+therefore carry arcs against ``clk`` and ``pclk``, the chain ports included, and none against the
+five scan clocks. The cluster is timed in ``shift`` and ``capture`` with its netlist, its SPEF and
+the mode's SDC.
+
+The SDC files are written by OpenSTA's ``write_sdc`` after the project's constraints have been read
+on the routed database with both corners. They are plain SDC and need neither the project's
+procedures nor the sign-off tool's. Every port budget names its reference register with
+``-reference_pin``, so the files apply to the delivered netlist only. The ``shift`` file holds
+``scan_en`` at 1. OpenSTA then passes no clock through the integrated clock gates, whose test
+enable is ``scan_en``, and the registers behind them are left untimed. The project's own reports
+free ``scan_en`` in ``shift``, and its flat timing holds only the flip-flops' scan enables at 1. An
+integrator who times ``shift`` with another tool should check how it treats the clock gates' test
+enable.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the delivered views as a chip's integration reads them and writes
+``build/handoff/check/handoff_check.rpt``. The hand-off of ``top-route-7`` passed all 35 items:
+
+- OpenROAD links a wrapper netlist that instantiates ``register_store`` on the top's LEF and SS
+  Liberty alone, with no warning. Every one of the 3,436 port bits finds its LEF pin.
+- OpenSTA links the wrapper on each Liberty view with no warning and times its data ports. The
+  clock-to-output is longest at SS and shortest at FF (the worst output leaves 583.0, 677.6 and
+  736.4 ps of the 938 ps period at SS, TT and FF).
+- Each level's SDC of every mode reads on the delivered netlist, its Liberty and SPEF in OpenSTA
+  with no warning, gives the same commands when written again, and gives the worst setup and hold
+  slack at SS of the hand-off's reports (within 0.5 ps, and equal to the printed 0.1 ps in every
+  case).
+- Each GDS has its level as its one top cell and lies within the LEF's outline. The top places
+  four filled ``store_slice`` cells and four ``fakeram_256x128`` cells. The slice places eight
+  ``fakeregfile_128x64`` cells and one ``fakeram_256x128`` cell.
+
+The check was seen to fail on a copy of the hand-off with one pin taken out of the LEF, the SS view
+copied as the FF view, a constraint on a port that does not exist, and the slices emptied in the
+GDS.
 
 Pin order
 ---------
 
+The files ``handoff/register_store_pins.txt`` and ``handoff/store_slice_pins.txt`` list every
+signal pin with its direction, edge, layer, centre in um, bus and bit, edge by edge, south and
+north from west to east, east and west from south to north. ``flow/pin_order.tcl`` writes them
+from the routed database, and their first line names the run. The files in the repository come
+from ``top-route-7`` and ``slice-route-10``, and ``make handoff`` writes them again.
+
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply. The middle band of the
-cluster, from y = 99.9 um to y = 207.9 um, carries the pins of the west and east edges, so that no
+cluster, from y = 100.0 to 207.8 um, carries the pins of the west and east edges, so that no
 signal has to cross a slice.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
+     - pins
      - span
      - ports, in order
    * - south
-     - x = 0.9 to 134.2 um
+     - M5
+     - 602
+     - x = 0.97 to 134.08 um
      - slice 0's bits of ``alu_*`` and ``res_*``
    * - south
-     - x = 140.4 to 273.7 um
+     - M5
+     - 602
+     - x = 140.51 to 273.61 um
      - slice 1's bits of ``alu_*`` and ``res_*``
    * - north
-     - x = 0.9 to 134.2 um
+     - M5
+     - 602
+     - x = 0.97 to 134.08 um
      - slice 3's bits of ``alu_*`` and ``res_*``
    * - north
-     - x = 140.4 to 273.7 um
+     - M5
+     - 602
+     - x = 140.51 to 273.61 um
      - slice 2's bits of ``alu_*`` and ``res_*``
    * - west
-     - y = 99.9 to 207.9 um, south to north
-     - ``tile_*``, ``dec_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, the APB signals, ``test_mode``,
-       ``scan_en``, the five scan clocks, ``scan_in``, ``scan_out``
+     - M4
+     - 506
+     - y = 100.0 to 207.8 um
+     - ``tile_*``, ``clk``, ``pclk``, ``presetn``, ``rst_n``, ``dec_*``, the APB signals, the five
+       scan clocks, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
    * - east
-     - y = 99.9 to 207.9 um
-     - ``attr_*``
+     - M4
+     - 522
+     - y = 100.0 to 207.8 um
+     - ``attr_data[255:0]``, ``attr_addr``, ``attr_ready``, ``attr_valid``,
+       ``attr_data[511:256]``
 
-A slice's ALU pins follow its lanes. From west to east the span holds lane 0, lane 1, the narrow
+A slice's ALU pins follow its lanes. From west to east its span holds lane 0, lane 1, the narrow
 signals (valid, ready, mask, control and tag), lane 2 and lane 3, each in a fifth. Within a lane's
-fifth, bit b of lane j of ``alu_src0``, ``alu_src1``, ``alu_src2`` and ``res_data`` lie together in
-that order, in ascending b. The upper slices are mirrored about the x axis, so their lanes run west
-to east as in the lower row.
+fifth, bit b of ``alu_src0``, ``alu_src1``, ``alu_src2`` and ``res_data`` lie together in that
+order, in ascending b. The upper slices are mirrored about the x axis, so their lanes run west to
+east as in the lower row.
 
-Clocking and reset hook-up
---------------------------
+Clocks and port budgets
+-----------------------
 
-``clk`` enters on the west edge and feeds the five clock groups of the cluster through a clock mux
-each. Its source latency and the insertion delay of the cluster's tree are given in the timing
-reports of the routed block. ``pclk`` is asynchronous to ``clk`` and needs no phase relation to it.
+``clk`` enters on the west edge and feeds the five clock groups of the cluster (the four slices and
+the top's own logic) through a clock mux each. ``pclk`` is asynchronous to ``clk`` and needs no
+phase relation to it. Paths between the two are bounded to 938 ps of data path and their hold is
+not checked, because every crossing is a synchronized request or acknowledge or data held stable by
+a four-phase handshake.
 
-``rst_n`` and ``presetn`` may be asserted and released at any time. Each passes through a two-stage
-synchronizer, so a pulse of at least two periods of its clock is always taken. A shorter pulse of
-``rst_n`` may be missed, but then it is missed by both clock domains alike. After ``rst_n`` rises,
-the core leaves reset about 70 ``clk`` cycles later (the synchronizer, the stretch of 64 cycles and
-the distribution stages). The ready outputs show when transfers are accepted. What a reset of each
-domain alone does is given in the interface document, section Reset.
+The insertion delay of ``clk`` is the mean clock arrival at the top's own registers, measured from
+the ``clk`` pin, as the Register store specification defines it in section Timing budgets. The slices' registers
+are not part of it. The chip's clock tree should balance its registers that face the cluster's
+ports to this figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay of ``clk``
+     - slice's own, from its ``clk`` pin
+   * - SS
+     - 511.8 ps
+     - 235.0 ps
+   * - TT
+     - 381.8 ps
+     - 177.8 ps
+   * - FF
+     - 307.8 ps
+     - 144.8 ps
+
+The figures are those of the hand-off's ``_clock.txt`` files (``top-route-7`` and
+``slice-route-10``). **Placeholder: the specification does not yet state the published insertion
+delay. Its figure and run go here once it does.**
+
+Every port budget counts from the insertion delay of its clock. In the delivered SDC it refers to
+the top register whose clock arrives nearest that mean at every corner. A clock that reaches none
+of the top's own registers has no insertion delay at the top, and its budget counts from the
+clock's edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - ``func``
+     - ``shift``
+     - ``capture``
+   * - ``dec_*``
+     - 375 ps
+     - ``clk``
+     - ``scan_clk_top``
+     - ``scan_clk``
+   * - ``attr_*``, ``tile_*``
+     - 420 ps
+     - ``clk``
+     - ``scan_clk_top``
+     - ``scan_clk``
+   * - ``alu_*``, ``res_*``
+     - 470 ps
+     - ``clk``
+     - ``scan_clk_top``
+     - ``scan_clk``
+   * - APB (``psel`` to ``pslverr``)
+     - 4,000 ps
+     - ``pclk``
+     - ``scan_clk_top``
+     - ``scan_clk``
+   * - ``scan_in``
+     - 375 ps in ``func``, 1,500 to 3,600 ps in ``shift``, 4,000 ps in ``capture``
+     - ``clk``
+     - ``scan_clk_s3``, at its pin
+     - ``scan_clk``
+   * - ``scan_out``
+     - 375 ps in ``func``, 0 to 4,000 ps in ``shift``, 4,000 ps in ``capture``
+     - ``clk``
+     - ``scan_clk_top``
+     - ``scan_clk``
+
+The minimum delay outside is 0 for every budget but ``scan_in`` in ``shift``. Every input is
+driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF. In ``top-route-7`` the reference
+registers are ``u_attribute_path.aw_valid[2]$_SDFF_PN0_`` for ``clk`` and ``scan_clk``,
+``u_apb_regs.pslverr$_SDFF_PN0_`` for ``pclk`` and ``u_task_scheduler.head_entry[2][6]$_DFFE_PP_``
+for ``scan_clk_top``. ``rst_n`` and ``presetn`` are asynchronous. They are given their clock at the
+pin, the path to the first synchronizer stage is bounded to 938 ps, and hold is not checked.
+
+Resets
+------
+
+``rst_n`` resets the core side and ``presetn`` the APB side. Either may be asserted and released at
+any time and alone. Each passes through a two-stage synchronizer, so a pulse of two periods of its
+clock is always taken. A shorter pulse of ``rst_n`` may be missed, but then it is missed by every
+part of the cluster alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - during the reset
+     - after release
+   * - ``rst_n`` alone
+     - The pool, the in-flight table, the credits and the drain are emptied, and a BIST run ends
+       with ``BIST_STATUS`` and the fail bits at 0. ``dec_ready``, ``attr_ready``, ``res_ready``,
+       ``alu_valid`` and ``tile_valid`` are low. The macros keep their contents. An APB access to
+       a core-side register completes in its first access cycle with ``pslverr`` high and
+       ``prdata`` zero. The APB side keeps running.
+     - The core leaves reset about 70 ``clk`` cycles after the pin rises: two synchronizer
+       stages, the 64-cycle stretch and three distribution stages. All five parts leave reset on
+       the same edge.
+   * - ``presetn`` alone
+     - The completer takes no transfer. The core keeps running, and a BIST run that was started
+       goes on.
+     - A transfer whose setup phase fell in the completer's last reset cycles is started in its
+       access phase and completes one cycle later than usual.
+
+The first access after a core reset needs no wait beyond the ready outputs. An instruction on
+``dec_`` and an attribute write on ``attr_`` presented in the first cycle after the reset ends are
+each taken once, and an APB access right behind an APB reset completes normally (top testbench,
+tests ``reset_core`` and ``reset_apb``). The four-phase handshakes between ``pclk`` and ``clk``
+return to idle after either reset and act only on a rising request, so no command is repeated.
+``rst_n`` and ``presetn`` stay high in ``shift`` and ``capture``.
 
 Scan hook-up
 ------------
 
-The cluster has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Each chain passes
-through slices 3, 2, 1 and 0 and then the top, and holds about 1,550 flip-flops, as derived in the
-specification, section Test and scan. The kit's scan flip-flop has only an inverted output, so the
-data is inverted at some stages, which the test patterns must allow for.
+The cluster has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain i passes
+through slices 3, 2, 1 and 0 and then the top's own segment. The kit's scan flip-flop has only an
+inverted output, so the data is inverted at some stages, which the test patterns must allow for.
 
-The test controller of the chip must keep these levels:
+.. list-table::
+   :header-rows: 1
+
+   * - segment, in chain order
+     - shift clock
+     - rising edge in the 10 ns cycle
+     - flip-flops in each chain
+   * - slice 3
+     - ``scan_clk_s3``
+     - 6.0 ns
+     - 238 or 239
+   * - slice 2
+     - ``scan_clk_s2``
+     - 4.5 ns
+     - 238 or 239
+   * - slice 1
+     - ``scan_clk_s1``
+     - 3.0 ns
+     - 238 or 239
+   * - slice 0
+     - ``scan_clk_s0``
+     - 1.5 ns
+     - 238 or 239
+   * - top
+     - ``scan_clk_top``
+     - 0 ns
+     - 591 or 592
+   * - whole chain
+     -
+     -
+     - 1,543 to 1,548
+
+The segment lengths are those of the chain lists of ``slice-route-10`` (3,813 flip-flops in each
+slice) and ``top-route-7`` (9,465 in the top). The scan-shift simulation of ``top-route-7`` shifted
+all 24,717 flip-flops through the 16 chains with no mismatch. A load takes 1,548 shift cycles, or
+15.5 us at 100 MHz.
+
+The test controller of the chip keeps these levels:
 
 .. list-table::
    :header-rows: 1
@@ -125,90 +353,204 @@ The test controller of the chip must keep these levels:
      - 0
      - one scan clock pulses, the other four and ``clk`` and ``pclk`` low
 
-``rst_n`` and ``presetn`` stay high in shift and capture, so that the reset synchronizers take
-nothing from the pins while the scan clocks run. ``test_mode`` is static for a whole test.
-``scan_en`` is not timed as a signal, because it is
-constant in each mode, so the tester changes it only while all five scan clocks are low and at
-least one 10 ns period before the next scan clock edge.
+``test_mode`` is static for a whole test. ``scan_en`` is not timed as a signal, so the tester
+changes it only while all five scan clocks are low and at least one 10 ns period before the next
+scan clock edge.
 
-Shift
-~~~~~
+In ``shift`` every scan clock has a 50% duty cycle, and its rising edge lies at the time in the
+table above. The stagger spreads the shift current over the cycle. A chain always passes from a
+later edge to an earlier one, 1.5 ns apart, which is its hold margin, so the edges must not be
+moved closer together or reordered. The tester drives ``scan_in`` from 1.5 to 3.6 ns after the
+rising edge of ``scan_clk_s3`` and samples ``scan_out`` from 6.0 ns after the rising edge of
+``scan_clk_top`` until that clock's next rising edge.
+
+A ``capture`` cycle pulses exactly one group's scan clock, with the same 10 ns period and duty
+cycle, and keeps the other four low, so no path between two groups is launched and captured in one
+cycle. The ``pclk`` registers belong to the top group and capture with ``scan_clk_top``. The
+constraints time the five clocks as the one clock ``scan_clk``, which also covers a pulse of every
+group together, but the patterns must keep to one group a cycle. The flat timing of the cluster
+also times capture with the five clocks apart, and its checks between groups hold only for
+patterns that keep that rule. The SRAM macros take part in capture, and their contents are not on a
+chain, so patterns must treat their read data as unknown.
+In ``shift`` their read and write enables are held off and the clock gates are forced open.
+
+BIST through APB
+----------------
+
+A BIST run tests all 40 macros with March C- at once and overwrites their contents. It is started
+only while the cluster is idle, with the pool and the in-flight table empty and no drain active
+(for example after reset and before the first instruction). The attributes are written again
+afterwards.
 
 .. list-table::
    :header-rows: 1
 
-   * - pin
-     - rising edge in the 10 ns cycle
-     - falling edge
-   * - ``scan_clk_top``
-     - 0 ns
-     - 5.0 ns
-   * - ``scan_clk_s0``
-     - 1.5 ns
-     - 6.5 ns
-   * - ``scan_clk_s1``
-     - 3.0 ns
-     - 8.0 ns
-   * - ``scan_clk_s2``
-     - 4.5 ns
-     - 9.5 ns
-   * - ``scan_clk_s3``
-     - 6.0 ns
-     - 1.0 ns of the next cycle
+   * - address
+     - register
+     - use
+   * - 0x010
+     - ``BIST_CTRL``
+     - write 1 to bit 0 to start a run
+   * - 0x014
+     - ``BIST_STATUS``
+     - bit 0 busy, bit 1 done, bit 2 some macro failed
+   * - 0x018
+     - ``BIST_FAIL_LO``
+     - fail bits 31:0
+   * - 0x01C
+     - ``BIST_FAIL_HI``
+     - fail bits 39:32 in bits 7:0
 
-The tester drives ``scan_in`` from 7.5 ns to 9.6 ns of the cycle, that is 1.5 ns to 3.6 ns after
-the rising edge of ``scan_clk_s3``. It samples ``scan_out`` from 6.0 ns after the rising edge of
-``scan_clk_top`` until that clock's next rising edge. The staggered edges spread the shift current
-over the cycle, and every crossing between groups runs from a later edge to an earlier one with
-1.5 ns of hold margin, so the edges must not be moved closer together or reordered.
+A run is started by the write to ``BIST_CTRL``, and ``BIST_STATUS`` is polled until the done bit
+is set. A run takes 2,567 ``clk`` cycles, about 2.41 us at 1066 MHz, while ``dec_ready`` and
+``attr_ready`` stay low (top testbench, test ``bist``). The done bit reads set no earlier than that
+after the write, and at most four APB accesses of 14 ``pclk`` cycles later. Bit 2 of
+``BIST_STATUS`` gives the overall result. Fail bits 9k+8 to 9k are slice k's macros (the
+temporary banks 0 to 3 in bits 0 to 7, lanes 0 and 1 at the even bit and lanes 2 and 3 at the odd
+one, and the attribute bank in bit 8), and bits 39 to 36 are the output store's four macros. A
+core-side register completes in 4 to 12 ``pclk`` cycles.
 
-Capture
-~~~~~~~
-
-A capture cycle pulses exactly one group's scan clock, with the same 10 ns period and 50% duty
-cycle. The other four scan clocks stay low, so no path between two groups is launched and captured
-in one capture cycle. The ``pclk`` registers belong to the top group and capture with
-``scan_clk_top``. The constraints time the five clocks as one clock, which also covers a pulse of
-every group together, but the patterns must keep to one group a cycle.
-
-In capture the SRAM macros are enabled and take part in the functional logic. Their contents are
-not on a chain, so test patterns must treat their read data as unknown. During shift their read and
-write enables are held off, and the clock gates are forced open.
-
-BIST use
---------
-
-A BIST run tests all 40 macros with March C- at once and overwrites their contents. Start it only
-while the cluster is idle, with the pool and in-flight table empty and no drain active (for example
-after reset and before the first instruction), and write the attributes again afterwards.
-
-1. Write 1 to bit 0 of ``BIST_CTRL``.
-2. Poll ``BIST_STATUS`` until bit 1 (done) is set. A run takes about 2.4 us (2,567 ``clk``
-   cycles in the top testbench), while ``dec_ready`` and ``attr_ready`` stay low.
-3. Read bit 2 of ``BIST_STATUS`` for the overall result, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``
-   for the macro that failed, as the interface document maps them.
-
-``presetn`` does not stop a run. ``rst_n`` resets the engines and ends a run. ``BIST_STATUS`` then
+``presetn`` does not stop a run. ``rst_n`` resets the engines and ends a run, ``BIST_STATUS`` then
 reads 0, and the run must be started again.
 
-Known limits
-------------
+Power hook-up
+-------------
 
-- The SRAM macros have a typical timing view only and estimated power figures (1.6 mW for a
-  fakeregfile_128x64 and 2.4 mW for a fakeram_256x128 at full access). Timing and IR figures that
-  depend on them are estimates.
-- The locked IR-drop limits of the sign-off tool (0.4% for a slice and 2.0% for the top, at the
-  workload's power) are upper bounds. The binding check is the project's peak script at 1.25 times
-  peak. The slice reads 0.31% there against its share of 0.5% (run ``slice-route-9``). The top reads 1.04% on VDD against
-  its share of 2.5% (runs ``top-route-2`` and ``top-route-4``), and the sign-off reads 0.83% at the workload against its 2.0%.
-- The sign-off's supply sources are a 6 x 6 array of bumps at 50 um pitch centred on the cluster,
-  each a 16 um pad on M9. A cluster that stands on the package's bump grid with another offset
-  gets five columns, and its drop has not been measured.
-- Paths between ``clk`` and ``pclk`` are bounded to 938 ps and their hold is not checked. Their
-  correctness rests on the synchronizers and the four-phase handshakes.
-- In ``shift``, a plain OpenSTA session with ``scan_en`` held at 1 does not propagate the clock
-  through the integrated clock gates, so the registers behind them show as unconstrained there. The
-  sign-off tool times them. An integrator who times the cluster in ``shift`` with a tool of its own
-  should check how it treats the clock gates' test enable.
-- The slice's views come from run ``slice-route-9`` (SIGNOFF PASS). The run table under ``runs/``
-  records the top's runs and which of its views exist.
+The supply comes from bumps at 50 um pitch over the whole cluster, 6 x 6 of them with every 16 um
+pad on the die, VDD and VSS in a checkerboard, so the bumps of one rail are about 71 um apart. The
+top's grid has M9 and M8 as meshes of 2.0 um stripes at 6.0 um pitch over the block, and M7
+straps of 0.544 um at 5.4 um pitch down to the slices' M6 strap pins and to the band's own M6 and
+M5 straps. The LEF's supply pins are the M9 stripes, 46 of ``VDD`` and 47 of ``VSS``. A cluster
+that stands on the package's bump grid with another offset gets five columns, and its drop has not
+been measured.
+
+The requirement's limit of 3% of the 0.7 V supply at 1.25 times peak is shared between the levels,
+because their drops add. The sign-off tool judges the drop at the workload's power against a locked
+limit that is the share divided by 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at 1.25 times peak
+     - sign-off limit at the workload
+   * - ``store_slice``, own grid
+     - 0.5% (3.5 mV)
+     - 0.4%
+   * - ``register_store``, own grid
+     - 2.5% (17.5 mV)
+     - 2.0%
+
+In ``func`` every slice issues every cycle, every macro is at full access and the output store
+writes. In ``shift`` every flip-flop toggles at 100 MHz. The peak script of the hand-off
+(``peak_ir.rpt``, ``top-route-7`` with ``slice-route-10``) gives these figures. The top's peak
+includes its four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - peak
+     - worst drop at 1.25 times peak, VDD
+     - VSS
+   * - ``store_slice``
+     - ``func``
+     - 49.08 mW
+     - 0.31%
+     - 0.30%
+   * - ``store_slice``
+     - ``shift``
+     - 6.71 mW
+     - 0.04%
+     - 0.05%
+   * - ``register_store``
+     - ``func``
+     - 287.61 mW
+     - 1.04%
+     - 1.00%
+   * - ``register_store``
+     - ``shift``
+     - 40.56 mW
+     - 0.14%
+     - 0.16%
+
+At the workload the sign-off of ``top-route-7`` read 0.83% on ``VDD`` and 0.73% on ``VSS`` at the
+top.
+
+Timing of the hand-off
+----------------------
+
+``timing/`` holds, for each mode, the worst slack and total negative slack at SS and FF
+(``MODE_summary.txt``), the five worst paths of each clock group (``MODE_setup.txt`` and
+``MODE_hold.txt``), the worst setup and hold path of each port group at each corner
+(``MODE_ports.txt`` and ``MODE_port_paths.txt``), the 30 worst endpoints and the clock latency in
+``func``, and at the top the chain crossings between shift groups (``shift_crossings.txt``). The
+session times the slices by their Liberty views, as the sign-off does, with the routed SPEF, 5% OCV
+and 10% on the SRAM macros. In ``shift`` it frees ``scan_en``, as the flow's reports do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup at SS
+     - setup at FF
+     - hold at SS
+     - hold at FF
+   * - ``register_store``
+     - ``func``
+     - -8.8 ps (TNS -21.7 ps)
+     - +126.0 ps
+     - +22.0 ps
+     - +8.4 ps
+   * - ``register_store``
+     - ``shift``
+     - +539.1 ps
+     - +736.1 ps
+     - +18.0 ps
+     - +6.5 ps
+   * - ``register_store``
+     - ``capture``
+     - +870.3 ps
+     - +903.9 ps
+     - +21.5 ps
+     - +4.9 ps
+   * - ``store_slice``
+     - ``func``
+     - +7.7 ps
+     - +183.0 ps
+     - +19.8 ps
+     - +5.0 ps
+   * - ``store_slice``
+     - ``shift``
+     - +5,677.3 ps
+     - +5,792.0 ps
+     - +29.2 ps
+     - +5.0 ps
+   * - ``store_slice``
+     - ``capture``
+     - +9,069.7 ps
+     - +9,245.0 ps
+     - +19.8 ps
+     - +5.0 ps
+
+The ``func`` setup miss of the top lies on ``tile_ready`` into the output store (-8.8 ps) and on
+``alu_ready[3]`` into slice 3 (-3.0 ps), as the port-group reports show. The four chain crossings
+between shift groups hold by 1,504.9 ps or more at FF and 1,536.8 ps or more at SS, and leave at
+least 7,592.1 ps of setup. The flat timing of the cluster, with each slice's netlist and SPEF, is
+the project's own check ``check-flat_timing`` and is not part of the hand-off.
+
+What rests on estimates
+-----------------------
+
+- The SRAM macros (``fakeregfile_128x64`` and ``fakeram_256x128``) have a typical timing view only.
+  Their delays are derated by 10% early and late at every corner, and every timing figure that
+  rests on them, the Liberty views included, is an estimate.
+- The macros' power is taken as 1.6 mW for a ``fakeregfile_128x64`` and 2.4 mW for a
+  ``fakeram_256x128`` at full access, in place of the kit's Liberty figures. Both are estimates, and
+  so are the peaks and IR drops above.
+- The kit has no layout for the macros, so their cells are empty in the GDS and the chip's DRC and
+  LVS see only their LEF outline and pins.
+- The top is timed with the slices' Liberty views. Paths inside a slice are in its own reports and
+  in the flat timing check, not in the top's.
