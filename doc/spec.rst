@@ -271,8 +271,8 @@ so shifting does not disturb their contents. The clock gates are forced open by 
 shift.
 
 A slice has 3,813 flip-flops, 238 or 239 on each chain (run ``slice-place-4``), and the top's own
-synthesis has 9,465 (run ``top-synth-2``). A chain therefore holds about
-(4 x 3,813 + 9,465) / 16 = 1,545 flip-flops and takes about 15.5 us to load at 100 MHz.
+synthesis has 10,081 (run ``top-route-8``). A chain therefore holds about
+(4 x 3,813 + 10,081) / 16 = 1,584 flip-flops and takes about 15.8 us to load at 100 MHz.
 
 Memory BIST
 -----------
@@ -420,13 +420,14 @@ Sizes
      - 8 fakeregfile_128x64 (8.36 x 33.6 um), 1 fakeram_256x128 (16.72 x 84.0 um)
      - 3,652 um\ :sup:`2`
    * - ``register_store``, own
-     - 46,421 after synthesis (run ``top-synth-2``)
-     - 9,465
+     - 47,107 after synthesis (run ``top-route-8``)
+     - 10,081
      - 4 fakeram_256x128
      - 5,618 um\ :sup:`2`
 
 The requirement estimated about 23,000 cells for a slice and 16,000 for the top's own logic. The
-measured figures above replace both estimates.
+measured figures above replace both estimates and are the planned sizes: 24,500 cells for a slice and
+47,100 for the top's own logic, whose ceiling in the top's limits is 64,000.
 
 Slice
 ~~~~~
@@ -460,7 +461,8 @@ Top
 ~~~
 
 The top's own logic, synthesized with the slices and the output-store macros as black boxes, has
-46,421 cells (run ``top-synth-2``). The largest parts are the 64 in-flight places (about 3,100
+47,107 cells (run ``top-route-8``), 686 more than before the changes after RTL freeze (run
+``top-synth-2``), most of them the 544 attribute send registers. The largest parts are the 64 in-flight places (about 3,100
 flip-flops), the pool (about 1,600), the attribute write queue (about 1,000) and the eligibility
 compares of the 16 task heads against their four in-flight places (about 8,800 cells), as counted
 in run ``top-synth-1``. The band of 29,504 um\ :sup:`2` (273.19 x 108 um) holds the 5,618 um\ :sup:`2`

@@ -1,7 +1,7 @@
 Throughput sweep of the collector entries
 =========================================
 
-Written by tests/ipc_sweep.py on 2026-12-20 07:40 UTC, commit cbc06b2, with uncommitted changes, sources c6aadd1de8c4.
+Written by tests/ipc_sweep.py on 2026-12-22 00:13 UTC, commit 2e7c82f, with uncommitted changes, sources 303c2238a001.
 
 The top testbench was built with Verilator for each collector count, with the default of
 ``COLLECTOR_ENTRIES`` set in a copy of the RTL. The workload run measures the eight-task mix, and
@@ -20,38 +20,38 @@ cycle model (``python3 -m model``).
    * - 4
      - eight-task mix
      - ``+test=workload``
-     - 0.9192
-     - 0.925
+     - 0.8930
+     - 0.899
      - BENCH PASS
    * - 4
      - conflict-free
      - ``+test=conflicts``
      - 0.9958
-     - 0.996
+     - 0.995
      - BENCH PASS
    * - 6
      - eight-task mix
      - ``+test=workload``
-     - 0.9178
-     - 0.932
+     - 0.8980
+     - 0.901
      - BENCH PASS
    * - 6
      - conflict-free
      - ``+test=conflicts``
      - 0.9958
-     - 0.996
+     - 0.995
      - BENCH PASS
    * - 8
      - eight-task mix
      - ``+test=workload``
-     - 0.9110
-     - 0.933
+     - 0.8985
+     - 0.906
      - BENCH PASS
    * - 8
      - conflict-free
      - ``+test=conflicts``
      - 0.9958
-     - 0.996
+     - 0.995
      - BENCH PASS
 
 At 4, 6 and 8 entries the tile checksums match the model.
