@@ -1,7 +1,6 @@
 module fetch_sequencer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        issue_valid,
   input  logic [95:0] issue_instr,
@@ -18,7 +17,6 @@ module fetch_sequencer (
   logic [2:0] credits_next [4];
   logic [3:0] slice_two;
   logic [3:0] slice_one;
-  logic       gated_clk;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -59,17 +57,13 @@ module fetch_sequencer (
     end
   end
 
-  clock_gate u_gate (
-    .clk(clk),
-    .enable(issue_valid),
-    .test_enable(scan_en),
-    .rst_n(rst_n),
-    .gated_clk(gated_clk)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    iss_instr <= issue_instr;
-    iss_index <= issue_index;
+  // The pick reaches these registers as a data enable, not through a clock gate, since a gate's clock
+  // arrives well ahead of its registers' and the pick is the deepest logic of the top.
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      iss_instr <= issue_instr;
+      iss_index <= issue_index;
+    end
   end
 
 endmodule

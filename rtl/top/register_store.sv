@@ -231,7 +231,6 @@ module register_store (
   fetch_sequencer u_fetch_sequencer (
     .clk(top_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_instr(issue_instr),
     .issue_index(issue_index),
