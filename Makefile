@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -exit
 STA := sta -no_init -no_splash -threads 4 -exit
 YOSYS := yosys -q
 
-.PHONY: all ci synth floorplan tapcell pdn scan place cts route_global route_detail eco finish gds views picture check-floorplan \
+.PHONY: all ci synth floorplan tapcell pdn scan place cts route_global route_detail eco finish gds views picture picture-final check-floorplan \
   ci-place ci-checks collector-sweep clean signoff bumps FORCE
 all: place
 
@@ -190,6 +190,12 @@ picture: $(BUILD)/6_place.png
 $(BUILD)/6_place.png: $(call stamp,flow/picture.py $(BUILD)/6_place.odb)
 	klayout -zz -r flow/picture.py -rd design=$(BUILD)/6_place.def -rd png=$@ \
 	  -rd lefs='$(filter %.lef,$(PARTITION_VIEWS))' > $(BUILD)/6_picture.log
+
+# the routed level, from the DEF of the finish stage
+picture-final: $(BUILD)/10_final.png
+$(BUILD)/10_final.png: $(call stamp,flow/picture.py $(BUILD)/10_final.odb)
+	klayout -zz -r flow/picture.py -rd design=$(BUILD)/10_final.def -rd png=$@ \
+	  -rd lefs='$(filter %.lef,$(PARTITION_VIEWS))' > $(BUILD)/10_picture.log
 
 # checks
 check-floorplan: $(BUILD)/6_place.odb
