@@ -141,7 +141,13 @@ $(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/extract.tcl flow/netlist_ch
 	INPUT_DB=$(BUILD)/9_eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco_2.log 2>&1
 $(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
   $(BUILD)/9_eco_2.odb)
-	INPUT_DB=$(BUILD)/9_eco_2.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco_vt.tcl > $(BUILD)/9_eco_vt.log 2>&1
+	for mode in shift capture; do \
+	  SDC_FILE=constraints/$(LEVEL)/$$mode.sdc VT_HOLD_LIST=$(BUILD)/9_eco_vt_hold_$$mode.txt INPUT_DB=$(BUILD)/9_eco_2.odb \
+	    OUTPUT_DB=$(BUILD)/9_eco_vt_hold_$$mode.odb $(OPENROAD) flow/eco_vt.tcl > $(BUILD)/9_eco_vt_hold_$$mode.log 2>&1 \
+	    || exit 1; \
+	done
+	VT_HOLD_LISTS="$(BUILD)/9_eco_vt_hold_shift.txt $(BUILD)/9_eco_vt_hold_capture.txt" INPUT_DB=$(BUILD)/9_eco_2.odb \
+	  OUTPUT_DB=$@ $(OPENROAD) flow/eco_vt.tcl > $(BUILD)/9_eco_vt.log 2>&1
 
 finish: $(BUILD)/10_final.odb
 $(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \

@@ -12,7 +12,10 @@ source flow/corners.tcl
 # SLVT twin, which has the same outline and pins, so the routed wires stand as they are; a swap that takes
 # the hold slack at the cell's pins below eco_hold_margin (or lower than it was, where it was less) is undone.
 # The stage repeats on the new timing until no path within the margin has a cell left to swap, or for
-# eco_vt_rounds rounds.
+# eco_vt_rounds rounds. Flops are swapped too, since a path whose logic is all SLVT can still gain the faster
+# clock to output of its launching flop, and the hold check at the flop's output covers every path it
+# starts. Ahead of that, cells on the test modes' thin hold paths take their RVT twins (hold candidates
+# below).
 set input_db $::env(INPUT_DB)
 set output_db $::env(OUTPUT_DB)
 set stem [file rootname $output_db]
@@ -53,19 +56,22 @@ if {[info exists eco_partition_early_derate] && [info exists partition_views]} {
   }
 }
 
-set eco_dont_use [concat $dont_use {SDF* ICG* DFF* *_ASAP7_75t_R}]
+set eco_vt_exclude [concat $dont_use {ICG* *_ASAP7_75t_R}]
 
-# the SLVT twin of an LVT logic cell, or "" where the cell has none that the stage may use or that matches its
-# outline and pins
-proc vt_twin {inst} {
-  global eco_dont_use
+# the twin of an LVT cell in the threshold voltage of the suffix, SLVT unless given, or "" where the cell has
+# none that the stage may use or that matches its outline and pins
+proc vt_twin {inst {suffix SL} {exclude ""}} {
+  global eco_vt_exclude
+  if {$exclude eq ""} {
+    set exclude $eco_vt_exclude
+  }
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || ![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
     return ""
   }
-  set twin_name ${base}_ASAP7_75t_SL
-  foreach excluded $eco_dont_use {
+  set twin_name ${base}_ASAP7_75t_$suffix
+  foreach excluded $exclude {
     if {[string match $excluded $twin_name] || [string match $excluded $name]} {
       return ""
     }
@@ -107,6 +113,18 @@ proc hold_slack {inst} {
   return $worst
 }
 
+# the least setup slack (ps) at the cell's pins
+proc setup_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc slacks {} {
   global corners
   set text {}
@@ -117,10 +135,87 @@ proc slacks {} {
   return $text
 }
 
+# hold candidates of a test mode
+# A session with VT_HOLD_LIST set times its own mode's constraints, lists every logic cell on a path that
+# holds by less than eco_vt_hold_margin (ps) with its RVT twin, and ends. The ECO rounds repair hold in func
+# only, and these paths are slower in RVT at the cost of setup slack that the func session checks.
+if {![info exists eco_vt_hold_margin]} {
+  set eco_vt_hold_margin 3
+}
+if {![info exists eco_vt_hold_setup_guard]} {
+  set eco_vt_hold_setup_guard 50
+}
+set hold_exclude [concat $dont_use {SDF* DFF* ICG*}]
+if {[info exists ::env(VT_HOLD_LIST)]} {
+  set listed [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $eco_vt_hold_margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [sta::is_clock $pin]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $listed [$db_inst getName]] || [drives_clock $db_inst]} {
+        continue
+      }
+      set twin [vt_twin $db_inst R $hold_exclude]
+      if {$twin ne ""} {
+        dict set listed [$db_inst getName] [$twin getName]
+      }
+    }
+  }
+  set file [open $::env(VT_HOLD_LIST) w]
+  dict for {name twin} $listed {
+    puts $file "$name $twin"
+  }
+  close $file
+  puts "eco_vt: [dict size $listed] hold candidates"
+  exit
+}
+
 set swap_report [open ${stem}_swaps.txt w]
 puts $swap_report "before:[slacks]"
 set swapped 0
 set undone 0
+
+# hold swaps
+# A listed cell takes its RVT twin where the setup slack at its pins in func stays above
+# eco_vt_hold_setup_guard, and goes back where the swap takes that slack below half of it.
+set slowed 0
+if {[info exists ::env(VT_HOLD_LISTS)]} {
+  foreach list_file $::env(VT_HOLD_LISTS) {
+    set file [open $list_file]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    foreach line $lines {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line name twin_name
+      set db_inst [$block findInst $name]
+      set twin [[ord::get_db] findMaster $twin_name]
+      if {$db_inst eq "NULL" || $twin eq "NULL" || [[$db_inst getMaster] getName] eq $twin_name} {
+        continue
+      }
+      set setup_before [setup_slack $db_inst]
+      if {$setup_before < $eco_vt_hold_setup_guard} {
+        puts $swap_report [format "hold %-50s kept: setup %.1f ps" $name $setup_before]
+        continue
+      }
+      set original [$db_inst getMaster]
+      $db_inst swapMaster $twin
+      set setup_after [setup_slack $db_inst]
+      if {$setup_after < $eco_vt_hold_setup_guard / 2.0} {
+        $db_inst swapMaster $original
+        puts $swap_report [format "hold %-50s kept: setup %.1f ps would fall to %.1f" $name $setup_before $setup_after]
+      } else {
+        puts $swap_report [format "hold %-50s %s to %s" $name [$original getName] $twin_name]
+        incr slowed
+      }
+    }
+  }
+}
+puts "eco_vt: $slowed cells to RVT for hold;[slacks]"
 for {set round 0} {$round < $eco_vt_rounds} {incr round} {
   set candidates [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
@@ -172,7 +267,7 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
   }
 }
 puts $swap_report "after:[slacks]"
-puts $swap_report "swapped $swapped undone $undone rounds $round"
+puts $swap_report "swapped $swapped undone $undone rounds $round slowed $slowed"
 close $swap_report
 puts "eco_vt: $swapped cells to SLVT, $undone undone for hold"
 
