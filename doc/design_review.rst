@@ -201,9 +201,11 @@ Second review
      - The pattern rule pulses one group at a time. The capture constraints still time the five
        scan clock ports as one clock, which also covers a pulse of every group together.
      - The pattern rule stands in the specification, section Test and scan, and in the integration
-       notes. Sign-off times ``capture`` with the five as one clock (``top-route-4``: hold -4.2 ps
-       at FF at one endpoint, as in every mode). Not run yet: hold in ``capture`` with the groups
-       clocked apart.
+       notes. Sign-off times ``capture`` with the five as one clock (``top-route-9``: hold +0.9 ps
+       at FF). ``check-flat_timing`` times ``capture`` flat with the five scan clocks apart, one
+       pulsing at a time: on ``top-route-9`` it holds by 23.7 ps at SS and 2.2 ps at FF, within
+       each group and across every pair of groups. Flat with the five as one clock it misses hold
+       by 17.8 ps at FF (``signoff/pending``).
    * - S3
      - With one tile bit, tile 0 still draining, tile 1 closed and waiting, and tile 2 open gave
        tiles 0 and 2 the same bit. An output write of tile 2 to a row that tile 0's drain had not

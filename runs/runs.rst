@@ -393,3 +393,47 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 8,719.6
      - top_eco_rounds
+   * - ``ipc-sweep-3``
+     - 2e7c82f (RTL of 76c91fb)
+     - both, top testbench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see ``ipc_sweep.rst``
+     - top_closure
+   * - ``slice-route-11``
+     - 28cbd2b
+     - ``store_slice``, 4 entries
+     - GDS, views, sign-off and release runs
+     - +7.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - top_closure
+   * - ``top-route-8``
+     - 3c6078c
+     - ``register_store``
+     - first ECO round (stopped)
+     - -49.7 (global route)
+     - -87.9 (global route)
+     - -7.7 (global route, shift and capture, SS)
+     - 0
+     - not reached
+     - 8,748.8 (global route)
+     - top_closure
+   * - ``top-route-9``
+     - 8dea54f, trim of 47936d2
+     - ``register_store``
+     - GDS, sign-off and release runs
+     - +5.4 (sign-off)
+     - 0
+     - +0.9 (sign-off, capture, FF)
+     - 0
+     - 0 router markers
+     - 8,869.7
+     - top_closure

@@ -1,21 +1,21 @@
 name,figure,value
-register_store,bench_cycles,3342
-register_store,bench_ipc,0.9192
+register_store,bench_cycles,3440
+register_store,bench_ipc,0.893
 register_store,bench_ipc_independent,0.9958
 register_store,bench_mix_start_ns,1538.8
-register_store,cell_area_um2,8719.63
+register_store,cell_area_um2,8869.74
 register_store,core_area_um2,83791.6
 register_store,die_area_um2,84419.1
-register_store,excepted_endpoints,170
+register_store,excepted_endpoints,166
 register_store,exceptions,15
-register_store,hold_slack_ns,0.004908
+register_store,hold_slack_ns,0.000936
 register_store,max_delays_ns,0.938
 register_store,period_ns,0.938
-register_store,power_mw,336.575
-register_store,setup_slack_ns,-0.009696
-register_store,synth_cells,46974
-register_store,timed_endpoints,70243
-register_store,wire_length_um,666590
+register_store,power_mw,337.267
+register_store,setup_slack_ns,0.005362
+register_store,synth_cells,47102
+register_store,timed_endpoints,74005
+register_store,wire_length_um,696551
 store_slice,bench_latency_cycles,4
 store_slice,cell_area_um2,3633.07
 store_slice,core_area_um2,12461.5
