@@ -475,8 +475,8 @@ includes its four slices.
      - 0.14%
      - 0.17%
 
-At the workload the sign-off of the earlier run ``top-route-7`` read 0.83% on ``VDD`` and 0.73% on
-``VSS`` at the top. The sign-off of ``top-route-9`` has not yet recorded its drop.
+At the workload the sign-off of ``top-route-9`` read 0.80% on ``VDD`` and 0.73% on ``VSS`` at the
+top.
 
 Timing of the hand-off
 ----------------------
