@@ -141,7 +141,9 @@ run's start and taken out during it). Its items:
    ir                    0.80% on VDD, 0.73% on VSS;  power 337.3 mW with the slices
    drc 0, router markers 0, lvs pass, port skew 39.0 ps, clock skew 69.2 ps
 
-RELEASE_RESULT
+The release run after it (``signoff run signoff/register_store.toml --release -j 6``), with the row
+taken out, gave SIGNOFF PASS, 30 checks, and its record check matched the figures written by the run
+before.
 
 The project's checks on ``top-route-9`` with ``slice-route-11`` (``runs/checks/``): shift, reset
 and BIST simulation of the final netlists, peak IR, hold-buffer and SLVT shares, slice utilization
