@@ -108,8 +108,10 @@ $(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/clock_delay.tcl flow/repair_s
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/7_1_cts.log 2>&1
 	MODE=func INPUT_DB=$(BUILD)/7_1_cts.odb OUTPUT_DB=$(BUILD)/7_1_func_delay.odb \
 	  $(OPENROAD) flow/clock_delay.tcl > $(BUILD)/7_1_func_delay.log 2>&1
-	MODE=shift INPUT_DB=$(BUILD)/7_1_func_delay.odb OUTPUT_DB=$(BUILD)/7_1_delay.odb \
-	  $(OPENROAD) flow/clock_delay.tcl > $(BUILD)/7_1_delay.log 2>&1
+	MODE=shift INPUT_DB=$(BUILD)/7_1_func_delay.odb OUTPUT_DB=$(BUILD)/7_1_shift_delay.odb \
+	  $(OPENROAD) flow/clock_delay.tcl > $(BUILD)/7_1_shift_delay.log 2>&1
+	MODE=capture INPUT_DB=$(BUILD)/7_1_shift_delay.odb OUTPUT_DB=$(BUILD)/7_1_delay.odb \
+	  $(OPENROAD) flow/clock_delay.tcl > $(BUILD)/7_1_capture_delay.log 2>&1
 	MODE=shift INPUT_DB=$(BUILD)/7_1_delay.odb OUTPUT_DB=$(BUILD)/7_2_shift.odb \
 	  $(OPENROAD) flow/repair_timing.tcl > $(BUILD)/7_2_shift.log 2>&1
 	MODE=capture INPUT_DB=$(BUILD)/7_2_shift.odb OUTPUT_DB=$(BUILD)/7_3_capture.odb \
@@ -244,16 +246,17 @@ ci:
 	bash tests/ci.sh
 
 # full sign-off
-# Both levels from a clean checkout to GDS and views, the sign-off command on each, slice first, and then
-# the project's own checks. Every step runs even when one before it fails, and the target fails at the end.
+# Both levels from a clean checkout to GDS and views, the sign-off command on each with its figures written to
+# the run record, slice first, and then the project's own checks. Every step runs even when one before it
+# fails, and the target fails at the end.
 OWN_CHECKS := flat_timing shift_simulation reset_simulation netlist_bist peak_ir hold_buffer_share \
   slice_utilization channel_width slvt_share
 signoff:
 	@failed=""; \
 	$(MAKE) LEVEL=store_slice gds views || failed="$$failed store_slice-flow"; \
-	signoff run signoff/store_slice.toml -j 8 || failed="$$failed store_slice-signoff"; \
+	signoff run signoff/store_slice.toml -j 8 --record || failed="$$failed store_slice-signoff"; \
 	$(MAKE) LEVEL=register_store gds views || failed="$$failed register_store-flow"; \
-	signoff run signoff/register_store.toml -j 8 || failed="$$failed register_store-signoff"; \
+	signoff run signoff/register_store.toml -j 8 --record || failed="$$failed register_store-signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) check-$$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 

@@ -8,6 +8,12 @@
 # arrive earlier than the latest group, until the groups' means lie within half a buffer. A hardened partition
 # counts as its registers: its pin's arrival plus the mean arrival inside it, which its timing view's folder
 # gives. With one group, as in the slice, the database passes unchanged.
+#
+# In capture one tester clock reaches all five groups through their own ports, and a slice's registers would
+# clock well before the core's, whose tree is deeper. The capture step balances each slice with buffers ahead
+# of its mux, on the input from the scan clock port, because buffers behind the mux would also delay func,
+# which the first step balanced. The core's and the APB registers' muxes share one scan clock port, which the
+# shift step balanced, and are left alone.
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
@@ -78,6 +84,7 @@ proc mean {values} {
 }
 
 set partition_roots [dict create]
+set ahead [expr {$::env(MODE) eq "capture"}]
 if {![info exists partition_clock_offset]} {
   set partition_clock_offset 0
 }
@@ -122,6 +129,57 @@ proc add_delay {root count} {
   }
 }
 
+# the port that a net comes from through buffers, or ""
+proc source_port {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      return ""
+    }
+    set cell [$driver getInst]
+    if {![buffer_cell $cell]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
+# the mux's input from one of the ports
+proc port_input {root ports} {
+  global block
+  foreach iterm [[$block findInst $root] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_port [$iterm getNet]] in $ports} {
+      return $iterm
+    }
+  }
+  error "no input of $root comes from [join $ports {, }]"
+}
+
+# Each new buffer goes right ahead of the mux's input from the ports, so the chain grows from the mux
+# towards the port.
+proc add_input_delay {root ports count} {
+  global block
+  set input [port_input $root $ports]
+  set mux [$block findInst $root]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [$input getNet]
+    lassign [new_delay_buffer] buffer new_net
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $input connect $new_net
+    $buffer setLocation {*}[$mux getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc remove_input_delay {root ports} {
+  remove_buffer [[[[port_input $root $ports] getNet] getFirstOutput] getInst]
+}
+
 # The newest buffer of a chain, right behind the mux, comes out again.
 proc remove_delay {root} {
   global block
@@ -139,10 +197,26 @@ proc remove_delay {root} {
   }
 }
 
+# test clock ports
+# A test clock's port drove its muxes directly over a long wire. Each gets its clock buffer at the port
+# before the groups are measured, so that the balance holds once the wire is driven.
+set changed 0
+if {$::env(MODE) ne "func"} {
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      if {[buffer_clock_port [get_full_name $port] $clock_buffer clock_port_]} {
+        set changed 1
+      }
+    }
+  }
+  if {$changed} {
+    estimate_parasitics -placement
+  }
+}
+
 set report [open $build/7_cts_clock_delay_$::env(MODE).txt w]
 set groups [group_arrivals]
 set clocks [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]]
-set changed 0
 foreach clock $clocks {
   set roots {}
   dict for {key values} $groups {
@@ -154,8 +228,21 @@ foreach clock $clocks {
   if {[llength $roots] < 2} {
     continue
   }
-  set latest [tcl::mathfunc::max {*}[lmap root $roots {mean [dict get $groups [list $clock $root]]}]]
+  # In capture the slices follow the latest of the groups that the step leaves alone.
+  set references {}
   foreach root $roots {
+    if {!$ahead || ![dict exists $partition_roots $root]} {
+      lappend references $root
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap root $references {mean [dict get $groups [list $clock $root]]}]]
+  set ports [lmap port [get_property [get_clocks $clock] sources] {get_full_name $port}]
+  foreach root $roots {
+    if {$ahead && ![dict exists $partition_roots $root]} {
+      puts $report [format "%-14s %-40s %5d registers  %7.1f ps  left alone" $clock $root \
+        [llength [dict get $groups [list $clock $root]]] [mean [dict get $groups [list $clock $root]]]]
+      continue
+    }
     set target [expr {$latest + ([dict exists $partition_roots $root] ? $partition_clock_offset : 0)}]
     set before [mean [dict get $groups [list $clock $root]]]
     set step 20.0
@@ -165,7 +252,11 @@ foreach clock $clocks {
     # each later one adds the whole buffers that the measured step calls for, so the chain grows from below.
     for {set round 0} {$round < 8 && $target - $now > $step / 2} {incr round} {
       set more [expr {max(1, int(($target - $now) / $step * ($round ? 1.0 : 0.5)))}]
-      add_delay $root $more
+      if {$ahead} {
+        add_input_delay $root $ports $more
+      } else {
+        add_delay $root $more
+      }
       incr count $more
       set changed 1
       estimate_parasitics -placement
@@ -177,7 +268,11 @@ foreach clock $clocks {
     }
     # A last buffer that overshoots by more than half a step comes out again.
     if {$count && $now - $target > $step / 2} {
-      remove_delay $root
+      if {$ahead} {
+        remove_input_delay $root $ports
+      } else {
+        remove_delay $root
+      }
       incr count -1
       estimate_parasitics -placement
       set now [mean [dict get [group_arrivals] [list $clock $root]]]

@@ -50,6 +50,20 @@ if {[info exists partition_views]} {
   }
 }
 
+# slice inputs
+# Uncertainty set on a pin takes the place of the clock's, for setup and hold alike, so both are set.
+if {[info exists eco_partition_setup_uncertainty]} {
+  foreach inst $partitions {
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+      if {[sta::is_clock $pin]} {
+        set_clock_uncertainty -setup $eco_partition_setup_uncertainty $pin
+        set_clock_uncertainty -hold $eco_partition_hold_uncertainty $pin
+      }
+    }
+  }
+  report_worst_slack -max -digits 1
+}
+
 # edits
 # Only new, resized and moved cells move: every other placed cell is locked around the legalizer.
 remove_fillers
@@ -298,10 +312,9 @@ dict for {name reason} $long_nets {
 close $long_report
 
 # test clock ports
-# The tree builder starts clk and pclk with a buffer of its own at the port, but a test clock's port drove
-# its clock muxes directly. Each clock port whose net reaches anything but a buffer gets the clock buffer at
-# the port: the clocks that the mode defines, and the test clocks, which func holds low. All five test clocks
-# of the top get one, so in capture, where one tester clock drives them all, the groups keep their offsets.
+# The tree builder starts clk and pclk with a buffer of its own at the port, and the clock delay step gives
+# the top's test clocks theirs before it balances the groups. A clock port that still drives its loads
+# directly, whether the mode's or a test clock, which func holds low, gets the clock buffer here.
 set clock_ports [get_ports -quiet scan_clk_*]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -310,24 +323,7 @@ foreach clock [all_clocks] {
 }
 set port_buffers 0
 foreach port $clock_ports {
-  set bterm [$block findBTerm [get_full_name $port]]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set direct 0
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![buffer_cell [$iterm getInst]]} {
-      set direct 1
-    }
-  }
-  if {$direct} {
-    set box [$bterm getBBox]
-    set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets [[$bterm getNet] getName]] \
-      -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
-      -buffer_name eco_port_[$bterm getName] -net_name eco_port_[$bterm getName]]
-    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
-    incr port_buffers
-  }
+  incr port_buffers [buffer_clock_port [get_full_name $port] $clock_buffer eco_port_]
 }
 puts "eco: $repeaters repeaters, $split_nets nets split, $port_buffers clock port buffers"
 

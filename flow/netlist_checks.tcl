@@ -2,6 +2,31 @@ proc buffer_cell {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
+# A clock port whose net reaches anything but a buffer gets a clock buffer at the port. Returns 1 if it did.
+proc buffer_clock_port {name master prefix} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return 0
+  }
+  set direct 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![buffer_cell [$iterm getInst]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    return 0
+  }
+  set units [$block getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  set buffer [insert_buffer -buffer_cell $master -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
+    -buffer_name $prefix$name -net_name $prefix$name]
+  [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+  return 1
+}
+
 proc combinational_cell {inst} {
   set master [$inst getMaster]
   expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}

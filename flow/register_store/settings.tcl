@@ -78,6 +78,11 @@ set eco_partition_load 10
 # output about 0.86 of the slow view's arc, and 0.04 less covers capture, where the slices' outputs hold worse
 # than in func, which the repair times.
 set eco_partition_early_derate 0.82
+# The ECO times setup at the slices' clock pins with this uncertainty (ps), the func clock's 30 and 30 more. A
+# slice's view times its inputs' setup against the slice's late clock, and flat timing read an input 25 ps
+# worse than the view. Hold there keeps the clock's 10.
+set eco_partition_setup_uncertainty 60
+set eco_partition_hold_uncertainty 10
 # Flat timing can read a hold about 12 ps worse than sign-off's on a register to macro path of the top.
 set eco_hold_margin 10
 # At 20 ps the repair on the global route met 6,539 endpoints and had not ended its first pass after 25
