@@ -40,6 +40,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_worst_slack -min -digits 1
 
+# test modes' hold misses, listed on this round's input (see test modes' hold below)
+if {![info exists eco_test_hold_modes]} {
+  set eco_test_hold_modes {}
+}
+foreach mode $eco_test_hold_modes {
+  exec env SDC_FILE=constraints/$level/$mode.sdc HOLD_LIST=${stem}_hold_$mode.txt INPUT_DB=$input_db \
+    SPEF_FILE=${stem}_before.spef openroad -no_init -exit flow/mode_hold.tcl > ${stem}_hold_$mode.log 2>@1
+}
+
 # the instances of hardened partitions, whose views the settings name
 set partitions {}
 if {[info exists partition_views]} {
@@ -541,6 +550,77 @@ if {[info exists eco_partition_early_derate] && [llength $partitions]} {
   set_timing_derate -early -cell_delay $eco_partition_early_derate $partitions
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $max_utilization}]
+
+# test modes' hold
+# Each listed pin gets hold buffers ahead of it, the smallest first and then the next larger, and a second
+# in series where the largest is not enough, until its func hold slack has grown at every corner by what it
+# lacked in the test mode, since a buffer adds the same delay to the path in either mode. A pin whose func
+# setup slack would fall under eco_setup_margin keeps what it had, and the report says so.
+proc corner_hold {pin corner} {
+  set paths [find_timing_paths -path_delay min -scenes $corner -to $pin]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set test_buffers 0
+set test_report [open ${stem}_hold_test_modes.txt w]
+foreach mode $eco_test_hold_modes {
+  set file [open ${stem}_hold_$mode.txt]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    set name [lindex $line 0]
+    set lacks [lrange $line 1 end]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts $test_report [format "%-8s %-60s left: not found" $mode $name]
+      continue
+    }
+    set before [dict create]
+    dict for {corner lack} $lacks {
+      dict set before $corner [corner_hold $pin $corner]
+    }
+    set added {}
+    set met 0
+    while {!$met && [llength $added] < 2} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set buffer [insert_buffer -buffer_cell [lindex $hold_buffers 0] -load_pins $pin \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name test_hold -net_name test_hold]
+      lappend added [sta::sta_to_db_inst $buffer]
+      foreach master $hold_buffers {
+        [lindex $added end] swapMaster [[ord::get_db] findMaster $master]
+        set met 1
+        dict for {corner lack} $lacks {
+          if {[corner_hold $pin $corner] - [dict get $before $corner] < $lack} {
+            set met 0
+          }
+        }
+        if {$met} {
+          break
+        }
+      }
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $eco_setup_margin} {
+      foreach inst [lreverse $added] {
+        remove_buffer $inst
+      }
+      puts $test_report [format "%-8s %-60s left: func setup %.1f ps with %d buffers" $mode $name $setup [llength $added]]
+      continue
+    }
+    incr test_buffers [llength $added]
+    puts $test_report [format "%-8s %-60s %s, lacked %s, %s" $mode $name \
+      [join [lmap inst $added {[$inst getMaster] getName}] " "] $lacks [expr {$met ? "met" : "short"}]]
+  }
+}
+close $test_report
+puts "eco: $test_buffers hold buffers for the test modes"
 
 # legalization
 set locked {}

@@ -83,6 +83,10 @@ set eco_partition_early_derate 0.82
 # worse than the view. Hold there keeps the clock's 10.
 set eco_partition_setup_uncertainty 60
 set eco_partition_hold_uncertainty 10
+# The ECO lists the hold misses of these test modes in sessions of their own and mends them with hold buffers.
+# Flat timing of the cluster read capture hold at FF 17.8 ps worse than the views, whose hold the flow's own
+# capture repair after the tree had met.
+set eco_test_hold_modes {capture}
 # Flat timing can read a hold about 12 ps worse than sign-off's on a register to macro path of the top.
 set eco_hold_margin 10
 # At 20 ps the repair on the global route met 6,539 endpoints and had not ended its first pass after 25
