@@ -581,9 +581,15 @@ foreach mode $eco_test_hold_modes {
       puts $test_report [format "%-8s %-60s left: not found" $mode $name]
       continue
     }
+    # A pin that func does not time for hold at some corner has no func slack to measure a buffer by, and
+    # is left.
     set before [dict create]
     dict for {corner lack} $lacks {
       dict set before $corner [corner_hold $pin $corner]
+    }
+    if {"" in [dict values $before]} {
+      puts $test_report [format "%-8s %-60s left: no func hold path at every corner" $mode $name]
+      continue
     }
     set added {}
     set met 0
@@ -597,7 +603,8 @@ foreach mode $eco_test_hold_modes {
         [lindex $added end] swapMaster [[ord::get_db] findMaster $master]
         set met 1
         dict for {corner lack} $lacks {
-          if {[corner_hold $pin $corner] - [dict get $before $corner] < $lack} {
+          set after [corner_hold $pin $corner]
+          if {$after eq "" || $after - [dict get $before $corner] < $lack} {
             set met 0
           }
         }
