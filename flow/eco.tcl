@@ -88,30 +88,39 @@ set eco_dont_use [concat $dont_use {SDF* ICG* DFF* *_ASAP7_75t_R}]
 set_dont_use $eco_dont_use
 unset_dont_use $hold_buffers
 
-# slew repair
+# slew and capacitance repair
 # As at global route, the design's transition limit covers the slices' inputs, which their views leave open.
 set_max_transition 320 [current_design]
 # repair_design stopped here on RSZ-0074, a net that it could not find in the global routes. Instead the
-# driver of each net whose extracted slew comes within eco_slew_margin percent of its limit takes the next
-# wider cell of its own function and threshold voltage, until the slew clears that margin.
+# driver of each net whose extracted slew comes within eco_slew_margin percent of its limit, or whose load
+# comes within eco_cap_margin percent of the driver's capacitance limit, takes the next wider cell of its own
+# function and threshold voltage, until both clear their margins. The capacitance margin covers what the
+# detailed route after the ECO adds to a net: a net repaired to its limit here can end a few hundredths of a
+# femtofarad over it at sign-off.
 if {![info exists eco_slew_margin]} {
   set eco_slew_margin 5
 }
+if {![info exists eco_cap_margin]} {
+  set eco_cap_margin 0
+}
 
-proc slew_drivers {margin} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_count 1000
-  set report [sta::redirect_string_end]
+proc electrical_drivers {} {
+  global eco_slew_margin eco_cap_margin
   set drivers [dict create]
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit slew slack]
-        || $slack >= $limit * $margin / 100.0} {
-      continue
-    }
-    set net [get_nets -of_objects [sta::find_pin $name]]
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set inst [sta::sta_to_db_inst [$driver instance]]
-      dict set drivers [$inst getName] $inst
+  foreach {check margin} [list -max_slew $eco_slew_margin -max_capacitance $eco_cap_margin] {
+    sta::redirect_string_begin
+    report_check_types $check -max_count 1000
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]
+          || $slack >= $limit * $margin / 100.0} {
+        continue
+      }
+      set net [get_nets -of_objects [sta::find_pin $name]]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        dict set drivers [$inst getName] $inst
+      }
     }
   }
   return [dict values $drivers]
@@ -160,10 +169,10 @@ set units [$block getDbUnitsPerMicron]
 set resized 0
 for {set round 0} {$round < 3} {incr round} {
   set changed 0
-  foreach inst [slew_drivers $eco_slew_margin] {
+  foreach inst [electrical_drivers] {
     set master [stronger_master $inst]
     if {$master ne ""} {
-      puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$master getName] for slew"
+      puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$master getName] for slew or load"
       $inst swapMaster $master
       incr changed
     }
@@ -198,7 +207,7 @@ if {![info exists eco_repeater_distance]} {
 }
 set long_nets [dict create]
 if {[info exists eco_long_nets] && $eco_long_nets} {
-  foreach inst [slew_drivers $eco_slew_margin] {
+  foreach inst [electrical_drivers] {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         dict set long_nets [[$iterm getNet] getName] slew

@@ -74,6 +74,10 @@ set eco_clock_slew 60
 # A slice output that drives more than this (fF), the load of the slice's own budgets, gets a repeater at the
 # pin, since the view's clock-to-output grows by about 2 ps a fF beyond it.
 set eco_partition_load 10
+# The ECO widens the driver of each net whose load comes within this share (percent) of its capacitance limit.
+# After the detailed route that follows the ECO, one net of top-route-10 read 23.08 fF at FF against its
+# driver's 23.04.
+set eco_cap_margin 5
 # The ECO's hold repair derates the slices' arcs early to this. Flat timing gives a slice's early clock to
 # output about 0.86 of the slow view's arc, and 0.04 less covers capture, where the slices' outputs hold worse
 # than in func, which the repair times.
