@@ -437,3 +437,58 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 8,869.7
      - top_closure
+   * - ``top-cts-5``
+     - cdbf4d1 (trial on ``top-route-9``'s placement)
+     - ``register_store``
+     - global route
+     - -4.3
+     - -16.6
+     - +1.6 (capture, FF)
+     - 0
+     - not run
+     - not recorded
+     - clean_signoff
+   * - ``slice-route-12``
+     - cdbf4d1
+     - ``store_slice``, 4 entries
+     - GDS, views, sign-off (one ``make signoff``, empty build folder)
+     - +7.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - clean_signoff
+   * - ``top-route-10``
+     - cdbf4d1
+     - ``register_store``
+     - GDS, views, sign-off (same ``make signoff``)
+     - -2.9
+     - not recorded
+     - +4.9 (capture and shift, FF)
+     - 0
+     - 0 router markers
+     - 8,817.3
+     - clean_signoff
+   * - ``slice-route-13``
+     - f9ab54b
+     - ``store_slice``, 4 entries
+     - GDS, views, sign-off and release runs
+     - +7.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - clean_signoff
+   * - ``top-route-11``
+     - f9ab54b, ECO resumed at 41b3dae
+     - ``register_store``
+     - first ECO round (crashed, resumed; the machine was replaced before it ended)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not reached
+     - not recorded
+     - clean_signoff

@@ -1,0 +1,112 @@
+Flat timing and the clean sign-off run
+======================================
+
+Runs ``top-cts-5`` (a trial of the tree and global route) and ``slice-route-12`` with
+``top-route-10``, which one ``make signoff`` made at commit cdbf4d1 in a fresh clone with an empty
+build folder. They follow ``top-route-9`` (``runs/top_closure.rst``), whose sign-off and release runs
+passed while ``check-flat_timing`` failed.
+
+Causes
+------
+
+``check-flat_timing`` on ``top-route-9`` failed in two places, both where the top is timed through
+the slices' Liberty views.
+
+Func setup at SS, -4.4 ps, on ``res_tag[26]`` into slice 1's ``u_result.cmp_valid``. Sign-off read
++20.3 ps at the same pin through the view. A slice's view gives each input one setup arc, timed
+against the slice's late clock, so the top's repairs saw 24.7 ps that flat timing does not give. The
+path carries a hold buffer of the top's (76.5 ps at SS) that the view's hold arc called for, and
+sign-off gives it 57.5 ps of hold at FF.
+
+Capture hold at FF, -17.8 ps, from slice 0's ``ow_data`` registers into the output store. In
+capture the five scan clock ports each feed their own group's clock mux, and nothing balanced the
+groups: slice 0's registers were clocked at 270 ps and the output store's at 347 ps. In func the
+same paths hold, because the clock delay step balances the slices' muxes on ``clk``. The view's one
+clock-to-output arc is also the late one (213.8 ps at FF for ``ow_data[119]``, against 183.9 ps in
+flat timing), so the top's capture repair saw +0.9 ps. A session of the top at FF in capture, with
+the slices' arcs derated early to 0.82 as the ECO does in func, found 3,185 endpoints under 15 ps.
+
+Changes
+-------
+
+Commit cdbf4d1:
+
+- The clock delay step gives each test clock port its clock buffer before it measures the groups
+  (the ECO stage did this before, after the groups had been balanced without it).
+- A capture step of the clock delay balances each slice's registers to the core's mean on the scan
+  clock, with clock buffers ahead of the slice's mux on its scan clock input, since buffers behind
+  the mux would also move func. The core's and the APB registers' muxes stay as the shift step
+  balanced them.
+- The ECO stage times setup at the slices' clock pins with 60 ps of uncertainty, the func clock's
+  30 ps and 30 ps for the view's late clock, and hold there with the clock's own 10 ps.
+- ``make signoff`` passes ``--record`` to the sign-off command.
+
+``top-cts-5``
+-------------
+
+The tree and global route of cdbf4d1 on ``top-route-9``'s placement, run by hand in a copy of its
+build folder. The capture step added one buffer ahead of slice 0's mux and three ahead of slice 3's,
+and none for slices 1 and 2, whose registers already arrived at or after the core's mean (slice 1 at
+566.1 ps against the core's 486.3 ps at SS, since its scan clock port has the placer's input buffer):
+
+.. code-block:: text
+
+   clock  mux                      registers   before    after   target (ps, SS, placement parasitics)
+   scan_clk g_clock[0]                    1     456.2    481.6    487.7
+   scan_clk g_clock[1]                    1     566.1    566.1    487.7
+   scan_clk g_clock[2]                    1     507.4    507.4    487.7
+   scan_clk g_clock[3]                    1     409.9    478.6    487.7
+
+The capture repair after the tree found 671 endpoints with hold misses and inserted 658 buffers,
+where ``top-route-9`` found 1,270 and inserted 1,303. At global route, func setup at SS was -4.3 ps
+(``tile_data[86]`` from the beat buffer's head pointer, five endpoints, TNS -16.6 ps), against 0.0 ps
+in ``top-route-9``, and hold was met in every mode (capture at FF +1.6 ps).
+
+``slice-route-12`` and ``top-route-10``
+---------------------------------------
+
+One ``make signoff`` at cdbf4d1 in a fresh clone with an empty build folder. That clone had no
+locked limits beside it, so the sign-off command could not compare the lock there.
+
+The slice repeated ``slice-route-11`` exactly: SIGNOFF PASS, 27 checks, setup +7.66 ps and hold
++4.95 ps.
+
+The top ended with func setup at SS of -2.9 ps in the flow's own final report, 58,956 cells,
+8,817.3 um2 of cell area and 3,016 hold buffers (307.8 um2); hold at FF was +4.9 ps in capture and
+in shift. The sign-off command gave SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   check            mode / corner        figure       limit      where
+   output_setup     func / SS            -1.1 ps      0          u_output_store head pointer -> tile_data[68]
+   max_capacitance  every mode / FF      23.08 fF     23.04 fF   driver _56444_/Y
+
+``check-flat_timing`` failed on func setup at SS (-1.1 ps, the same output), on capture hold at FF
+with one capture clock (-4.4 ps) and with the groups clocked apart (slice 1 from the top -3.1 ps,
+slice 2 from the top -4.4 ps). Shift and the chain crossings passed, the crossings with at least
+1,526 ps. Against ``top-route-9`` (flat func -4.4 ps, capture -17.8 ps), the capture balance took
+the capture miss from -17.8 ps to -4.4 ps, and the input setup margin at the slices cleared
+``res_tag[26]``. What remained were capture hold misses that the ECO did not time, since it repairs
+hold in func only, and the two sign-off misses above, which appeared after the ECO's last
+extraction.
+
+Changes after this run:
+
+- Commit f9ab54b: the ECO lists the capture hold misses per corner, in a session of their own with
+  the slices' arcs derated early as in func, and mends each listed pin with hold buffers until func
+  hold at that pin grows by the lack, taking a buffer back out where func setup would fall under the
+  ECO's setup margin. Commit 41b3dae leaves and reports a listed pin that func does not time for
+  hold at some corner.
+- Commit 1ab9b7b: the ECO's electrical repair also widens the driver of each net whose load comes
+  within ``eco_cap_margin`` percent of the driver's capacitance limit (5 for the top, 0 for the
+  slice).
+
+``slice-route-13`` and ``top-route-11``
+---------------------------------------
+
+``make signoff`` at f9ab54b in a clone beside the locked limits, from an empty build folder. The
+slice gave SIGNOFF PASS with 28 checks (the lock compared), and its ``--release`` run SIGNOFF PASS
+with 29. The top's first ECO round stopped with an error: the test-mode list held 327 pins, one of
+which had no func hold path at one corner, and the repair read an empty slack. After 41b3dae the
+make resumed from the ECO in the same build folder; the machine that held the run was replaced
+before the ECO ended, and the run's figures past detailed route were not recorded.
