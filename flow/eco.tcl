@@ -592,11 +592,11 @@ foreach mode $eco_test_hold_modes {
     }
     # A pin that func does not time for hold at some corner has no func slack to measure a buffer by, and
     # is left.
-    set before [dict create]
+    set func_hold [dict create]
     dict for {corner lack} $lacks {
-      dict set before $corner [corner_hold $pin $corner]
+      dict set func_hold $corner [corner_hold $pin $corner]
     }
-    if {"" in [dict values $before]} {
+    if {"" in [dict values $func_hold]} {
       puts $test_report [format "%-8s %-60s left: no func hold path at every corner" $mode $name]
       continue
     }
@@ -613,7 +613,7 @@ foreach mode $eco_test_hold_modes {
         set met 1
         dict for {corner lack} $lacks {
           set after [corner_hold $pin $corner]
-          if {$after eq "" || $after - [dict get $before $corner] < $lack} {
+          if {$after eq "" || $after - [dict get $func_hold $corner] < $lack} {
             set met 0
           }
         }
