@@ -110,3 +110,26 @@ with 29. The top's first ECO round stopped with an error: the test-mode list hel
 which had no func hold path at one corner, and the repair read an empty slack. After 41b3dae the
 make resumed from the ECO in the same build folder; the machine that held the run was replaced
 before the ECO ended, and the run's figures past detailed route were not recorded.
+
+``slice-route-14`` and ``top-route-12``
+---------------------------------------
+
+``make signoff`` at 1ab9b7b in a clone beside the locked limits, from an empty build folder, on a
+new machine (the build folders of the runs before were gone). The slice repeated ``slice-route-11``
+again: 27,868 cells, 3,633.1 um2, func setup +7.7 ps at SS and hold +5.0 ps at FF in the flow's own
+final report, and SIGNOFF PASS with 28 checks, the lock compared.
+
+The top, from the flow's own reports:
+
+.. code-block:: text
+
+   stage                      func setup SS      hold, worst mode and corner
+   tree (placement RC)        +1.8 ps            capture FF -14.3 ps (one endpoint)
+   global route               -4.3 ps, TNS -16.6 shift and capture FF +1.6 ps
+
+Global route gave the same figures as ``top-cts-5``, the trial of the same scripts on
+``top-route-9``'s placement: the flow repeats exactly at its fixed thread counts. The ECO's
+test-mode repair listed its capture pins and inserted 317 hold buffers for them, and the stage then
+stopped on its summary line: the repair had reused the name of the stage's starting cell count for
+its func slacks. Commit 788e56b renames it, and the make resumed from the ECO in the same build
+folder, so the top's stages from the ECO on are not part of one clean ``make signoff``.

@@ -492,3 +492,25 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - not reached
      - not recorded
      - clean_signoff
+   * - ``slice-route-14``
+     - 1ab9b7b
+     - ``store_slice``, 4 entries
+     - GDS, views, sign-off (one ``make signoff``, empty build folder)
+     - +7.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - clean_signoff
+   * - ``top-route-12``
+     - 1ab9b7b, ECO resumed at 788e56b
+     - ``register_store``
+     - first ECO round stopped by a script error, resumed from the ECO
+     - -4.3 (global route)
+     - -16.6 (global route)
+     - +1.6 (global route, shift and capture, FF)
+     - 0
+     - see record
+     - see record
+     - clean_signoff
