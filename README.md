@@ -61,7 +61,7 @@ the last run, on `slice-route-11` and `top-route-9`, are copied to `runs/checks/
 
 | check | target | result | state |
 | --- | --- | --- | --- |
-| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups, capture with the five scan groups clocked apart | func setup -4.4 ps at SS (res_tag into slice 1); capture hold with the five scan clocks as one clock -8.5 ps at SS and -17.8 ps at FF; with the groups clocked apart, capture holds by 2.2 ps at FF; shift met; the four crossings between shift groups hold by 1,482 ps or more | open |
+| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups, capture with the five scan groups clocked apart | `top-route-9`: func setup -4.4 ps at SS (res_tag into slice 1); capture hold with the five scan clocks as one clock -8.5 ps at SS and -17.8 ps at FF; with the groups clocked apart, capture holds by 2.2 ps at FF; shift met; the four crossings between shift groups hold by 1,482 ps or more. `top-route-10`: func setup -1.1 ps, capture hold -4.4 ps at FF (one clock and groups apart), shift and crossings met | open |
 | `shift_simulation` | every chain, staggered edges, final netlist | 25,333 flops in 16 chains of 1,582 to 1,587, 0 mismatches | met |
 | `reset_simulation` | no control output unknown after reset, Icarus | 0 unknown at both levels | met |
 | `netlist_bist` | BIST passes on the final netlist and reports injected faults | clean run and two faults at both levels | met |
@@ -90,8 +90,16 @@ read back by `make handoff-check` (35 of 35 items).
 Open: `check-flat_timing` fails on `top-route-9` (func setup -4.4 ps at an ALU input into slice 1,
 and hold in `capture` with the five scan clocks as one clock, -17.8 ps at FF, on slice 0's
 `ow_data` into the output store; with the groups clocked apart, as the pattern rule pulses them,
-capture holds), so by the project's own rule the design is not signed off until it passes. Both
-are listed in `signoff/pending` with their causes. The output-store drain relies on the SRAMs holding
+capture holds), so by the project's own rule the design is not signed off until it passes. Three
+attempts followed, each from an empty build folder (`runs/clean_signoff.rst`): the capture clock
+balance and a setup margin at the slices' clock pins (`top-route-10`, commit cdbf4d1) took flat
+capture hold from -17.8 ps to -4.4 ps and func setup to -1.1 ps, but its sign-off failed on that
+output (-1.1 ps) and on one net 0.04 fF over its capacitance limit; the ECO's hold repair of the
+test modes (`top-route-11`, f9ab54b) and the same with the ECO's capacitance margin (`top-route-12`,
+1ab9b7b, resumed at 788e56b after a script error in the ECO) have not finished a run. The flow at
+the head of this repository has therefore not given SIGNOFF PASS on the top; `top-route-9`, made by
+commit 47936d2's flow, stays the last top that did. Both misses are listed in `signoff/pending`
+with their causes. The output-store drain relies on the SRAMs holding
 their read data through write and idle cycles (design review C1). The top's testbench runs
 `random` with one seed, since the `ready` run took the second seed's place at the bench's limit of
 twelve runs.
