@@ -133,3 +133,12 @@ test-mode repair listed its capture pins and inserted 317 hold buffers for them,
 stopped on its summary line: the repair had reused the name of the stage's starting cell count for
 its func slacks. Commit 788e56b renames it, and the make resumed from the ECO in the same build
 folder, so the top's stages from the ECO on are not part of one clean ``make signoff``.
+
+In the resumed first ECO round the test-mode repair listed 327 capture pins with hold under the
+ECO's 10 ps margin at FF or SS (the slices' arcs derated early to 0.82) and met 317 of them with one
+hold buffer or more. Nine, all data inputs of the fetch sequencer's ``iss_instr`` registers, kept no
+buffer, since one buffer took their func setup to between -9.7 ps and +4.7 ps, under the ECO's
+5 ps margin; the repair left ``u_apb_regs.command_addr[3]``'s scan input too, which func does not
+time for hold at every corner. Those ten pins are where flat capture hold can still miss. The same
+round widened 103 drivers for slew or load and added 800 repeaters; it then routed all 59,927
+signal nets again on the kept guides.
