@@ -142,3 +142,8 @@ buffer, since one buffer took their func setup to between -9.7 ps and +4.7 ps, u
 time for hold at every corner. Those ten pins are where flat capture hold can still miss. The same
 round widened 103 drivers for slew or load and added 800 repeaters; it then routed all 59,927
 signal nets again on the kept guides.
+
+On the first round's routed result, the second ECO round's extraction read func setup -24.6 ps and
+func hold +7.1 ps (worst over the corners), and its capture list held 50 pins, against the first
+round's 327. The second round, the trim, the finish, the views and the sign-off of ``top-route-12``
+had not ended when this record was written.
