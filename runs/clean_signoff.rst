@@ -147,3 +147,8 @@ On the first round's routed result, the second ECO round's extraction read func 
 func hold +7.1 ps (worst over the corners), and its capture list held 50 pins, against the first
 round's 327. The second round, the trim, the finish, the views and the sign-off of ``top-route-12``
 had not ended when this record was written.
+
+In the ``make signoff`` of this run, the steps after the stopped ECO ran without a finished top and
+failed: the top's ``signoff run`` gave SIGNOFF FAIL with 7 checks passed and 23 failed for want of
+the final database, and ``check-flat_timing`` and the other own checks of the top failed for want
+of their inputs. They have not run again on ``top-route-12``.

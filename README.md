@@ -91,14 +91,18 @@ Open: `check-flat_timing` fails on `top-route-9` (func setup -4.4 ps at an ALU i
 and hold in `capture` with the five scan clocks as one clock, -17.8 ps at FF, on slice 0's
 `ow_data` into the output store; with the groups clocked apart, as the pattern rule pulses them,
 capture holds), so by the project's own rule the design is not signed off until it passes. Three
-attempts followed, each from an empty build folder (`runs/clean_signoff.rst`): the capture clock
+attempts followed, each started from an empty build folder (`runs/clean_signoff.rst`; the last
+two were resumed from the ECO in the same folder after script errors): the capture clock
 balance and a setup margin at the slices' clock pins (`top-route-10`, commit cdbf4d1) took flat
 capture hold from -17.8 ps to -4.4 ps and func setup to -1.1 ps, but its sign-off failed on that
 output (-1.1 ps) and on one net 0.04 fF over its capacitance limit; the ECO's hold repair of the
 test modes (`top-route-11`, f9ab54b) and the same with the ECO's capacitance margin (`top-route-12`,
-1ab9b7b, resumed at 788e56b after a script error in the ECO) have not finished a run. The flow at
+1ab9b7b, resumed at 788e56b after a script error in the ECO) have not finished a run: the machine that held `top-route-11` was replaced, and `top-route-12`
+was in its second ECO round when this was written. In `top-route-12`'s `make signoff`, the top's
+`signoff run` (SIGNOFF FAIL: 7 checks passed, 23 failed for want of the final database) and the
+project's own checks could not run on a finished top and count as failed. The flow at
 the head of this repository has therefore not given SIGNOFF PASS on the top; `top-route-9`, made by
-commit 47936d2's flow, stays the last top that did. Both misses are listed in `signoff/pending`
+commit 47936d2's flow, stays the last top that did. The misses of `top-route-9` and `top-route-10` are listed in `signoff/pending`
 with their causes. The output-store drain relies on the SRAMs holding
 their read data through write and idle cycles (design review C1). The top's testbench runs
 `random` with one seed, since the `ready` run took the second seed's place at the bench's limit of
