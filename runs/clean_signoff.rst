@@ -150,5 +150,6 @@ had not ended when this record was written.
 
 In the ``make signoff`` of this run, the steps after the stopped ECO ran without a finished top and
 failed: the top's ``signoff run`` gave SIGNOFF FAIL with 7 checks passed and 23 failed for want of
-the final database, and ``check-flat_timing`` and the other own checks of the top failed for want
-of their inputs. They have not run again on ``top-route-12``.
+the final database, and every own check but ``slice_utilization`` (which passed) failed for want of
+the top's final files: ``flat_timing``, ``shift_simulation``, ``reset_simulation``,
+``netlist_bist``, ``peak_ir``, ``hold_buffer_share``, ``channel_width`` and ``slvt_share``. They have not run again on ``top-route-12``.

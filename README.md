@@ -100,7 +100,8 @@ test modes (`top-route-11`, f9ab54b) and the same with the ECO's capacitance mar
 1ab9b7b, resumed at 788e56b after a script error in the ECO) have not finished a run: the machine that held `top-route-11` was replaced, and `top-route-12`
 was in its second ECO round when this was written. In `top-route-12`'s `make signoff`, the top's
 `signoff run` (SIGNOFF FAIL: 7 checks passed, 23 failed for want of the final database) and the
-project's own checks could not run on a finished top and count as failed. The flow at
+project's own checks of the top (all but `slice_utilization`, which passed) could not run on a
+finished top and count as failed. The flow at
 the head of this repository has therefore not given SIGNOFF PASS on the top; `top-route-9`, made by
 commit 47936d2's flow, stays the last top that did. The misses of `top-route-9` and `top-route-10` are listed in `signoff/pending`
 with their causes. The output-store drain relies on the SRAMs holding
