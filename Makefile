@@ -246,8 +246,9 @@ ci:
 	bash tests/ci.sh
 
 # full sign-off
-# Both levels from a clean checkout to GDS and views, the sign-off command on each with its figures written to
-# the run record, slice first, and then the project's own checks. Every step runs even when one before it
+# Both levels from a clean checkout to GDS, the slice's views, the sign-off command on each with its figures
+# written to the run record, slice first, and then the project's own checks. The top's own views have no rule
+# here: the hand-off writes them (make handoff). Every step runs even when one before it
 # fails, and the target fails at the end.
 OWN_CHECKS := flat_timing shift_simulation reset_simulation netlist_bist peak_ir hold_buffer_share \
   slice_utilization channel_width slvt_share
@@ -255,7 +256,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) LEVEL=store_slice gds views || failed="$$failed store_slice-flow"; \
 	signoff run signoff/store_slice.toml -j 8 --record || failed="$$failed store_slice-signoff"; \
-	$(MAKE) LEVEL=register_store gds views || failed="$$failed register_store-flow"; \
+	$(MAKE) LEVEL=register_store gds || failed="$$failed register_store-flow"; \
 	signoff run signoff/register_store.toml -j 8 --record || failed="$$failed register_store-signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) check-$$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
