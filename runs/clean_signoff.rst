@@ -153,3 +153,126 @@ failed: the top's ``signoff run`` gave SIGNOFF FAIL with 7 checks passed and 23 
 the final database, and every own check but ``slice_utilization`` (which passed) failed for want of
 the top's final files: ``flat_timing``, ``shift_simulation``, ``reset_simulation``,
 ``netlist_bist``, ``peak_ir``, ``hold_buffer_share``, ``channel_width`` and ``slvt_share``. They have not run again on ``top-route-12``.
+
+The make was not resumed on ``top-route-12``: the machine that held it was replaced again.
+
+``slice-route-15`` and ``top-route-13``
+---------------------------------------
+
+``make signoff`` at 6a9efe0 in a clone beside the locked limits, from an empty build folder. The
+slice gave SIGNOFF PASS with 28 checks and the same figures as ``slice-route-14``. The machine was
+replaced while the top was at placement, and the build folder and logs went with it; nothing of the
+top was measured.
+
+``slice-route-16`` and ``top-route-14``
+---------------------------------------
+
+``make signoff`` at 6a9efe0 again, in a clone beside the locked limits, from an empty build folder on
+the new machine, with no step resumed or run by hand: started at 19:17 and ended at 22:50 (UTC,
+2026-12-22), the slice's stages at 8 threads and the top's detailed route at 8 threads.
+
+The slice repeated ``slice-route-11``: 27,868 cells, 3,633.1 um2, func setup +7.7 ps at SS and hold
++5.0 ps at FF in the flow's final report, and SIGNOFF PASS with 28 checks (the lock compared, 13
+figures recorded, none moved).
+
+The top, from the flow's own reports (func setup at SS; hold worst over modes and corners):
+
+.. code-block:: text
+
+   stage                                      func setup SS          hold
+   tree (placement RC)                        +1.8 ps                capture FF -14.3 ps (one endpoint)
+   global route (0 overflow)                  -4.3 ps, TNS -16.6     shift and capture FF +1.6 ps
+   detailed route, ECO round 1's extraction   -22.1 ps               -1.9 ps
+   ECO round 2's extraction                   -24.6 ps               +7.1 ps
+   threshold-voltage trim's extraction        -14.5 ps               +8.8 ps (FF)
+   final (finish stage's extraction)          +2.7 ps, TNS 0         shift and capture FF +4.7 ps
+
+The figures up to round 2 repeat ``top-route-12``'s, as the flow repeats at its fixed thread counts.
+ECO round 1 listed 327 capture pins and met 317 of them with 317 hold buffers, added 800 repeaters
+and 343 func hold buffers, and routed all 59,927 signal nets again; round 2 listed 50 capture pins
+(lacks of 0.0 to 6.0 ps against its 10 ps margin) and met 36, and routed all 62,537 nets again,
+with 0 router markers. Each full route moved the worst setup path by 10 to 25 ps, and the trim,
+which changes no wire, closed it: 182 cells to SLVT, 5 swaps undone for hold. The final top has
+59,255 cells, 8,833.7 um2, 3,313 hold buffers (3.67% of cell area) and 1.6% SLVT cells.
+
+The capture pins that the ECO left, each with its capture hold at FF against the ECO's 10 ps margin
+(``9_eco_2_hold_test_modes.txt``): ``u_slice0/alu_ready`` (+6.1 ps, a buffer would take func setup
+to -18.1 ps), ``u_slice1/alu_ready`` (+8.5 ps, -23.7 ps), eleven data inputs of the fetch
+sequencer's ``iss_instr`` registers (+8.1 ps to +10.0 ps) and ``u_apb_regs.command_addr[3]``'s scan
+input (+4.0 ps, which func does not time for hold at every corner).
+
+Sign-off of the top: SIGNOFF PASS, 29 checks, the lock compared and 17 figures recorded.
+
+.. code-block:: text
+
+   setup/func/SS         +3.462 ps  u_task_scheduler.pick_valid to u_fetch_sequencer.iss_instr[27]
+   output_setup/func/SS  +6.223 ps  u_output_store.head_beat to tile_data[68]
+   hold/func/FF          +7.853 ps  dec_instr[76] to u_task_scheduler.in_instr[76]
+   hold/shift/FF         +4.725 ps  u_output_store.g_slice[3].data[37] to u_apb_regs.command_addr[3] (scan input)
+   hold/capture/FF       +4.210 ps  alu_ready[0] to u_slice0/alu_ready
+   capacitance           21.04 fF against 23.04 fF (FF), no pin over in slew or load
+   ir                    0.80% on VDD, 0.72% on VSS; power 337.2 mW with the slices
+   drc 0, router markers 0, lvs pass, clk port skew 35.3 ps (at most 46.9)
+
+The release runs after the make (``signoff run signoff/NAME.toml --release -j 4`` with an
+``--out`` of their own, in the same clone): SIGNOFF PASS for the slice, 29 checks, and SIGNOFF PASS
+for the top, 30 checks, whose record check found the 19 figures that the make had recorded.
+
+The make's summary line also named the top's flow step as failed: ``make LEVEL=register_store gds
+views`` stopped on ``No rule to make target 'build/register_store/views/register_store_ss.lib'``,
+since the views rule needs a level's ``views.sdc`` and only the slice has one; the top's Liberty
+views are written by ``make handoff``. The GDS, the abstract and every stage had been made, and
+sign-off does not read the top's views. The target has asked for them since it was written, so
+the earlier runs of ``make signoff`` would have stopped at the same step; their records do not
+mention it. Commit 0278864 asks for the top's GDS alone, and ``make signoff`` ran again at 0278864 in
+the same build folder, where every stage was up to date and nothing was rebuilt: the slice and the
+top gave SIGNOFF PASS again with the same figures, every project check gave the same report, and
+the make ended with ``make signoff failed: flat_timing``. The reports in ``runs/checks/`` are
+those of this second make.
+
+The project's checks in the same make: ``shift_simulation``, ``reset_simulation``,
+``netlist_bist``, ``peak_ir``, ``hold_buffer_share``, ``slice_utilization``, ``channel_width`` and
+``slvt_share`` pass (reports in ``runs/checks/``). ``flat_timing`` fails:
+
+.. code-block:: text
+
+   func           ss  setup +3.5 ps   hold +24.5 ps
+   func           ff  setup +155.0    hold +5.9 ps
+   shift          ss/ff               hold +24.5 / +4.7 ps; crossings between shift groups 1,538 ps or more
+   capture        ss  hold +3.0 ps
+   capture        ff  hold -9.5 ps    alu_ready[0] -> slice 0 u_dispatch.alu_valid (also -8.1, -8.0 ps into slice 0's entries)
+   capture_groups ff  hold top -> slice 0 -9.5 ps, top -> slice 1 -7.4 ps, top -> slice 2 -5.4 ps,
+                       top -> slice 3 +10.7 ps; every group's own paths and every other crossing hold
+   capture_groups ss  hold +3.0 ps (top -> slice 1) and more
+
+Func, shift and the chain crossings pass flat now, and the only misses are ALU ready inputs into
+slices 0 to 2 in capture at FF. The paths, read in a probe of the same flat netlist at FF (the flat
+check's setup with ``report_checks -format full_clock_expanded`` from ``alu_ready[0]``):
+
+.. code-block:: text
+
+   mode     launch reference register  slice 0 register clock   data path   hold
+   func     306.3 ps (clk)             376.3 ps                  98.7 ps     +11.8 ps
+   capture  267.4 ps (scan_clk_top)    358.7 ps                  98.7 ps      -9.5 ps
+
+The slice's register is 70.0 ps behind the budget's reference in func and 91.3 ps in capture, and
+the slice's own hold buffer on ``alu_ready`` (43.5 ps) covers only the first. In func every group's
+mux takes ``clk`` from one tree. In capture each group has its own scan clock port, and the five
+ports lie together on the west edge: slice 0's scan clock runs about 160 um to its mux, with the
+capture step's delay buffer at the mux taking 81.8 ps from the port buffer's output at FF, and
+slices 1 and 2's run about 300 um and 210 um to muxes at x = 207 um (slice 3's, 70 um). The capture step balanced the groups at
+SS with placement parasitics; a path whose delay is mostly wire shrinks less from SS to FF than
+the core's, whose delay is mostly cells, so the balance made at SS leaves the slices late at FF.
+The sign-off's view of the slice reads the same input at +4.2 ps, 13.7 ps better than flat timing.
+The ECO's capture repair listed ``u_slice0/alu_ready`` and ``u_slice1/alu_ready`` and left them,
+since a buffer there would cost func setup 18 to 24 ps on the same input.
+
+What would answer it, not yet run: balance the scan clocks of the capture step at FF as well as at
+SS on routed parasitics, with the slices' capture arrival taken against their func arrival, and
+drive the long scan clock wires with repeaters so that they scale like the core's tree.
+
+The trim stage's own timing after its round of swaps read setup -1,348.7 ps at SS and -933.3 ps at
+FF, and the stage stopped after that round, where the finish stage's extraction of the same
+database reads +2.7 ps and sign-off +3.5 ps. The stage's figure after its swaps is therefore wrong
+somewhere in its own session; this was not looked into further, and the stage ended after one round
+where it allows ten.

@@ -514,3 +514,47 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - see record
      - see record
      - clean_signoff
+   * - ``slice-route-15``
+     - 6a9efe0
+     - ``store_slice``, 4 entries
+     - GDS, views, sign-off (one ``make signoff``, empty build folder; its build folder went with the machine)
+     - +7.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - clean_signoff
+   * - ``top-route-13``
+     - 6a9efe0
+     - ``register_store``
+     - placement (same ``make signoff``; stopped when the machine was replaced)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+     - clean_signoff
+   * - ``slice-route-16``
+     - 6a9efe0
+     - ``store_slice``, 4 entries
+     - GDS, views, sign-off and release runs (one ``make signoff``, empty build folder)
+     - +7.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - clean_signoff
+   * - ``top-route-14``
+     - 6a9efe0 (``make signoff`` again at 0278864, nothing rebuilt)
+     - ``register_store``
+     - GDS, views, sign-off and release runs (same ``make signoff``)
+     - +2.7
+     - 0
+     - +4.7 (shift and capture, FF)
+     - 0
+     - 0 router markers
+     - 8,833.7
+     - clean_signoff

@@ -3,19 +3,19 @@ register_store,bench_cycles,3440
 register_store,bench_ipc,0.893
 register_store,bench_ipc_independent,0.9958
 register_store,bench_mix_start_ns,1538.8
-register_store,cell_area_um2,8869.74
+register_store,cell_area_um2,8833.7
 register_store,core_area_um2,83791.6
 register_store,die_area_um2,84419.1
 register_store,excepted_endpoints,166
 register_store,exceptions,15
-register_store,hold_slack_ns,0.000936
+register_store,hold_slack_ns,0.00421
 register_store,max_delays_ns,0.938
 register_store,period_ns,0.938
-register_store,power_mw,337.267
-register_store,setup_slack_ns,0.005362
+register_store,power_mw,337.207
+register_store,setup_slack_ns,0.003462
 register_store,synth_cells,47102
 register_store,timed_endpoints,74005
-register_store,wire_length_um,696551
+register_store,wire_length_um,696099
 store_slice,bench_latency_cycles,4
 store_slice,cell_area_um2,3633.07
 store_slice,core_area_um2,12461.5
