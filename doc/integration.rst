@@ -8,9 +8,9 @@ The GPU places eight such clusters. The ports and registers are specified in the
 interface document, and the design, floorplan, clocks and budgets in the Register store
 specification.
 
-The figures below come from the hand-off of run ``top-route-9`` with the slice of run
-``slice-route-11``, written by the hand-off's make file from copies of those runs' routed
-databases. The README gives the sign-off of that run.
+The figures below come from the hand-off of run ``top-route-14`` with the slice of run
+``slice-route-16``, written by the hand-off's make file from those runs' routed databases. The
+README gives the sign-off of that run.
 
 Views
 -----
@@ -86,13 +86,13 @@ Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` reads the delivered views as a chip's integration reads them and writes
-``build/handoff/check/handoff_check.rpt``. The hand-off of ``top-route-9`` passed all 35 items:
+``build/handoff/check/handoff_check.rpt``. The hand-off of ``top-route-14`` passed all 35 items:
 
 - OpenROAD links a wrapper netlist that instantiates ``register_store`` on the top's LEF and SS
   Liberty alone, with no warning. Every one of the 3,436 port bits finds its LEF pin.
 - OpenSTA links the wrapper on each Liberty view with no warning and times its data ports. The
-  clock-to-output is longest at SS and shortest at FF (the worst output leaves 230.3, 399.7 and
-  486.0 ps of the 938 ps period at SS, TT and FF).
+  clock-to-output is longest at SS and shortest at FF (the worst output leaves 228.3, 392.9 and
+  479.1 ps of the 938 ps period at SS, TT and FF).
 - Each level's SDC of every mode reads on the delivered netlist, its Liberty and SPEF in OpenSTA
   with no warning, gives the same commands when written again, and gives the worst setup and hold
   slack at SS of the hand-off's reports (within 0.5 ps, and equal to the printed 0.1 ps in every
@@ -112,7 +112,7 @@ The files ``handoff/register_store_pins.txt`` and ``handoff/store_slice_pins.txt
 signal pin with its direction, edge, layer, centre in um, bus and bit, edge by edge, south and
 north from west to east, east and west from south to north. ``flow/pin_order.tcl`` writes them
 from the routed database, and their first line names the run. The files in the repository come
-from ``top-route-9`` and ``slice-route-11``, and ``make handoff`` writes them again.
+from ``top-route-14`` and ``slice-route-16``, and ``make handoff`` writes them again.
 
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply. The middle band of the
 cluster, from y = 100.0 to 207.8 um, carries the pins of the west and east edges, so that no
@@ -186,18 +186,18 @@ ports to this figure.
      - insertion delay of ``clk``
      - slice's own, from its ``clk`` pin
    * - SS
-     - 522.3 ps
+     - 517.7 ps
      - 235.0 ps
    * - TT
-     - 390.3 ps
+     - 386.0 ps
      - 177.8 ps
    * - FF
-     - 315.2 ps
+     - 311.2 ps
      - 144.8 ps
 
-The figures are those of the hand-off's ``_clock.txt`` files (``top-route-9`` and
-``slice-route-11``). The published insertion delay of the cluster is that of ``top-route-9``,
-522.3 ps at SS, 390.3 ps at TT and 315.2 ps at FF.
+The figures are those of the hand-off's ``_clock.txt`` files (``top-route-14`` and
+``slice-route-16``). The published insertion delay of the cluster is that of ``top-route-14``,
+517.7 ps at SS, 386.0 ps at TT and 311.2 ps at FF.
 
 Every port budget counts from the insertion delay of its clock. In the delivered SDC it refers to
 the top register whose clock arrives nearest that mean at every corner. A clock that reaches none
@@ -244,10 +244,10 @@ clock's edge at the pin.
      - ``scan_clk``
 
 The minimum delay outside is 0 for every budget but ``scan_in`` in ``shift``. Every input is
-driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF. In ``top-route-9`` the reference
-registers are ``u_task_scheduler.g_head[4].fields[32]$_DFF_P_`` for ``clk`` and ``scan_clk``,
-``u_apb_regs.scratch[13]$_SDFFE_PN0P_`` for ``pclk`` and
-``u_task_scheduler.head_entry[7][5]$_DFFE_PP_`` for ``scan_clk_top``. ``rst_n`` and ``presetn``
+driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF. In ``top-route-14`` the reference
+registers are ``u_output_store.head_beat$_SDFF_PN0_`` for ``clk`` and ``scan_clk``,
+``u_apb_regs.scratch[24]$_SDFFE_PN0P_`` for ``pclk`` and
+``u_task_scheduler.head_entry[8][2]$_DFFE_PP_`` for ``scan_clk_top``. ``rst_n`` and ``presetn``
 are asynchronous. They are given their clock at the pin, the path to the first synchronizer stage
 is bounded to 938 ps, and hold is not checked.
 
@@ -326,8 +326,8 @@ inverted output, so the data is inverted at some stages, which the test patterns
      -
      - 1,582 to 1,587
 
-The segment lengths are those of the chain lists of ``slice-route-11`` (3,813 flip-flops in each
-slice) and ``top-route-9`` (10,081 in the top). The scan-shift simulation of ``top-route-9`` shifted
+The segment lengths are those of the chain lists of ``slice-route-16`` (3,813 flip-flops in each
+slice) and ``top-route-14`` (10,081 in the top). The scan-shift simulation of ``top-route-14`` shifted
 all 25,333 flip-flops through the 16 chains with no mismatch. A load takes 1,587 shift cycles, or
 15.9 us at 100 MHz.
 
@@ -443,7 +443,7 @@ limit that is the share divided by 1.25.
 
 In ``func`` every slice issues every cycle, every macro is at full access and the output store
 writes. In ``shift`` every flip-flop toggles at 100 MHz. The peak script of the hand-off
-(``peak_ir.rpt``, ``top-route-9`` with ``slice-route-11``) gives these figures. The top's peak
+(``peak_ir.rpt``, ``top-route-14`` with ``slice-route-16``) gives these figures. The top's peak
 includes its four slices.
 
 .. list-table::
@@ -466,16 +466,16 @@ includes its four slices.
      - 0.05%
    * - ``register_store``
      - ``func``
-     - 290.55 mW
+     - 290.51 mW
      - 1.00%
      - 1.07%
    * - ``register_store``
      - ``shift``
      - 40.89 mW
-     - 0.14%
+     - 0.15%
      - 0.17%
 
-At the workload the sign-off of ``top-route-9`` read 0.80% on ``VDD`` and 0.73% on ``VSS`` at the
+At the workload the sign-off of ``top-route-14`` read 0.80% on ``VDD`` and 0.72% on ``VSS`` at the
 top.
 
 Timing of the hand-off
@@ -500,22 +500,22 @@ and 10% on the SRAM macros. In ``shift`` it frees ``scan_en``, as the flow's rep
      - hold at FF
    * - ``register_store``
      - ``func``
-     - +5.4 ps
-     - +161.7 ps
-     - +23.7 ps
-     - +9.0 ps
+     - +2.7 ps
+     - +153.5 ps
+     - +24.5 ps
+     - +8.8 ps
    * - ``register_store``
      - ``shift``
-     - +548.6 ps
-     - +742.2 ps
-     - +23.7 ps
-     - +9.0 ps
+     - +632.8 ps
+     - +806.4 ps
+     - +24.5 ps
+     - +4.7 ps
    * - ``register_store``
      - ``capture``
-     - +874.1 ps
-     - +905.4 ps
-     - +23.7 ps
-     - +0.9 ps
+     - +869.4 ps
+     - +903.7 ps
+     - +24.5 ps
+     - +4.7 ps
    * - ``store_slice``
      - ``func``
      - +7.7 ps
@@ -535,10 +535,11 @@ and 10% on the SRAM macros. In ``shift`` it frees ``scan_en``, as the flow's rep
      - +19.8 ps
      - +5.0 ps
 
-The worst ``func`` setup path of the top at SS runs from the attribute path into the task
-scheduler (+5.4 ps), and the worst port path from the output store to ``tile_data[76]`` (+8.1 ps),
-as the port-group reports show. The four chain crossings between shift groups hold by 1,500.9 ps
-or more at FF and 1,524.7 ps or more at SS, and leave at least 7,730.7 ps of setup. The flat
+The worst ``func`` setup path of the top at SS runs from the output store's head pointer to
+``tile_data[68]`` (+2.7 ps in the hand-off's session, +6.2 ps in sign-off, which reads the task
+scheduler's pick into the fetch sequencer at +3.5 ps as its worst), as the port-group reports
+show. The four chain crossings between shift groups hold by 1,557.0 ps or more at FF and 1,590.5 ps
+or more at SS, and leave at least 7,719.7 ps of setup. The flat
 timing of the cluster, with each slice's netlist and SPEF, is the project's own check
 ``check-flat_timing`` and is not part of the hand-off.
 
