@@ -201,11 +201,15 @@ Second review
      - The pattern rule pulses one group at a time. The capture constraints still time the five
        scan clock ports as one clock, which also covers a pulse of every group together.
      - The pattern rule stands in the specification, section Test and scan, and in the integration
-       notes. Sign-off times ``capture`` with the five as one clock (``top-route-9``: hold +0.9 ps
+       notes. Sign-off times ``capture`` with the five as one clock (``top-route-14``: hold +4.2 ps
        at FF). ``check-flat_timing`` times ``capture`` flat with the five scan clocks apart, one
-       pulsing at a time: on ``top-route-9`` it holds by 23.7 ps at SS and 2.2 ps at FF, within
-       each group and across every pair of groups. Flat with the five as one clock it misses hold
-       by 17.8 ps at FF (``signoff/pending``).
+       pulsing at a time, at SS and FF. On ``top-route-14`` every group's own paths hold (+5.9 ps
+       at FF in the slices, +4.7 ps in the top) and so do the paths from each slice into the top
+       (+58.7 ps or more at FF) and from the top into slice 3 (+10.7 ps); the paths from the top
+       into slices 0, 1 and 2, the ALU ready inputs, miss by 9.5, 7.4 and 5.4 ps at FF and hold by
+       3.0 ps or more at SS. The cause is the balance of the groups' scan clocks, made at SS
+       (``runs/clean_signoff.rst``); the miss stays open in ``signoff/pending``. On
+       ``top-route-9`` the same analysis held by 23.7 ps at SS and 2.2 ps at FF.
    * - S3
      - With one tile bit, tile 0 still draining, tile 1 closed and waiting, and tile 2 open gave
        tiles 0 and 2 the same bit. An output write of tile 2 to a row that tile 0's drain had not
