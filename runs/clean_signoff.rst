@@ -269,7 +269,10 @@ since a buffer there would cost func setup 18 to 24 ps on the same input.
 
 What would answer it, not yet run: balance the scan clocks of the capture step at FF as well as at
 SS on routed parasitics, with the slices' capture arrival taken against their func arrival, and
-drive the long scan clock wires with repeaters so that they scale like the core's tree.
+drive the long scan clock wires with repeaters so that they scale like the core's tree. The paths
+the other way leave room for it: from slices 0, 1 and 2 into the top, capture holds by 76.6, 81.3
+and 75.0 ps at FF with the groups clocked apart, so those slices' scan clocks could arrive 10 to
+15 ps earlier in capture without a miss in that direction.
 
 The trim stage's own timing after its round of swaps read setup -1,348.7 ps at SS and -933.3 ps at
 FF, and the stage stopped after that round, where the finish stage's extraction of the same
