@@ -170,7 +170,13 @@ $(BUILD)/10_final.gds: $(call stamp,flow/stream.py flow/$(LEVEL)/settings.tcl $(
 # would take the slow corner's clock-to-output.
 VIEW_CORNERS := ss tt ff
 VIEWS := $(BUILD)/views
+# A level without views.sdc (the top) has no Liberty rule here; the hand-off writes its views.
+ifeq ($(wildcard constraints/$(LEVEL)/views.sdc),)
+views:
+	@echo "views: $(LEVEL) has no constraints/$(LEVEL)/views.sdc; make handoff writes its views"; exit 1
+else
 views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib) $(VIEWS)/$(LEVEL).v
+endif
 $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v &: $(call stamp,flow/views.tcl $(SETTINGS) $(BUILD)/10_final.odb)
 	@mkdir -p $(@D)
 	VIEW=abstract $(OPENROAD) flow/views.tcl > $(VIEWS)/abstract.log 2>&1
