@@ -160,9 +160,9 @@ The make was not resumed on ``top-route-12``: the machine that held it was repla
 ---------------------------------------
 
 ``make signoff`` at 6a9efe0 in a clone beside the locked limits, from an empty build folder. The
-slice gave SIGNOFF PASS with 28 checks and the same figures as ``slice-route-14``. The machine was
-replaced while the top was at placement, and the build folder and logs went with it; nothing of the
-top was measured.
+slice's sign-off gave SIGNOFF PASS, read from the make's log while it ran. The machine was replaced
+while the top was at placement, and the build folder and logs went with it before any figure was
+written into this repository; nothing of the top was measured.
 
 ``slice-route-16`` and ``top-route-14``
 ---------------------------------------

@@ -9,7 +9,8 @@ the clone that ran ``make signoff``, from the finished stages of ``top-route-14`
 
 A first ``make handoff`` from another checkout, with ``HANDOFF_SOURCE`` pointing at the run's build
 folder, could not make the top's peak IR report: the top's settings name the slice's views under
-``build/`` of the checkout, which held none there, and the report said ``could not run``. The hand-off
+``build/`` of the checkout, which held none there, the report said ``could not run`` and its
+``peak_ir`` line read FAIL. The hand-off
 therefore works only from the checkout whose ``build/`` holds the run.
 
 Views

@@ -518,12 +518,12 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 6a9efe0
      - ``store_slice``, 4 entries
      - GDS, views, sign-off (one ``make signoff``, empty build folder; its build folder went with the machine)
-     - +7.7
-     - 0
-     - +5.0 (FF)
-     - 0
-     - 0 router markers
-     - 3,633.1
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
      - clean_signoff
    * - ``top-route-13``
      - 6a9efe0
