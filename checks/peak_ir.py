@@ -22,6 +22,7 @@ parser.add_argument("--slice-share", type=float, required=True)
 parser.add_argument("--top-share", type=float, required=True)
 parser.add_argument("--bump-pitch", type=float, required=True)
 parser.add_argument("--bump-pad", type=float, required=True)
+parser.add_argument("--slice-views", default="")
 parser.add_argument("--work", required=True)
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
@@ -108,9 +109,11 @@ def analyse(level, database, share, slice_peaks, rows):
     spef = spef if os.path.exists(spef) else ""
     bumps = level == TOP
     if bumps:
+        views = args.slice_views or "the folder that the top's settings name"
         sources = (f"bumps at {args.bump_pitch:g} um over the die, VDD and VSS in a checkerboard, each a "
                    f"{args.bump_pad:g} um pad area on M9. Each slice draws its own peak through its M6 pins, taken as "
-                   f"joined, because the drop inside it is the slice's share")
+                   f"joined, because the drop inside it is the slice's share. The slices are linked by their views "
+                   f"in {views}")
     else:
         sources = "its VDD and VSS block pins (M6 straps)"
     note(f"{level}: {database}, parasitics {spef or 'estimated from placement'}, fed at {sources}")
@@ -120,7 +123,7 @@ def analyse(level, database, share, slice_peaks, rows):
         cells = f"{stem}_{mode}_cells.txt"
         loads = f"{stem}_{mode}_loads.txt"
         run("checks/peak_ir_power.tcl", f"{stem}_{mode}_power.log", 1800, LEVEL=level, MODE=mode,
-            DATABASE=database, SPEF=spef, ACTIVITY=str(ACTIVITY[mode]), OUTPUT=cells)
+            DATABASE=database, SPEF=spef, ACTIVITY=str(ACTIVITY[mode]), OUTPUT=cells, SLICE_VIEWS=args.slice_views)
         groups, liberty_macros = peak_loads(mode, cells, loads, slice_peaks)
         peaks[mode] = sum(groups.values())
         analysed = PEAK_FACTOR * peaks[mode]

@@ -1,6 +1,13 @@
 set level $::env(LEVEL)
 set mode $::env(MODE)
 source flow/$level/settings.tcl
+
+# A hand-off from another build folder links the slices by the views beside that folder's slice database, not
+# by the folder that the settings name.
+if {$::env(SLICE_VIEWS) ne "" && [info exists partition_views]} {
+  dict set partition_views store_slice $::env(SLICE_VIEWS)
+}
+
 set corners tt
 source flow/corners.tcl
 read_db $::env(DATABASE)

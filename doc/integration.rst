@@ -18,8 +18,9 @@ Views
 ``make handoff HANDOFF_RUN=<top run> HANDOFF_SLICE_RUN=<slice run>`` writes the views and reports
 of both levels into ``build/handoff/register_store`` and ``build/handoff/store_slice``. It reads
 the finished stages' outputs (``10_final`` database, GDS, netlist and SPEF, and the slice's
-``views``) and runs no stage again. ``HANDOFF_SOURCE`` names another folder that holds the same
-files, ``HANDOFF_DIR`` another output folder. The chip uses the views of ``register_store``. Those
+``views``) and runs no stage again. ``HANDOFF_SOURCE`` names another build folder to read them
+from, and every view and report, the top's peak IR included, is then made from that folder alone.
+``HANDOFF_DIR`` names another output folder. The chip uses the views of ``register_store``. Those
 of ``store_slice`` serve the top's own build and a flat timing run of the cluster.
 
 .. list-table::

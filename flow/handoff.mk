@@ -88,14 +88,15 @@ $(SLICE)/store_slice_pins.txt $(TOP)/register_store_pins.txt:
 
 # static IR drop at 1.25 times the func and shift peaks, both levels in one run
 # The report is handed off with its verdict, so a drop over its share still gives a hand-off. A run that ends
-# without a verdict stops it. The top's power session links the slices by the views that the top's settings
-# name, in the build folder, whatever HANDOFF_SOURCE says.
+# without a verdict stops it. The top's power session links the slices by the views beside the slice database
+# of HANDOFF_SOURCE, in place of the folder that the top's settings name.
 include checks/peak_ir.mk
 $(LOGS)/peak_ir.rpt: checks/peak_ir.py checks/peak_ir_power.tcl checks/peak_ir_grid.tcl flow/corners.tcl \
-  $(SLICE_SOURCE)/10_final.odb $(SLICE_SOURCE)/10_final.spef $(TOP_SOURCE)/10_final.odb $(TOP_SOURCE)/10_final.spef
+  $(SLICE_SOURCE)/10_final.odb $(SLICE_SOURCE)/10_final.spef $(TOP_SOURCE)/10_final.odb $(TOP_SOURCE)/10_final.spef \
+  $(SLICE_SOURCE)/views/store_slice_tt.lib
 	@mkdir -p $(LOGS)/peak_ir
 	python3 checks/peak_ir.py --slice $(SLICE_SOURCE)/10_final.odb --top $(TOP_SOURCE)/10_final.odb \
-	  --slice-share $(PEAK_IR_SLICE_SHARE) --top-share $(PEAK_IR_TOP_SHARE) \
+	  --slice-views $(SLICE_SOURCE)/views --slice-share $(PEAK_IR_SLICE_SHARE) --top-share $(PEAK_IR_TOP_SHARE) \
 	  --bump-pitch $(PEAK_IR_BUMP_PITCH) --bump-pad $(PEAK_IR_BUMP_PAD) \
 	  --work $(LOGS)/peak_ir --report $@ > $(LOGS)/peak_ir.log 2>&1 || true
 	tail -n 1 $@ | grep -Eqx 'peak_ir (PASS|FAIL)' || { rm -f $@; tail -n 20 $(LOGS)/peak_ir.log; exit 1; }

@@ -7,11 +7,34 @@ the clone that ran ``make signoff``, from the finished stages of ``top-route-14`
 ``slice-route-16``, and read back by ``make handoff-check`` (``handoff_check PASS``, 35 of 35 items). The pin-order files in
 ``handoff/`` are those of this run; against ``top-route-9``'s only their header line changed.
 
+Hand-off from another build folder
+----------------------------------
+
 A first ``make handoff`` from another checkout, with ``HANDOFF_SOURCE`` pointing at the run's build
-folder, could not make the top's peak IR report: the top's settings name the slice's views under
-``build/`` of the checkout, which held none there, the report said ``could not run`` and its
-``peak_ir`` line read FAIL. The hand-off
-therefore works only from the checkout whose ``build/`` holds the run.
+folder, could not make the top's peak IR report. The peak script's power session for the top took
+the slice's views from the folder that the top's settings name, ``build/store_slice/views`` of the
+checkout, which held none there, so the report said ``could not run`` and its ``peak_ir`` line read
+FAIL. The hand-off's own script already read the views from beside the slice database that it
+hands off, so only the peak script took them from the checkout.
+
+The peak script now takes the slice's views as ``--slice-views``, which the power session sets in
+place of the settings' folder, and the hand-off passes ``store_slice/views`` of ``HANDOFF_SOURCE``.
+The stage settings are unchanged. A fresh clone with the change and no ``build/`` of its own then
+ran ``make handoff HANDOFF_RUN=top-route-14 HANDOFF_SLICE_RUN=slice-route-16`` with
+``HANDOFF_SOURCE`` set to the build folder of the sign-off clone, at the default four threads,
+followed by ``make handoff-check``. Nothing in the source folder was written, as a listing of its
+files with sizes and times before and after showed.
+
+.. code-block:: text
+
+   hand-off                         top peak IR report           handoff_check      time
+   first, from another checkout     could not run, FAIL          not recorded
+   fresh clone, after the change    peak_ir PASS                 PASS, 35 of 35     18.7 + 2.4 min
+
+Every handed-off file but ``peak_ir.rpt`` is byte for byte that of the hand-off below, GDS
+included, and so is the check's report. The two ``peak_ir.rpt`` copies differ only in the
+database paths and in the line that names the slices' views, and their tables are identical. The
+committed pin-order files came out unchanged.
 
 Views
 -----
