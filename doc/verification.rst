@@ -290,6 +290,40 @@ register, so in every run it must reach the ALU port before two later transfers 
        before, with its operands, control and tag, and these hold while ``alu_valid`` waits. No lane
        that is compared lacks a known value. The run is made with two seeds.
 
+Macro accesses
+~~~~~~~~~~~~~~
+
+In every run the slice testbench also checks that each of the nine macros is enabled only for a
+functional read, a functional write or a BIST access, because the power figures of the
+specification assume those access rates. The macro models count the edges at which their enables
+(``ren_in`` and ``wen_in`` of fakeregfile_128x64, ``ce_in`` of fakeram_256x128) are high, and the
+testbench matches each edge against the traffic at the slice's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - when the macro may be enabled
+   * - read of a bank (both macros of a temporary bank, or the attribute macro)
+     - while a source of an issued instruction still waits for that bank, once for each source.
+       Reads of a bank are granted oldest first, so when an instruction is reported on ``rd_`` the
+       reads of every bank that it reads, and of older instructions in those banks, are done.
+   * - write of a temporary bank (both macros)
+     - in the cycle after the ``cmp_`` report of a result to a temporary register in that bank,
+       and never for a result with an empty lane mask
+   * - write of the attribute macro
+     - in the cycle after the ``aw_`` transfer, or in the cycle after that when a granted read
+       goes first
+   * - BIST
+     - between ``bist_start`` and ``bist_done``, 1,280 reads and 1,280 writes of the
+       fakeram_256x128 and 640 of each for every fakeregfile_128x64, which is March C- over the
+       addresses that the macro holds
+
+A reset drops the reads and attribute writes that wait. The last access that it lets through
+is the write of a result reported on ``cmp_`` in its first cycle, and from its fourth cycle on no
+macro may be enabled. At the end of every run each requested read has been made and no write is
+due.
+
 Reference model
 ---------------
 
@@ -369,8 +403,13 @@ mutants drawn over all modules and 14 of 20 more in control logic (state machine
 enables, resets and one-bit outputs). A mutant is caught when a run fails or hangs, and with no
 mutant every run must pass. A survivor is answered with a better test, not with an exclusion.
 
-Both levels were run with ``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage``
-on the RTL and testbenches as they stand. Every run of both testbenches passes.
+Both levels were run on the RTL and testbenches as they stand, after the slice testbench gained the
+check of macro accesses and the macro models that both testbenches share gained their counts. The
+slice was run with ``signoff run signoff/store_slice.toml --only lock,design,bench,mutants`` and
+again with ``--only lock,design,bench,coverage``, and the top with ``signoff run
+signoff/register_store.toml --only lock,design,bench,mutants,coverage``. Every run of both
+testbenches passes. The gate-level runs of sign-off (``gatesim``) were not repeated with the new
+check.
 
 .. list-table::
    :header-rows: 1
@@ -381,17 +420,17 @@ on the RTL and testbenches as they stand. Every run of both testbenches passes.
      - lines
      - branches
    * - ``store_slice``
-     - 28 of 30
-     - 19 of 20
+     - 30 of 30
+     - 20 of 20
      - 100% (253 of 253)
      - 100% (111 of 111)
    * - ``register_store``
      - 29 of 30
      - 20 of 20
-     - 100% (780 of 780)
-     - 100% (299 of 299)
+     - 100% (781 of 781)
+     - 100% (301 of 301)
 
-Two survivors of the earlier draws were answered with tests. The attribute picker's request of entry
+Four survivors of the earlier draws were answered with tests. The attribute picker's request of entry
 2, source 1, dropped from ``survivor_any``, the flag of a leftover request, made that request wait
 while it was the bank's only leftover one. The slice's ``conflicts`` run now leaves such requests
 alone with nothing issued behind them, where the mutant's request is never served. The select of the
@@ -399,7 +438,12 @@ test clock mux of slice 2 stuck at 0 kept that slice on ``clk`` in test mode, an
 ``random`` runs now hold the store in test mode in mid-traffic. Earlier, a wrong address increment
 of the BIST engine was caught by the exact run length of 2,563 cycles, and a picker that never
 grants the instruction being allocated at once by the latency run's check that every conflict-free
-form reaches the ALU port in cycle 4. The survivors below change no output.
+form reaches the ALU port in cycle 4. The last two survivors of the slice changed no output and
+showed only at the macros' enables. The attribute macro's enable stuck at 1 read the macro in every
+idle cycle, and ``|port_mask`` stuck at 1 in the result path (drawn twice, once as its bit 1 stuck
+at 1) enabled bank 0's macros for a result with an empty lane mask. The check of macro accesses
+catches the first in the power-up reset of every run and the second at the first such result of
+the ``latency`` run. The survivor below changes no output.
 
 .. list-table::
    :header-rows: 1
@@ -407,15 +451,6 @@ form reaches the ALU port in cycle 4. The survivors below change no output.
    * - level and place
      - mutant
      - why no run catches it
-   * - ``store_slice``, ``result_path``, the write-through copy of ``next_valid`` for bank 0
-     - ``|port_mask`` stuck at 1, and its bit 1 stuck at 1 (two survivors)
-     - The bank uses this copy only for its write-through hit, which is masked by the lane mask, so
-       an empty mask selects no lane either way. The tool's proof did not finish.
-   * - ``store_slice``, ``ram_macro`` of the attribute bank
-     - the macro enable stuck at 1
-     - The macro is then read in idle cycles, and in the last cycle of a BIST run, when every word
-       holds the zero that the compare expects. Functional read data is used only in the cycle
-       after a granted read, so the extra reads cost power alone.
    * - ``register_store``, ``temp_bank``
      - ``next_bank == BANK`` stuck at 0, the write-through hit
      - The top issues a dependent reader two cycles after ``cmp_``, when the write has landed, so
@@ -442,10 +477,28 @@ Checks on the layout and the final netlists
 The sign-off command does not simulate the scan chains, time the cluster flat or measure the
 targets below, so the project has its own checks. Each is a make target, ``check-NAME``, that
 reads the final results of the flow, writes ``build/checks/NAME.rpt`` and fails when a target is
-missed or when it cannot run (a missing file, a tool error, a line it cannot read). Each but
-``flat_timing`` was run once on a bad input, made as its make fragment describes, and failed.
-``flat_timing`` has run only without a routed top, where it failed for want of the top's netlist
-and parasitics.
+missed or when it cannot run (a missing file, a tool error, a line it cannot read). Each was run
+once on a bad input and failed. Every check but ``flat_timing`` took its bad input as its make
+fragment describes.
+
+``flat_timing`` has run on the routed top ``top-route-14`` with ``slice-route-16``, where it fails
+on capture hold at FF alone (-9.5 ps on ``alu_ready[0]`` into slice 0, see the run table), and
+func holds by 5.9 ps at FF. Its bad input is a copy of that slice netlist in which the hold buffer
+on ``alu_ready`` (``hold6111``, 43.5 ps) is removed and its two loads are joined to its input net,
+with the other inputs of that run. The check was run on it from a folder of its own with the make
+fragment's input variables and two threads for each of the two corners. The slice's SPEF still
+names the removed buffer and net, so OpenSTA warned and read no wire for the joined loads. Every
+failure is on ``alu_ready`` into ``u_dispatch.alu_valid``.
+
+.. code-block:: text
+
+   func           ss  hold -25.7 ps   (routed netlist +24.5 ps)
+   func           ff  hold -33.3 ps   (+5.9 ps)
+   capture        ss  hold -80.5 ps   (+3.0 ps)
+   capture        ff  hold -54.5 ps   (-9.5 ps)
+   capture_groups     top to slices 0, 1, 2, 3: -44.5, -80.5, -55.5, -32.9 ps at SS and
+                      -54.5, -52.5, -50.5, -34.3 ps at FF
+   flat_timing FAIL
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +527,8 @@ and parasitics.
      - times the top's netlist with the four slices' netlists and each level's SPEF in OpenSTA,
        each mode and corner in a session of its own, and reports hold at each crossing between
        shift groups
-     - none yet: without a routed top it fails as a check that cannot run
+     - the routed slice netlist with the hold buffer on ``alu_ready`` removed (func hold -33.3 ps
+       at FF, where the routed netlist's worst is +5.9 ps)
    * - ``peak_ir``
      - static drop with psm at 1.25 times the ``func`` and ``shift`` peaks, each instance's power
        from the TT Liberty at the peak's activity and the macros at their stated figures, the

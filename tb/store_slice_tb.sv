@@ -13,6 +13,11 @@ module store_slice_tb;
   localparam int RESET_CYCLES = 64;
   localparam int BIST_RUN_CYCLES = 2563;
   localparam int BIST_MAX_CYCLES = 40000;
+  localparam int MACRO_COUNT = 9;
+  localparam int ATTRIBUTE_MACRO = 8;
+  localparam int WRITE_LATENCY = 2;
+  localparam int RESET_SETTLE = 4;
+  localparam int WRITE_SLOTS = 8;
 
   localparam logic [1:0] FILE_TEMP = 2'b01;
   localparam logic [1:0] FILE_ATTR = 2'b10;
@@ -216,6 +221,23 @@ module store_slice_tb;
   int random_write_percent;
   bit bench_busy;
 
+  // macro accesses, numbered as the bits of bist_fail
+  bit macros_found;
+  bit access_armed;
+  bit bist_window;
+  int macro_place [MACRO_COUNT];
+  int macro_reads [MACRO_COUNT];
+  int macro_writes [MACRO_COUNT];
+  longint reads_requested [MACRO_COUNT];
+  longint reads_done [MACRO_COUNT];
+  longint flight_read_mark [ID_COUNT][MACRO_COUNT];
+  longint write_due [MACRO_COUNT][WRITE_SLOTS];
+  int write_first [MACRO_COUNT];
+  int write_count [MACRO_COUNT];
+  int bist_reads [MACRO_COUNT];
+  int bist_writes [MACRO_COUNT];
+  longint access_total;
+
   // macros named for fault injection: bank 2 lanes 2 and 3 (bist_fail bit 5), and the attribute bank (bit 8)
   localparam string BIST_REGFILE_TARGET = "[2].u_bank.u_lanes23";
   localparam string BIST_RAM_TARGET = "u_attribute.u_macro";
@@ -402,6 +424,24 @@ module store_slice_tb;
         flight_known[id][position] = '0;
       end
     end
+    macros_found = 0;
+    access_armed = 0;
+    bist_window = 0;
+    access_total = 0;
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      macro_place[macro] = -1;
+      macro_reads[macro] = 0;
+      macro_writes[macro] = 0;
+      reads_requested[macro] = 0;
+      reads_done[macro] = 0;
+      bist_reads[macro] = 0;
+      bist_writes[macro] = 0;
+      write_first[macro] = 0;
+      write_count[macro] = 0;
+      for (int id = 0; id < ID_COUNT; id++) begin
+        flight_read_mark[id][macro] = 0;
+      end
+    end
     clear_tracking();
     forget_contents();
   endfunction
@@ -465,10 +505,12 @@ module store_slice_tb;
   // issue bookkeeping
   function automatic int start_issue(logic [95:0] instr);
     int id;
+    longint first_request [MACRO_COUNT];
     logic [10:0] source;
     logic [10:0] destination;
 
     id = free_id(int'(instr[95:92]));
+    first_request = reads_requested;
     iss_valid = 1;
     iss_instr = instr;
     iss_index = 2'(id);
@@ -488,10 +530,16 @@ module store_slice_tb;
       expect_operand(source, flight_operand[id][position], flight_known[id][position]);
       if (source[10:9] == FILE_TEMP) begin
         temp_readers[source[8:0]]++;
+        reads_requested[2*int'(source[1:0])]++;
+        reads_requested[2*int'(source[1:0]) + 1]++;
       end
       if (source[10:9] == FILE_ATTR) begin
         attr_readers[source[7:0]]++;
+        reads_requested[ATTRIBUTE_MACRO]++;
       end
+    end
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      flight_read_mark[id][macro] = reads_requested[macro] != first_request[macro] ? reads_requested[macro] : 0;
     end
     destination = instr[91:81];
     if (destination[10:9] == FILE_TEMP) begin
@@ -773,6 +821,7 @@ module store_slice_tb;
       if (flight_issue_cycle[id] >= cycle) begin
         fail($sformatf("rd_ for id %0d in its own issue cycle", id));
       end
+      check_reads_done(id);
       flight_read[id] = 1;
       release_reads(id);
       last_progress = cycle;
@@ -799,6 +848,10 @@ module store_slice_tb;
           end
         end
         temp_writers[destination[8:0]]--;
+        if (flight_result_mask[id] != 0) begin
+          expect_write(2*int'(destination[1:0]));
+          expect_write(2*int'(destination[1:0]) + 1);
+        end
       end
       flight_done[id] = 1;
       flight_done_cycle[id] = cycle;
@@ -877,6 +930,7 @@ module store_slice_tb;
     end
     attr_write_count[aw_current.row]--;
     aw_last_transfer[aw_current.row] = cycle;
+    expect_write(ATTRIBUTE_MACRO);
     if (int'(cycle - aw_raise_cycle) > aw_wait_max) begin
       aw_wait_max = int'(cycle - aw_raise_cycle);
     end
@@ -887,6 +941,134 @@ module store_slice_tb;
     aw_active = 0;
     aw_transfers++;
     last_progress = cycle;
+  endfunction
+
+  // macro models of the slice
+  function automatic bit name_has(string text, string part);
+    for (int start = 0; start + part.len() <= text.len(); start++) begin
+      if (text.substr(start, start + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int macro_of(string name);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (name_has(name, $sformatf("[%0d].u_bank.u_lanes01", bank))) begin
+        return 2*bank;
+      end
+      if (name_has(name, $sformatf("[%0d].u_bank.u_lanes23", bank))) begin
+        return 2*bank + 1;
+      end
+    end
+    if (name_has(name, "u_attribute.u_macro")) begin
+      return ATTRIBUTE_MACRO;
+    end
+    return -1;
+  endfunction
+
+  function automatic void find_macros();
+    int macro;
+
+    if (macro_access::enrolled != MACRO_COUNT) begin
+      fail($sformatf("%0d macro models enrolled, the slice has %0d", macro_access::enrolled, MACRO_COUNT));
+      return;
+    end
+    for (int place = 0; place < MACRO_COUNT; place++) begin
+      macro = macro_of(macro_access::names[place]);
+      if (macro < 0 || macro_place[macro] >= 0) begin
+        fail($sformatf("macro model %s has no place of its own in the slice", macro_access::names[place]));
+        return;
+      end
+      macro_place[macro] = place;
+    end
+    macros_found = 1;
+  endfunction
+
+  function automatic string macro_name(int macro);
+    return macro_access::names[macro_place[macro]];
+  endfunction
+
+  // A macro may be enabled only for a read that a source asked for, a write of a result or an attribute row,
+  // or a BIST access. Reads of a bank go oldest first, so a request is matched by count.
+  function automatic void observe_macros();
+    int reads;
+    int writes;
+    int slack;
+    longint due;
+
+    if (!macros_found) begin
+      find_macros();
+      if (!macros_found) begin
+        return;
+      end
+    end
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      reads = macro_access::reads[macro_place[macro]] - macro_reads[macro];
+      writes = macro_access::writes[macro_place[macro]] - macro_writes[macro];
+      macro_reads[macro] += reads;
+      macro_writes[macro] += writes;
+      if (!access_armed) begin
+        continue;
+      end
+      access_total += reads + writes;
+      if (bist_window) begin
+        bist_reads[macro] += reads;
+        bist_writes[macro] += writes;
+        continue;
+      end
+
+      if (reads != 0) begin
+        if (reads_done[macro] >= reads_requested[macro]) begin
+          fail($sformatf("macro %s read with no source waiting for its bank", macro_name(macro)));
+        end
+        reads_done[macro]++;
+      end
+
+      // a result's write edge is the second after its cmp_, and an attribute row that loses to a read takes one more
+      slack = macro == ATTRIBUTE_MACRO ? 1 : 0;
+      due = write_due[macro][write_first[macro]];
+      if (writes != 0) begin
+        if (write_count[macro] == 0 || cycle < due || cycle > due + slack) begin
+          fail($sformatf("macro %s written with no result or attribute row due", macro_name(macro)));
+        end
+        write_first[macro] = (write_first[macro] + 1) % WRITE_SLOTS;
+        write_count[macro]--;
+        due = write_due[macro][write_first[macro]];
+      end
+      if (slice_rst_n && write_count[macro] != 0 && cycle > due + slack) begin
+        fail($sformatf("macro %s not written by cycle %0d", macro_name(macro), due + slack));
+      end
+    end
+  endfunction
+
+  function automatic void expect_write(int macro);
+    if (write_count[macro] == WRITE_SLOTS) begin
+      fail($sformatf("bench: more than %0d writes of macro %s waiting", WRITE_SLOTS, macro_name(macro)));
+    end
+    write_due[macro][(write_first[macro] + write_count[macro]) % WRITE_SLOTS] = cycle + WRITE_LATENCY;
+    write_count[macro]++;
+  endfunction
+
+  // The reads of an instruction, and those of older ones in the same banks, are done by its rd_ report.
+  function automatic void check_reads_done(int id);
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      if (access_armed && reads_done[macro] < flight_read_mark[id][macro]) begin
+        fail($sformatf("rd_ for id %0d with %0d reads of macro %s outstanding", id,
+                       flight_read_mark[id][macro] - reads_done[macro], macro_name(macro)));
+      end
+    end
+  endfunction
+
+  // A reset drops the reads and attribute writes that were waiting. The last access that it lets through is
+  // the write of a result reported on cmp_ in its first cycle.
+  function automatic void settle_macros();
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      reads_requested[macro] = reads_done[macro];
+      write_count[macro] = 0;
+    end
+    access_armed = 1;
   endfunction
 
   // reset clears the flight table
@@ -919,6 +1101,8 @@ module store_slice_tb;
   endfunction
 
   function automatic void observe();
+    observe_macros();
+
     // From power-up the outputs mean nothing until the first reset has reached every register.
     if (reset_edges > (power_up ? 1 : 0)) begin
       check_idle_outputs("slice output active in reset");
@@ -952,6 +1136,9 @@ module store_slice_tb;
       end
       reset_port_cycles++;
       reset_edges++;
+      if (reset_port_cycles >= RESET_SETTLE) begin
+        settle_macros();
+      end
     end
     else begin
       reset_port_cycles = 0;
@@ -1655,7 +1842,13 @@ module store_slice_tb;
 
   task automatic run_bist(logic [8:0] expected);
     longint start;
+    int words;
 
+    bist_window = 1;
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      bist_reads[macro] = 0;
+      bist_writes[macro] = 0;
+    end
     bist_start = 1;
     step();
     start = cycle;
@@ -1685,6 +1878,16 @@ module store_slice_tb;
         fail("bist_done or bist_fail moved after the end of the run");
       end
     end
+
+    // March C- reads and writes each word five times, and a regfile macro holds the lower 128 addresses
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      words = macro == ATTRIBUTE_MACRO ? 256 : 128;
+      if (bist_reads[macro] != 5*words || bist_writes[macro] != 5*words) begin
+        fail($sformatf("macro %s took %0d reads and %0d writes in a BIST run, March C- gives %0d of each",
+                       macro_name(macro), bist_reads[macro], bist_writes[macro], 5*words));
+      end
+    end
+    bist_window = 0;
   endtask
 
   task automatic test_bist();
@@ -1893,6 +2096,13 @@ module store_slice_tb;
     if (busy()) begin
       fail({"activity after the end, ", status()});
     end
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      if (reads_done[macro] != reads_requested[macro] || write_count[macro] != 0) begin
+        fail($sformatf("macro %s: %0d of %0d reads and %0d writes left at the end", macro_name(macro),
+                       reads_requested[macro] - reads_done[macro], reads_requested[macro], write_count[macro]));
+      end
+    end
+    $display("macros: %0d accesses, each a requested read, a write or a BIST access", access_total);
     $display("test %s seed %0d: %0d instructions, %0d cycles, longest issue to alu %0d cycles", test_name, seed,
              issued_count, cycle, observed_latency_max);
     if (!failed) begin

@@ -73,7 +73,9 @@ the last run, on `slice-route-16` and `top-route-14` in `make signoff`, are copi
 
 Each check was seen to fail on a bad input, made as its `checks/NAME.mk` describes; `flat_timing`'s
 capture analysis with the groups clocked apart failed on a SPEF with one clock leaf's capacitance
-raised 300 times.
+raised 300 times. On the inputs of `top-route-14`, `flat_timing` also failed on a copy of the
+slice netlist with the hold buffer on `alu_ready` removed: func hold -33.3 ps at FF, where the
+routed netlist holds by 5.9 ps (`doc/verification.rst`).
 
 ## What is closed and what is open
 
