@@ -127,7 +127,7 @@ $(BUILD)/8_route_global.odb: $(call stamp,flow/route_global.tcl flow/repair_setu
 	$(call report_modes,8_route_global,global_routing)
 
 route_detail: $(BUILD)/9_route_detail.odb
-$(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl $(SETTINGS) $(BUILD)/8_route_global.odb)
+$(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl flow/route_fill.tcl $(SETTINGS) $(BUILD)/8_route_global.odb)
 	$(OPENROAD) flow/route_detail.tcl > $(BUILD)/9_route_detail.log 2>&1
 
 # The last misses after extraction are mended on the routed database. The top takes a second round, on the
@@ -135,13 +135,13 @@ $(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl $(SETTINGS) $(BU
 # threshold-voltage trim that changes no wire.
 ECO_DB := $(if $(filter register_store,$(LEVEL)),$(BUILD)/9_eco_vt.odb,$(BUILD)/9_eco.odb)
 eco: $(ECO_DB)
-$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
+$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
   $(PARTITION_VIEWS) $(BUILD)/9_route_detail.odb)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco.log 2>&1
-$(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
+$(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
   $(PARTITION_VIEWS) $(BUILD)/9_eco.odb)
 	INPUT_DB=$(BUILD)/9_eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco_2.log 2>&1
-$(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
+$(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/partitions.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
   $(BUILD)/9_eco_2.odb)
 	for mode in shift capture; do \
 	  SDC_FILE=constraints/$(LEVEL)/$$mode.sdc VT_HOLD_LIST=$(BUILD)/9_eco_vt_hold_$$mode.txt INPUT_DB=$(BUILD)/9_eco_2.odb \

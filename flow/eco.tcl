@@ -3,6 +3,7 @@ set build $::env(BUILD_DIR)
 source flow/$level/settings.tcl
 source flow/netlist_checks.tcl
 source flow/net_names.tcl
+source flow/route_fill.tcl
 set corners $repair_corners
 source flow/corners.tcl
 # A first round runs on the detailed route. A level can run more rounds, each on the one before: each
@@ -49,15 +50,7 @@ foreach mode $eco_test_hold_modes {
     SPEF_FILE=${stem}_before.spef openroad -no_init -exit flow/mode_hold.tcl > ${stem}_hold_$mode.log 2>@1
 }
 
-# the instances of hardened partitions, whose views the settings name
-set partitions {}
-if {[info exists partition_views]} {
-  foreach inst [get_cells *] {
-    if {[dict exists $partition_views [get_property $inst ref_name]]} {
-      lappend partitions $inst
-    }
-  }
-}
+source flow/partitions.tcl
 
 # slice inputs
 # Uncertainty set on a pin takes the place of the clock's, for setup and hold alike, so both are set.
@@ -80,6 +73,15 @@ set placed_masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     dict set placed_masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set routed_pins [$net getName] [net_pins $net]
   }
 }
 global_route -start_incremental
@@ -552,12 +554,7 @@ if {$trimmed} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 }
 
-# A partition's timing view gives each output one clock-to-output arc, the late one, which hold is timed by as
-# well, so the views hold outputs that miss hold in flat timing. The hold repair derates the partitions' arcs
-# early by eco_partition_early_derate.
-if {[info exists eco_partition_early_derate] && [llength $partitions]} {
-  set_timing_derate -early -cell_delay $eco_partition_early_derate $partitions
-}
+derate_partitions_early
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $max_utilization}]
 
 # test modes' hold
@@ -653,36 +650,112 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every signal wire goes, and the detailed router starts again from the updated guides, which keep the other
-# nets' paths. The router does not mend the old wires of nets that gained or lost a pin, and taking away the
-# wires of those nets alone still left it about a million markers. A fresh global route would lose the setup
-# that the kept guides hold.
+# Only the wires of the nets that the edits touched go: each net whose pins changed, and every net of a cell
+# that was added, resized or moved or that stands within eco_route_clearance (um) of one. The detailed router
+# keeps the other wires as they are and routes these from the updated guides. With the neighbours' wires kept,
+# the first such route of top-route-14's ECO stopped on a flop's scan enable next to a new cell that had no
+# access point left (DRT-1231).
+if {![info exists eco_route_clearance]} {
+  set eco_route_clearance 1.0
+}
 global_route -end_incremental
-set rerouted 0
+set touched [dict create]
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[$net isSpecial]} {
+    continue
   }
+  set name [$net getName]
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set units [$block getDbUnitsPerMicron]
+set clearance [expr {round($eco_route_clearance * $units)}]
+set bucket_size [expr {5 * $units}]
+set buckets [dict create]
+set changed_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket_size}]} {$x <= [$box xMax] / $bucket_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bucket_size}]} {$y <= [$box yMax] / $bucket_size} {incr y} {
+      dict lappend buckets $x,$y $inst
+    }
+  }
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && (![dict exists $placed_masters $name]
+      || [dict get $placed_masters $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]])} {
+    lappend changed_cells $inst
+  }
+}
+set nearby [dict create]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $clearance}]
+  set right [expr {[$box xMax] + $clearance}]
+  set bottom [expr {[$box yMin] - $clearance}]
+  set top [expr {[$box yMax] + $clearance}]
+  for {set x [expr {$left / $bucket_size}]} {$x <= $right / $bucket_size} {incr x} {
+    for {set y [expr {$bottom / $bucket_size}]} {$y <= $top / $bucket_size} {incr y} {
+      if {![dict exists $buckets $x,$y]} {
+        continue
+      }
+      foreach other [dict get $buckets $x,$y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $left && [$other_box xMin] <= $right && [$other_box yMax] >= $bottom
+            && [$other_box yMin] <= $top} {
+          dict set nearby [$other getName] $other
+        }
+      }
+    }
+  }
+}
+dict for {name inst} $nearby {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $resized resized, $repeaters repeaters,\
   $split_nets nets split, $moved_registers registers moved, $rerouted nets routed again"
 
-set_thread_count [expr {[info exists route_threads] ? $route_threads : 8}]
-detailed_route \
-  -output_drc ${stem}_drc.rpt \
-  -save_guide_updates \
-  -verbose 1
-
-# fill
-set fill_masters {}
-foreach cell $fill_cells {
-  foreach flavor {L R SL} {
-    lappend fill_masters [regsub {_[A-Z]+$} $cell _$flavor]
+# The router can stop on a pin without access (DRT-1231) on a net whose wires were kept, or end with
+# markers around them. Every signal wire then goes and the route runs again.
+proc markers {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
   }
+  close $file
+  return $count
 }
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+
+if {[catch {route_and_fill ${stem}_drc.rpt} message] || [markers ${stem}_drc.rpt]} {
+  puts "eco: the route of the touched nets failed ([expr {$message eq "" ? "[markers ${stem}_drc.rpt] markers" : $message}])"
+  remove_fillers
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets routed again"
+  route_and_fill ${stem}_drc.rpt
+}
 
 write_db $output_db

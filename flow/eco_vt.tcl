@@ -43,18 +43,9 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# As in the ECO rounds' hold repair, the partitions' arcs are derated early (see eco.tcl, hold repair).
-if {[info exists eco_partition_early_derate] && [info exists partition_views]} {
-  set partitions {}
-  foreach inst [get_cells *] {
-    if {[dict exists $partition_views [get_property $inst ref_name]]} {
-      lappend partitions $inst
-    }
-  }
-  if {[llength $partitions]} {
-    set_timing_derate -early -cell_delay $eco_partition_early_derate $partitions
-  }
-}
+# As in the ECO rounds' hold repair, the partitions' arcs are derated early.
+source flow/partitions.tcl
+derate_partitions_early
 
 set eco_vt_exclude [concat $dont_use {ICG* *_ASAP7_75t_R}]
 
@@ -125,12 +116,22 @@ proc setup_slack {inst} {
   return $worst
 }
 
+# The worst slack by corner, from a path search. sta::worst_slack read -1,348.7 ps at SS after the first
+# round's swaps in top-route-14, where a path search of the same session and the next extraction both read
+# +2.7 ps: its tally of worst endpoints is left stale by swapMaster.
+proc worst_path_slack {corner delay} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
 proc slacks {} {
   global corners
   set text {}
   foreach corner $corners {
-    append text [format " %s setup %.1f hold %.1f" $corner [sta::worst_slack -scene $corner -max] \
-      [sta::worst_slack -scene $corner -min]]
+    append text [format " %s setup %.1f hold %.1f" $corner [worst_path_slack $corner max] [worst_path_slack $corner min]]
   }
   return $text
 }
@@ -235,6 +236,7 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
     }
   }
   if {![dict size $candidates]} {
+    puts "eco_vt: round $round, no cell left to swap on a path within $eco_vt_setup_margin ps"
     break
   }
   set trials {}

@@ -17,17 +17,8 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-if {[info exists eco_partition_early_derate] && [info exists partition_views]} {
-  set partitions {}
-  foreach inst [get_cells *] {
-    if {[dict exists $partition_views [get_property $inst ref_name]]} {
-      lappend partitions $inst
-    }
-  }
-  if {[llength $partitions]} {
-    set_timing_derate -early -cell_delay $eco_partition_early_derate $partitions
-  }
-}
+source flow/partitions.tcl
+derate_partitions_early
 report_worst_slack -min -digits 1
 
 # A session's paths last only until the next search, so each corner's are read out before the next.
