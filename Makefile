@@ -95,14 +95,14 @@ report_modes = for mode in $(MODES); do \
 	    || { tail -n 20 $(BUILD)/$(1)_report_$$mode.log; exit 1; }; \
 	done; \
 	cat $(foreach mode,$(MODES),$(BUILD)/$(1)_timing_$(mode).txt)
-TIMING := flow/corners.tcl flow/report_timing.tcl flow/report_paths.tcl $(MODE_SDC) \
+TIMING := flow/corners.tcl flow/report_timing.tcl flow/report_paths.tcl flow/clock_groups.tcl flow/netlist_checks.tcl $(MODE_SDC) \
   constraints/shared.tcl constraints/$(LEVEL)/common.tcl
 
 # The functional repair runs with the tree (at a level with partitions, only after the clock delay step),
 # then each test mode, then the functional mode again to check that the test modes' hold buffers cost no setup.
 cts: $(BUILD)/7_cts.odb
-# The clock delay step takes each partition's mean clock arrival at SS from beside its views.
-PARTITION_CLOCKS := $(patsubst %_ss.lib,%_ss_clock.txt,$(filter %_ss.lib,$(PARTITION_VIEWS)))
+# The clock delay step takes each partition's mean clock arrival at SS and FF from beside its views.
+PARTITION_CLOCKS := $(foreach corner,ss ff,$(patsubst %_$(corner).lib,%_$(corner)_clock.txt,$(filter %_$(corner).lib,$(PARTITION_VIEWS))))
 $(BUILD)/7_cts.odb: $(call stamp,flow/cts.tcl flow/clock_delay.tcl flow/repair_setup.tcl flow/netlist_checks.tcl flow/repair_timing.tcl $(TIMING) \
   $(SETTINGS) $(PARTITION_VIEWS) $(PARTITION_CLOCKS) $(BUILD)/6_place.odb)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/7_1_cts.log 2>&1

@@ -155,3 +155,9 @@ if {$mode eq "capture_groups"} {
 close $file
 report_checks -path_delay min -group_path_count 3 -digits 1 > [file rootname $result]_hold.txt
 report_checks -path_delay max -group_path_count 3 -digits 1 > [file rootname $result]_setup.txt
+
+# clock paths into the slices
+# The hold path from alu_ready[0] into slice 0, with both clock paths expanded, shows where the slice's
+# registers stand against the reference register of the port budgets in each mode and corner.
+report_checks -path_delay min -from [get_ports {alu_ready[0]}] -format full_clock_expanded -digits 1 \
+  > [file rootname $result]_alu_ready.txt

@@ -149,16 +149,20 @@ signal has to cross a slice.
      - slice 2's bits of ``alu_*`` and ``res_*``
    * - west
      - M4
-     - 506
+     - 504
      - y = 100.0 to 207.8 um
-     - ``tile_*``, ``clk``, ``pclk``, ``presetn``, ``rst_n``, ``dec_*``, the APB signals, the five
-       scan clocks, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - ``scan_clk_s0``, ``tile_*``, ``clk``, ``pclk``, ``presetn``, ``rst_n``, ``dec_*``, the APB
+       signals, ``scan_clk_top``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``,
+       ``scan_clk_s3``
    * - east
      - M4
-     - 522
+     - 524
      - y = 100.0 to 207.8 um
-     - ``attr_data[255:0]``, ``attr_addr``, ``attr_ready``, ``attr_valid``,
-       ``attr_data[511:256]``
+     - ``scan_clk_s1``, ``attr_data[255:0]``, ``attr_addr``, ``attr_ready``, ``attr_valid``,
+       ``attr_data[511:256]``, ``scan_clk_s2``
+
+Each slice's scan clock enters at the end of the band nearest the slice's clock mux, so that its
+trunk to the mux is about 70 um long, as short as that of slice 3 on the west edge.
 
 A slice's ALU pins follow its lanes. From west to east its span holds lane 0, lane 1, the narrow
 signals (valid, ready, mask, control and tag), lane 2 and lane 3, each in a fifth. Within a lane's

@@ -332,7 +332,8 @@ pairs, the macros of slices 0 and 3 12 um inside the west edge and those of slic
 inside the east edge. The outer macro of each pair faces its edge and the inner one, mirrored, faces
 the centre. The scheduler and fetch sequencer fill the centre, and the attribute register lies
 towards the east edge with the ``attr_`` pins. The decoder, tile write-back, APB, reset, clock and
-test pins are on the west edge. A strip of 4.05 um along the north and south edges holds the buffers
+test pins are on the west edge, except the scan clocks of slices 1 and 2, which enter on the east
+edge at the ends of the band nearest their slices. A strip of 4.05 um along the north and south edges holds the buffers
 of the ALU ports. The top routes signals to M7, and M8 and M9 carry only the supply.
 
 The plan first placed each macro in the band over a lane fifth of its own slice, standing nearly

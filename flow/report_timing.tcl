@@ -34,6 +34,13 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# clock groups behind the muxes, at a level with partitions
+if {$mode in {func capture} && [info exists partition_views]} {
+  source flow/netlist_checks.tcl
+  source flow/clock_groups.tcl
+  write_clock_groups $build/${stage}_clock_groups_$mode.txt
+}
+
 # slack by corner
 set report [open $build/${stage}_timing_$mode.txt w]
 foreach corner $corners {
