@@ -135,10 +135,10 @@ $(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl flow/route_fill.
 # threshold-voltage trim that changes no wire.
 ECO_DB := $(if $(filter register_store,$(LEVEL)),$(BUILD)/9_eco_vt.odb,$(BUILD)/9_eco.odb)
 eco: $(ECO_DB)
-$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
+$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/eco_route.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
   $(PARTITION_VIEWS) $(BUILD)/9_route_detail.odb)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco.log 2>&1
-$(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
+$(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/eco_route.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
   $(PARTITION_VIEWS) $(BUILD)/9_eco.odb)
 	INPUT_DB=$(BUILD)/9_eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco_2.log 2>&1
 $(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/partitions.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \

@@ -730,8 +730,11 @@ dict for {name net} $touched {
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $resized resized, $repeaters repeaters,\
   $split_nets nets split, $moved_registers registers moved, $rerouted nets routed again"
 
-# The router can stop on a pin without access (DRT-1231) on a net whose wires were kept, or end with
-# markers around them. Every signal wire then goes and the route runs again.
+# routing
+# The route runs in a session of its own. It can stop on a pin without access (DRT-1231) on a net whose wires
+# were kept, or end with markers around them, and a second route in the session that stopped kept its 11,283
+# markers through 64 iterations (top-route-14's database). Every signal wire then goes, and a fresh session
+# routes the edited database again.
 proc markers {report} {
   set count 0
   set file [open $report]
@@ -744,18 +747,11 @@ proc markers {report} {
   return $count
 }
 
-if {[catch {route_and_fill ${stem}_drc.rpt} message] || [markers ${stem}_drc.rpt]} {
-  puts "eco: the route of the touched nets failed ([expr {$message eq "" ? "[markers ${stem}_drc.rpt] markers" : $message}])"
-  remove_fillers
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "eco: $rerouted nets routed again"
-  route_and_fill ${stem}_drc.rpt
+write_db ${stem}_edited.odb
+set route [list env INPUT_DB=${stem}_edited.odb OUTPUT_DB=$output_db DRC_REPORT=${stem}_drc.rpt \
+  openroad -no_init -exit flow/eco_route.tcl]
+if {[catch {exec {*}$route > ${stem}_route.log 2>@1}] || [markers ${stem}_drc.rpt]} {
+  puts "eco: the route of the touched nets failed, see ${stem}_route.log; every net is routed again"
+  exec env ROUTE_ALL=1 {*}[lrange $route 1 end] > ${stem}_route_all.log 2>@1
+  puts "eco: [markers ${stem}_drc.rpt] markers after the route of every net"
 }
-
-write_db $output_db
