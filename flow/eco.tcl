@@ -720,6 +720,20 @@ dict for {name inst} $nearby {
     }
   }
 }
+# The slice's round (1,591 of its 28,628 nets) routed clean in 6.5 minutes this way, while the top's first
+# round of top-route-14 (18,986 of its 62,856 nets) stopped with DRT-1231 after 23 minutes and had to route
+# every net again. Above eco_route_touched_share (percent) of the routed nets, every wire goes at once.
+if {![info exists eco_route_touched_share]} {
+  set eco_route_touched_share 10
+}
+set routed_nets [dict size $routed_pins]
+if {100.0 * [dict size $touched] / $routed_nets > $eco_route_touched_share} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 set rerouted 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
