@@ -44,7 +44,7 @@ if {![info exists scan_trunk_spacing]} {
 }
 # A lead of 30 ps left the slices' capture clocks 50 ps ahead of func at global route, 20 ps more than this
 # step had read, and the paths from slice 1 into the output store missed hold at FF by 10.7 ps
-# (top-route-15). The slices therefore take func's offsets, and that drift leaves them about 20 ps ahead.
+# (top-route-15). With none, they stood within 12 ps of func at both corners there (top-route-16).
 if {![info exists capture_clock_lead]} {
   set capture_clock_lead 0
 }
@@ -158,12 +158,12 @@ proc remove_delay {root} {
 }
 
 # scan clock trunks
-# Each slice's scan clock port stands on the west edge, 70 to 300 um from the slice's clock mux, and the design
-# repair left at most two buffers on that wire. Wire delay shrinks less from SS to FF than the core tree's
+# The slices' scan clock ports stood together on the west edge, 70 to 300 um from their muxes, and the design
+# repair left at most two buffers on each wire. Wire delay shrinks less from SS to FF than the core tree's
 # cell delay, so a slice balanced at SS in capture clocked 21 ps later against the core at FF than it does in
-# func, and the ALU ready inputs missed hold (top-route-14, flat timing). Each such wire is rebuilt as a trunk
-# of clock buffers at most scan_trunk_spacing (um) apart, the spacing of the core tree's trunk, along the
-# port's row and then the mux's column.
+# func, and the ALU ready inputs missed hold (top-route-14, flat timing). The ports now stand beside the muxes,
+# and each wire is rebuilt as a trunk of clock buffers at most scan_trunk_spacing (um) apart, the spacing of
+# the core tree's trunk, along the port's row and then the mux's column.
 proc build_trunk {root ports} {
   global block buffer_master scan_trunk_spacing
   set input [port_input $root $ports]

@@ -66,6 +66,31 @@ if {[info exists eco_partition_setup_uncertainty]} {
   report_worst_slack -max -digits 1
 }
 
+# func hold at the test modes' listed pins on this round's input, with the partitions derated early as the
+# hold repair has them (see test modes' hold below)
+proc corner_hold {pin corner} {
+  set paths [find_timing_paths -path_delay min -scenes $corner -to $pin]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+derate_partitions_early
+set input_hold [dict create]
+foreach mode $eco_test_hold_modes {
+  set file [open ${stem}_hold_$mode.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin ne ""} {
+      foreach {corner lack} [lrange $line 1 end] {
+        dict set input_hold [lindex $line 0] $corner [corner_hold $pin $corner]
+      }
+    }
+  }
+  close $file
+}
+
 # edits
 # Only new, resized and moved cells move: every other placed cell is locked around the legalizer.
 remove_fillers
@@ -560,16 +585,11 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * 
 # test modes' hold
 # Each listed pin gets hold buffers ahead of it, the smallest first and then the next larger, and a second
 # in series where the largest is not enough, until its func hold slack has grown at every corner by what it
-# lacked in the test mode, since a buffer adds the same delay to the path in either mode. A pin whose func
-# setup slack would fall under eco_setup_margin keeps what it had, and the report says so.
-proc corner_hold {pin corner} {
-  set paths [find_timing_paths -path_delay min -scenes $corner -to $pin]
-  if {![llength $paths]} {
-    return ""
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
+# lacked in the test mode, since a buffer adds the same delay to the path in either mode. The growth counts
+# from the round's input, so the func repair's own buffers count towards it: counted from after that repair,
+# top-route-16's first round added 814 buffers for capture, most on paths out of the slices that the func
+# repair had buffered already. A pin whose func setup slack would fall under eco_setup_margin keeps what it
+# had, and the report says so.
 set test_buffers 0
 set test_report [open ${stem}_hold_test_modes.txt w]
 foreach mode $eco_test_hold_modes {
@@ -590,15 +610,23 @@ foreach mode $eco_test_hold_modes {
     # A pin that func does not time for hold at some corner has no func slack to measure a buffer by, and
     # is left.
     set func_hold [dict create]
+    set met 1
     dict for {corner lack} $lacks {
-      dict set func_hold $corner [corner_hold $pin $corner]
+      dict set func_hold $corner [dict get $input_hold $name $corner]
+      set now [corner_hold $pin $corner]
+      if {$now eq "" || [dict get $func_hold $corner] eq "" || $now - [dict get $func_hold $corner] < $lack} {
+        set met 0
+      }
     }
     if {"" in [dict values $func_hold]} {
       puts $test_report [format "%-8s %-60s left: no func hold path at every corner" $mode $name]
       continue
     }
+    if {$met} {
+      puts $test_report [format "%-8s %-60s met by the func repair, lacked %s" $mode $name $lacks]
+      continue
+    }
     set added {}
-    set met 0
     while {!$met && [llength $added] < 2} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       set buffer [insert_buffer -buffer_cell [lindex $hold_buffers 0] -load_pins $pin \
