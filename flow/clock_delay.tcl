@@ -194,7 +194,7 @@ proc build_trunk {root ports} {
   set across [expr {abs($x1 - $x0)}]
   set length [expr {$across + abs($y1 - $y0)}]
   set units [$block getDbUnitsPerMicron]
-  set count [expr {max(1, int(ceil($length / ($scan_trunk_spacing * $units))))}]
+  set count [expr {max(1, int(ceil($length / double($scan_trunk_spacing * $units))))}]
   for {set i 0} {$i < $count} {incr i} {
     set distance [expr {$i * $length / double($count)}]
     if {$distance <= $across} {
