@@ -209,7 +209,10 @@ Second review
        into slices 0, 1 and 2, the ALU ready inputs, miss by 9.5, 7.4 and 5.4 ps at FF and hold by
        3.0 ps or more at SS. The cause is the balance of the groups' scan clocks, made at SS
        (``runs/clean_signoff.rst``); the miss stays open in ``signoff/pending``. On
-       ``top-route-9`` the same analysis held by 23.7 ps at SS and 2.2 ps at FF.
+       ``top-route-9`` the same analysis held by 23.7 ps at SS and 2.2 ps at FF. With the scan
+       clocks rebuilt and balanced at SS and FF (``runs/capture_clock_balance.rst``),
+       ``top-route-16``, which is not a clean run, holds every crossing at FF: +17.4 ps or more
+       from the top into the slices and +40.9 ps or more back.
    * - S3
      - With one tile bit, tile 0 still draining, tile 1 closed and waiting, and tile 2 open gave
        tiles 0 and 2 the same bit. An output write of tile 2 to a row that tile 0's drain had not

@@ -162,7 +162,9 @@ signal has to cross a slice.
        ``attr_data[511:256]``, ``scan_clk_s2``
 
 Each slice's scan clock enters at the end of the band nearest the slice's clock mux, so that its
-trunk to the mux is about 70 um long, as short as that of slice 3 on the west edge.
+trunk of clock buffers to the mux is 69 to 70 um long (``top-route-16``). The committed pin-order
+files still come from ``top-route-14``, whose four slice scan clocks lay on the west edge; the
+next hand-off writes them again.
 
 A slice's ALU pins follow its lanes. From west to east its span holds lane 0, lane 1, the narrow
 signals (valid, ready, mask, control and tag), lane 2 and lane 3, each in a fifth. Within a lane's

@@ -483,7 +483,8 @@ fragment describes.
 
 ``flat_timing`` has run on the routed top ``top-route-14`` with ``slice-route-16``, where it fails
 on capture hold at FF alone (-9.5 ps on ``alu_ready[0]`` into slice 0, see the run table), and
-func holds by 5.9 ps at FF. Its bad input is a copy of that slice netlist in which the hold buffer
+func holds by 5.9 ps at FF. With the slices' scan clocks rebuilt it passes on ``top-route-16``,
+which is not a clean run (capture hold +5.8 ps at FF, ``runs/capture_clock_balance.rst``). Its bad input is a copy of that slice netlist in which the hold buffer
 on ``alu_ready`` (``hold6111``, 43.5 ps) is removed and its two loads are joined to its input net,
 with the other inputs of that run. The check was run on it from a folder of its own with the make
 fragment's input variables and two threads for each of the two corners. The slice's SPEF still

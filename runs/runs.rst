@@ -558,3 +558,36 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 8,833.7
      - clean_signoff
+   * - ``top-route-15``
+     - eaafe91 with a capture lead of 30 ps, in the working build folder
+     - ``register_store``
+     - global route (floorplan to global route, on ``slice-route-16``'s views)
+     - -11.8
+     - -47.2
+     - -10.7 (capture, FF)
+     - 0
+     - not reached
+     - not recorded
+     - capture_clock_balance
+   * - ``slice-route-17``
+     - 1d6f203
+     - ``store_slice``, 4 entries
+     - GDS, views and sign-off (one ``make signoff`` from an empty build folder, stopped at the top's tree)
+     - +16.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - capture_clock_balance
+   * - ``top-route-16``
+     - eaafe91 (tree to detailed route), 83225e8 (ECO rounds on), in the working build folder
+     - ``register_store``
+     - GDS, sign-off and the own checks, in the working build folder (not a clean run)
+     - +2.1
+     - 0
+     - +8.5 (every mode, FF)
+     - 0
+     - 0 router markers
+     - 8,839.3
+     - capture_clock_balance

@@ -47,7 +47,7 @@ puts "ALU pins placed: $alu_pins"
 # The west edge takes, from south to north, the tile write-back, the clock and resets, the decoder, APB and
 # test ports. The east edge takes the attribute port, with the data of the lower slices south of its control
 # pins and that of the upper slices north of them. Each slice's scan clock enters at the end of the band
-# nearest its clock mux, 67 um away, where the west edge's test ports lay 70 to 300 um from the muxes.
+# nearest its clock mux, about 70 um away, where the west edge's test ports lay 70 to 300 um from the muxes.
 set west_groups {scan_clk_s0 tile_ {clk rst_n pclk presetn} dec_ {psel penable pwrite paddr pwdata prdata pready pslverr}
   {test_mode scan_en scan_clk_top scan_in scan_out} scan_clk_s3}
 set east_groups {scan_clk_s1 lower_attr_data {attr_valid attr_ready attr_addr} upper_attr_data scan_clk_s2}

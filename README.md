@@ -61,7 +61,7 @@ the last run, on `slice-route-16` and `top-route-14` in `make signoff`, are copi
 
 | check | target | result | state |
 | --- | --- | --- | --- |
-| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups, capture with the five scan groups clocked apart | `top-route-14`: func setup +3.5 ps at SS and hold +5.9 ps at FF; shift met; the four crossings between shift groups hold by 1,538 ps or more; capture hold at FF -9.5 ps on the ALU ready inputs into slices 0 to 2 (with the groups clocked apart, top to slices 0, 1, 2: -9.5, -7.4, -5.4 ps), +3.0 ps at SS. Earlier: `top-route-9` func -4.4 ps and capture -17.8 ps, `top-route-10` func -1.1 ps and capture -4.4 ps | open |
+| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups, capture with the five scan groups clocked apart | `top-route-14`: func setup +3.5 ps at SS and hold +5.9 ps at FF; shift met; the four crossings between shift groups hold by 1,538 ps or more; capture hold at FF -9.5 ps on the ALU ready inputs into slices 0 to 2 (with the groups clocked apart, top to slices 0, 1, 2: -9.5, -7.4, -5.4 ps), +3.0 ps at SS. Earlier: `top-route-9` func -4.4 ps and capture -17.8 ps, `top-route-10` func -1.1 ps and capture -4.4 ps. `top-route-16` (working build folder, not a clean run): PASS, func setup +0.3 ps at SS and hold +3.8 ps at FF, capture hold +5.8 ps at FF, top to slices 0 to 3 +21.2, +17.4, +20.9, +28.3 ps | open: passes in `top-route-16`, not yet in a clean run |
 | `shift_simulation` | every chain, staggered edges, final netlist | 25,333 flops in 16 chains of 1,582 to 1,587, 0 mismatches | met |
 | `reset_simulation` | no control output unknown after reset, Icarus | 0 unknown at both levels | met |
 | `netlist_bist` | BIST passes on the final netlist and reports injected faults | clean run and two faults at both levels | met |
@@ -98,17 +98,24 @@ same result.
 
 Open: `check-flat_timing` fails on `top-route-14` in `capture` at FF: the ALU ready inputs into
 slices 0, 1 and 2 miss hold by 9.5, 7.4 and 5.4 ps flat, where sign-off, which times the slices by
-their views, reads +4.2 ps. Func, shift and the chain crossings pass flat. By the project's own
-rule the design is therefore not signed off. This is the fourth attempt at flat timing
-(`top-route-9`, `top-route-10`, `top-route-12`, which never finished, and `top-route-14`). The cause
-is read from the paths: each scan group's clock comes from its own port on the west edge over 70 to
-300 um of wire, the capture clock step balances the groups at SS with placement parasitics, and a
-wire-heavy clock path shrinks less from SS to FF than the core's tree, so in capture at FF the
-slices' registers sit 91.3 ps behind the budget's reference where func has 70.0 ps. The miss, its
-figures and the step that would answer it are in `signoff/pending` and `runs/clean_signoff.rst`.
-One weakness of the flow was seen in that run and is not mended: the threshold-voltage trim's
-own timing after its swaps read -1,348.7 ps where the finish stage's extraction of the same
-database reads +2.7 ps, so the trim stopped after one of its ten rounds.
+their views, reads +4.2 ps. By the project's own rule the design is therefore not signed off, and
+release 1.0 has not been made. The cause was read from the paths (`runs/clean_signoff.rst`): the
+slices' scan clocks ran from the west edge over 70 to 300 um of wire and were balanced at SS on
+placement estimates, so at FF the slices' registers stood 91.3 ps behind the budget's reference in
+capture where func has 70.0 ps. The flow now brings each slice's scan clock in at the end of the
+band next to its clock mux, buffers it as a trunk, and balances the capture groups to their func
+offsets at SS and FF on global routes (`runs/capture_clock_balance.rst`). In `top-route-16`, built
+that way in the working build folder from the tree on (not a clean run), `check-flat_timing` passes:
+capture hold at FF +5.8 ps, +17.4 to +28.3 ps from the top into the slices, func setup +0.3 ps at SS
+and hold +3.8 ps at FF. Its sign-off run fails one check, `electrical`: after the second ECO round's
+route, one net of the top, driven by the buffer `place5996` (BUFx10, 36 loads), reaches 320.4 ps of
+slew at SS and 338.0 ps at FF on 8 of its pins against the 320 ps limit. The next step is one `make
+signoff` at a commit that also mends that, then the hand-off and `signoff run --release` from it.
+The ECO rounds now route only the nets they touched where those are at most a tenth of the routed
+nets (the slice's round, +16.5 ps of setup at SS in `slice-route-17` against +7.7 ps); at the top
+the router stopped on pin access with the other wires kept, so the top's rounds still route every
+net. The threshold-voltage trim reads its slack by path search, and its log now agrees with the next
+extraction (+2.1 ps at SS after three rounds in `top-route-16`).
 The output-store drain relies on the SRAMs holding their read data through write and idle cycles
 (design review C1). The top's testbench runs `random` with one seed, since the `ready` run took
 the second seed's place at the bench's limit of twelve runs.
