@@ -131,8 +131,10 @@ last change to its wire, is the likely cause; the rounds' slews on it were not r
    SIGNOFF FAIL register_store (not signed off): 29 passed; failed: electrical
 
 Every other check passed, ``drc``, ``routing``, ``slack``, ``clocks``, ``ir``, ``levels`` and
-``record`` among them. Mending the late slew after the last ECO round's route, and then one
-``make signoff`` from an empty build folder, is the next step.
+``record`` among them. The top's ECO now widens the driver of each net within 15% of the slew limit
+(``eco_slew_margin`` in the top's settings), which would list ten nets of ``top-route-16``'s final
+database. That change has not been run. One ``make signoff`` from an empty build folder with it is
+the next step.
 
 ECO routing
 -----------

@@ -78,6 +78,10 @@ set eco_partition_load 10
 # After the detailed route that follows the ECO, one net of top-route-10 read 23.08 fF at FF against its
 # driver's 23.04.
 set eco_cap_margin 5
+# The ECO widens the driver of each net whose slew comes within this share (percent) of its limit. In
+# top-route-16 one net that the second round had left under 95% of the limit read 338 ps at FF against 320
+# after that round's route of every net. At 15%, ten nets of top-route-16's final database would be listed.
+set eco_slew_margin 15
 # The ECO's hold repair derates the slices' arcs early to this. Flat timing gives a slice's early clock to
 # output about 0.86 of the slow view's arc, and 0.04 less covers capture, where the slices' outputs hold worse
 # than in func, which the repair times.

@@ -109,8 +109,10 @@ that way in the working build folder from the tree on (not a clean run), `check-
 capture hold at FF +5.8 ps, +17.4 to +28.3 ps from the top into the slices, func setup +0.3 ps at SS
 and hold +3.8 ps at FF. Its sign-off run fails one check, `electrical`: after the second ECO round's
 route, one net of the top, driven by the buffer `place5996` (BUFx10, 36 loads), reaches 320.4 ps of
-slew at SS and 338.0 ps at FF on 8 of its pins against the 320 ps limit. The next step is one `make
-signoff` at a commit that also mends that, then the hand-off and `signoff run --release` from it.
+slew at SS and 338.0 ps at FF on 8 of its pins against the 320 ps limit. The top's ECO now widens the
+driver of each net within 15% of the slew limit, where it took 5% (not yet run). The next step is
+one `make signoff` from an empty build folder with that, then the hand-off and `signoff run
+--release` from it.
 The ECO rounds now route only the nets they touched where those are at most a tenth of the routed
 nets (the slice's round, +16.5 ps of setup at SS in `slice-route-17` against +7.7 ps); at the top
 the router stopped on pin access with the other wires kept, so the top's rounds still route every
