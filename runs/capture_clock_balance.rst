@@ -112,9 +112,10 @@ The worst paths are of the same kinds as before: the beat buffer's head pointer 
 them. The new clock path cannot add to them: the capture trunks and chains sit ahead of the
 muxes' scan inputs, which func holds unused.
 
-The project's other checks on it: ``shift_simulation``, ``reset_simulation``, ``netlist_bist``,
-``hold_buffer_share``, ``slvt_share``, ``channel_width`` and ``slice_utilization`` pass;
-``peak_ir`` was not run on it.
+The project's other checks on it pass: ``shift_simulation``, ``reset_simulation``,
+``netlist_bist``, ``hold_buffer_share``, ``slvt_share``, ``channel_width``, ``slice_utilization``
+and ``peak_ir`` (the top 1.00% on VDD and 1.08% on VSS in ``func``, 0.14% and 0.17% in ``shift``,
+against 2.5%).
 
 Sign-off (``signoff run signoff/register_store.toml -j 8`` with its own output folder, the slice's
 ``slice-route-16`` sign-off beside it) fails ``electrical``: one net, driven by ``place5996``
