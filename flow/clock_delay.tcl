@@ -42,9 +42,9 @@ if {![info exists partition_clock_offset]} {
 if {![info exists scan_trunk_spacing]} {
   set scan_trunk_spacing 35
 }
-# A lead of 30 ps left the slices' capture clocks 50 ps ahead of func at global route, 20 ps more than this
-# step had read, and the paths from slice 1 into the output store missed hold at FF by 10.7 ps
-# (top-route-15). With none, they stood within 12 ps of func at both corners there (top-route-16).
+# A capture_clock_lead of 30 ps left the slices' capture clocks 50 ps ahead of func at global route, 20 ps
+# more than this step had read, and the paths from slice 1 into the output store missed hold at FF by
+# 10.7 ps (top-route-15). With none, they stood within 12 ps of func at both corners there (top-route-16).
 if {![info exists capture_clock_lead]} {
   set capture_clock_lead 0
 }

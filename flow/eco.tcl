@@ -66,8 +66,9 @@ if {[info exists eco_partition_setup_uncertainty]} {
   report_worst_slack -max -digits 1
 }
 
-# func hold at the test modes' listed pins on this round's input, with the partitions derated early as the
-# hold repair has them (see test modes' hold below)
+# func hold at the test modes' listed pins on this round's input (see test modes' hold below)
+# The partitions' early derate set here stands for the session, so the hold repair times them the same way.
+# It moves no setup path.
 proc corner_hold {pin corner} {
   set paths [find_timing_paths -path_delay min -scenes $corner -to $pin]
   if {![llength $paths]} {
@@ -579,7 +580,6 @@ if {$trimmed} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 }
 
-derate_partitions_early
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $max_utilization}]
 
 # test modes' hold
@@ -755,28 +755,25 @@ if {![info exists eco_route_touched_share]} {
   set eco_route_touched_share 10
 }
 set routed_nets [dict size $routed_pins]
-if {100.0 * [dict size $touched] / $routed_nets > $eco_route_touched_share} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set touched [$net getName] $net
+set route_all [expr {100.0 * [dict size $touched] / $routed_nets > $eco_route_touched_share}]
+set rerouted $routed_nets
+if {!$route_all} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-}
-set rerouted 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  set rerouted [dict size $touched]
 }
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $resized resized, $repeaters repeaters,\
   $split_nets nets split, $moved_registers registers moved, $rerouted nets routed again"
 
 # routing
-# The route runs in a session of its own. It can stop on a pin without access (DRT-1231) on a net whose wires
-# were kept, or end with markers around them, and a second route in the session that stopped kept its 11,283
-# markers through 64 iterations (top-route-14's database). Every signal wire then goes, and a fresh session
-# routes the edited database again.
+# The route runs in a session of its own, and with ROUTE_ALL set that session destroys every signal wire
+# first. A route of the touched nets can stop on a pin without access (DRT-1231) on a net whose wires were
+# kept, or end with markers around them, and a second route in the session that stopped kept its 11,283
+# markers through 64 iterations (top-route-14's database). A fresh session then routes every net of the
+# edited database.
 proc markers {report} {
   set count 0
   set file [open $report]
@@ -792,7 +789,10 @@ proc markers {report} {
 write_db ${stem}_edited.odb
 set route [list env INPUT_DB=${stem}_edited.odb OUTPUT_DB=$output_db DRC_REPORT=${stem}_drc.rpt \
   openroad -no_init -exit flow/eco_route.tcl]
-if {[catch {exec {*}$route > ${stem}_route.log 2>@1}] || [markers ${stem}_drc.rpt]} {
+if {$route_all} {
+  exec env ROUTE_ALL=1 {*}[lrange $route 1 end] > ${stem}_route_all.log 2>@1
+  puts "eco: [markers ${stem}_drc.rpt] markers after the route of every net"
+} elseif {[catch {exec {*}$route > ${stem}_route.log 2>@1}] || [markers ${stem}_drc.rpt]} {
   puts "eco: the route of the touched nets failed, see ${stem}_route.log; every net is routed again"
   exec env ROUTE_ALL=1 {*}[lrange $route 1 end] > ${stem}_route_all.log 2>@1
   puts "eco: [markers ${stem}_drc.rpt] markers after the route of every net"

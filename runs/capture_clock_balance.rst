@@ -42,11 +42,11 @@ Commit eaafe91:
 
 Both were built from the floorplan (``top-route-15``) or the tree (``top-route-16``) in the working
 build folder, on ``slice-route-16``'s views and ``top-route-14``'s synthesis. ``top-route-15`` took
-a lead of 30 ps, from the window that ``top-route-14``'s flat paths left at FF (the inputs into
+a capture clock lead of 30 ps, from the window that ``top-route-14``'s flat paths left at FF (the inputs into
 the slices about 12 ps at the func offset, the outputs 58.7 to 81.3 ps in capture). Its capture
 step read every slice within 2 to 9 ps of the target at both corners, but at the global-route
 stage the slices stood 49 ps ahead of func at FF, and slice 1's paths into the output store missed
-capture hold at FF by 10.7 ps. The lead became 0 (commit eaafe91), and ``top-route-16`` was built
+capture hold at FF by 10.7 ps. ``capture_clock_lead`` became 0 (commit eaafe91), and ``top-route-16`` was built
 from the tree with it.
 
 Slice offsets from the core's registers (ps, the four slices' range), read by the stage reports:
