@@ -149,20 +149,68 @@ if {![info exists eco_vt_hold_setup_guard]} {
 set hold_exclude [concat $dont_use {SDF* DFF* ICG*}]
 if {[info exists ::env(VT_HOLD_LIST)]} {
   set listed [dict create]
+  set bare {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max $eco_vt_hold_margin] {
+    set registers {}
+    set has_logic 0
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port] || [sta::is_clock $pin]} {
         continue
       }
       set db_inst [sta::sta_to_db_inst [$pin instance]]
-      if {[dict exists $listed [$db_inst getName]] || [drives_clock $db_inst]} {
+      if {[$db_inst getName] ni $registers} {
+        lappend registers [$db_inst getName]
+      }
+      if {[drives_clock $db_inst]} {
+        continue
+      }
+      if {[dict exists $listed [$db_inst getName]]} {
+        set has_logic 1
         continue
       }
       set twin [vt_twin $db_inst R $hold_exclude]
       if {$twin ne ""} {
         dict set listed [$db_inst getName] [$twin getName]
+        set has_logic 1
       }
+    }
+    if {!$has_logic && [llength $registers]} {
+      lappend bare $registers
+    }
+  }
+  # A path with no logic cell, a scan chain's wire from one register's output to the next one's scan input
+  # (u_apb_regs.u_core.tile_count[2] to u_apb_regs.prdata[3] at -2.6 ps in shift and capture at FF, after
+  # top-route-17's last route of every net), has only its two registers to slow. Each is tried in its RVT
+  # twin and put back; the one that leaves the larger least hold slack at its own pins in this mode, the
+  # inputs it captures on included, is listed if that beats the path's slack. The func session then guards
+  # setup as for every listed cell.
+  foreach registers [lsort -unique $bare] {
+    set best ""
+    set best_after -1e9
+    set before 1e9
+    foreach name $registers {
+      set db_inst [$block findInst $name]
+      set twin [vt_twin $db_inst R $dont_use]
+      set now [hold_slack $db_inst]
+      set before [expr {min($before, $now)}]
+      if {[dict exists $listed $name] || $twin eq "" || [drives_clock $db_inst]} {
+        continue
+      }
+      set original [$db_inst getMaster]
+      $db_inst swapMaster $twin
+      set after [hold_slack $db_inst]
+      $db_inst swapMaster $original
+      puts [format "eco_vt: register %s in %s, hold at its pins %.1f -> %.1f ps" $name [$twin getName] $now $after]
+      if {$after > $best_after} {
+        set best $name
+        set best_twin [$twin getName]
+        set best_after $after
+      }
+    }
+    if {$best ne "" && $best_after > $before} {
+      dict set listed $best $best_twin
+      puts [format "eco_vt: %s listed for its RVT twin (path %.1f ps)" $best $before]
     }
   }
   set file [open $::env(VT_HOLD_LIST) w]
