@@ -240,10 +240,15 @@ if {[info exists ::env(VT_HOLD_LISTS)]} {
       if {$line eq ""} {
         continue
       }
-      lassign $line name twin_name
+      # Names hold escaped brackets (tile_count\[2\]), which a Tcl list would read as plain ones, so the
+      # line is split on its space.
+      lassign [split $line " "] name twin_name
       set db_inst [$block findInst $name]
       set twin [[ord::get_db] findMaster $twin_name]
-      if {$db_inst eq "NULL" || $twin eq "NULL" || [[$db_inst getMaster] getName] eq $twin_name} {
+      if {$db_inst eq "NULL" || $twin eq "NULL"} {
+        error "eco_vt: $list_file names $name in $twin_name, which the database does not hold"
+      }
+      if {[[$db_inst getMaster] getName] eq $twin_name} {
         continue
       }
       set setup_before [setup_slack $db_inst]
