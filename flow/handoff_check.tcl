@@ -48,6 +48,13 @@ if {$step eq "liberty"} {
   link_design cluster_wrapper
   puts "check: link ends"
   create_clock -name clk -period 938 [get_ports clk]
+  # The view's clock-to-output arcs count from the clock pin and include the block's insertion delay, and
+  # its clk pin carries that insertion as clock tree path arcs. With an ideal clock OpenSTA takes the
+  # clock tree path off each arrival, so the figure read was the arc less the view's max_clock_tree_path,
+  # whose rise value write_timing_model gave as 564.8 ps at SS against 208.0 ps at TT in top-route-18 (and
+  # 277.1 ps at SS in top-route-14): tile_data[95] read 415.4 ps at SS for an arc of 980.1 ps. The clock
+  # is propagated, as a chip's timing of the placed block has it, so the figure is the arc itself.
+  set_propagated_clock [get_clocks clk]
   set data_inputs [get_ports {dec_* attr_* tile_* alu_* res_*} -filter "direction == input"]
   set data_outputs [get_ports {dec_* attr_* tile_* alu_* res_*} -filter "direction == output"]
   set_input_delay 0 -clock clk $data_inputs
