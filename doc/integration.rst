@@ -8,9 +8,10 @@ The GPU places eight such clusters. The ports and registers are specified in the
 interface document, and the design, floorplan, clocks and budgets in the Register store
 specification.
 
-The figures below come from the hand-off of run ``top-route-14`` with the slice of run
-``slice-route-16``, written by the hand-off's make file from those runs' routed databases. The
-README gives the sign-off of that run.
+The figures below come from the hand-off of run ``top-route-18`` with the slice of run
+``slice-route-18``, written by the hand-off's make file from those runs' routed databases. The
+sign-off command gave SIGNOFF PASS on both runs (29 checks at the top, 28 at the slice), and the
+README gives the rest of their sign-off.
 
 Views
 -----
@@ -87,13 +88,17 @@ Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` reads the delivered views as a chip's integration reads them and writes
-``build/handoff/check/handoff_check.rpt``. The hand-off of ``top-route-14`` passed all 35 items:
+``build/handoff/check/handoff_check.rpt``. The hand-off of ``top-route-18`` with ``slice-route-18``
+passed all 35 items:
 
 - OpenROAD links a wrapper netlist that instantiates ``register_store`` on the top's LEF and SS
   Liberty alone, with no warning. Every one of the 3,436 port bits finds its LEF pin.
-- OpenSTA links the wrapper on each Liberty view with no warning and times its data ports. The
-  clock-to-output is longest at SS and shortest at FF (the worst output leaves 228.3, 392.9 and
-  479.1 ps of the 938 ps period at SS, TT and FF).
+- OpenSTA links the wrapper on each Liberty view with no warning and times its data ports against
+  ``clk`` at 938 ps, with a propagated clock and no outside delay. The clock-to-output is longest at
+  SS and shortest at FF. The worst output slack is -42.1 ps at SS (``tile_data[95]``), 208.0 ps at
+  TT (``tile_data[83]``) and 339.0 ps at FF (``tile_data[87]``), and the arc of ``tile_data[95]``
+  is 980.1, 730.2 and 587.2 ps. The arcs count from the ``clk`` pin and include the cluster's
+  insertion delay, which the chip's clock tree balances (see Clocks and port budgets).
 - Each level's SDC of every mode reads on the delivered netlist, its Liberty and SPEF in OpenSTA
   with no warning, gives the same commands when written again, and gives the worst setup and hold
   slack at SS of the hand-off's reports (within 0.5 ps, and equal to the printed 0.1 ps in every
@@ -104,7 +109,18 @@ Checks of the views
 
 The check was seen to fail on a copy of the hand-off with one pin taken out of the LEF, the SS view
 copied as the FF view, a constraint on a port that does not exist, and the slices emptied in the
-GDS.
+GDS. With the clock propagated (below), the check was run again on a copy of the
+``top-route-18`` hand-off with the SS view copied as the FF view, and failed on that item alone
+(output slack SS -42.1, TT 208.0 and FF -42.1 ps).
+
+The chip should time the cluster's Liberty views with a propagated clock. With an ideal clock
+OpenSTA takes the view's ``max_clock_tree_path`` of ``clk`` off every clock-to-output arrival, so
+the figures shift by that value. The views' ``min_clock_tree_path`` and ``max_clock_tree_path``
+values are as ``write_timing_model`` wrote them. At TT and FF the max value is below the min value
+(rising, 208.0 against 344.1 ps at TT and 172.2 against 279.6 ps at FF). At SS the rising max
+value is 564.8 ps against a min of 456.1 ps, and the falling max value of 300.6 ps is below its
+min of 483.6 ps. Timed with an ideal clock, the views of ``top-route-18`` gave an output slack of
+522.6 ps at SS, 416.0 ps at TT and 511.2 ps at FF, out of corner order.
 
 Pin order
 ---------
@@ -113,7 +129,7 @@ The files ``handoff/register_store_pins.txt`` and ``handoff/store_slice_pins.txt
 signal pin with its direction, edge, layer, centre in um, bus and bit, edge by edge, south and
 north from west to east, east and west from south to north. ``flow/pin_order.tcl`` writes them
 from the routed database, and their first line names the run. The files in the repository come
-from ``top-route-14`` and ``slice-route-16``, and ``make handoff`` writes them again.
+from ``top-route-18`` and ``slice-route-18``, and ``make handoff`` writes them again.
 
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply. The middle band of the
 cluster, from y = 100.0 to 207.8 um, carries the pins of the west and east edges, so that no
@@ -162,9 +178,9 @@ signal has to cross a slice.
        ``attr_data[511:256]``, ``scan_clk_s2``
 
 Each slice's scan clock enters at the end of the band nearest the slice's clock mux, so that its
-trunk of clock buffers to the mux is 69 to 70 um long (``top-route-16``). The committed pin-order
-files still come from ``top-route-14``, whose four slice scan clocks lay on the west edge; the
-next hand-off writes them again.
+trunk of clock buffers to the mux is 69 to 70 um long (``top-route-16``). In the pin-order files
+of ``top-route-18`` and ``slice-route-18`` the four slice scan clocks lie at the band ends, as in
+the table above.
 
 A slice's ALU pins follow its lanes. From west to east its span holds lane 0, lane 1, the narrow
 signals (valid, ready, mask, control and tag), lane 2 and lane 3, each in a fifth. Within a lane's
@@ -193,18 +209,18 @@ ports to this figure.
      - insertion delay of ``clk``
      - slice's own, from its ``clk`` pin
    * - SS
-     - 517.7 ps
-     - 235.0 ps
+     - 511.6 ps
+     - 234.9 ps
    * - TT
-     - 386.0 ps
+     - 382.8 ps
      - 177.8 ps
    * - FF
-     - 311.2 ps
+     - 309.7 ps
      - 144.8 ps
 
-The figures are those of the hand-off's ``_clock.txt`` files (``top-route-14`` and
-``slice-route-16``). The published insertion delay of the cluster is that of ``top-route-14``,
-517.7 ps at SS, 386.0 ps at TT and 311.2 ps at FF.
+The figures are those of the hand-off's ``_clock.txt`` files (``top-route-18`` and
+``slice-route-18``). The published insertion delay of the cluster is that of ``top-route-18``,
+511.6 ps at SS, 382.8 ps at TT and 309.7 ps at FF.
 
 Every port budget counts from the insertion delay of its clock. In the delivered SDC it refers to
 the top register whose clock arrives nearest that mean at every corner. A clock that reaches none
@@ -251,12 +267,13 @@ clock's edge at the pin.
      - ``scan_clk``
 
 The minimum delay outside is 0 for every budget but ``scan_in`` in ``shift``. Every input is
-driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF. In ``top-route-14`` the reference
-registers are ``u_output_store.head_beat$_SDFF_PN0_`` for ``clk`` and ``scan_clk``,
-``u_apb_regs.scratch[24]$_SDFFE_PN0P_`` for ``pclk`` and
-``u_task_scheduler.head_entry[8][2]$_DFFE_PP_`` for ``scan_clk_top``. ``rst_n`` and ``presetn``
-are asynchronous. They are given their clock at the pin, the path to the first synchronizer stage
-is bounded to 938 ps, and hold is not checked.
+driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF. In the SDC files of ``top-route-18``
+the reference registers are ``u_task_scheduler.g_flight[34].fields[18]$_DFF_P_`` for ``clk``,
+``u_task_scheduler.g_flight[34].fields[29]$_DFF_P_`` for ``scan_clk``,
+``u_apb_regs.prdata[22]$_SDFF_PN0_`` for ``pclk`` and
+``u_task_scheduler.flight_written[32][1]$_SDFFCE_PN0P_`` for ``scan_clk_top``. ``rst_n`` and
+``presetn`` are asynchronous. They are given their clock at the pin, the path to the first
+synchronizer stage is bounded to 938 ps, and hold is not checked.
 
 Resets
 ------
@@ -333,10 +350,10 @@ inverted output, so the data is inverted at some stages, which the test patterns
      -
      - 1,582 to 1,587
 
-The segment lengths are those of the chain lists of ``slice-route-16`` (3,813 flip-flops in each
-slice) and ``top-route-14`` (10,081 in the top). The scan-shift simulation of ``top-route-14`` shifted
-all 25,333 flip-flops through the 16 chains with no mismatch. A load takes 1,587 shift cycles, or
-15.9 us at 100 MHz.
+The segment lengths are those of the chain lists of ``slice-route-18`` (3,813 flip-flops in each
+slice) and ``top-route-18`` (10,081 in the top). The scan-shift simulation of ``top-route-18``
+shifted all 25,333 flip-flops through the 16 chains with no mismatch. A load takes 1,587 shift
+cycles, or 15.9 us at 100 MHz.
 
 The test controller of the chip keeps these levels:
 
@@ -450,7 +467,7 @@ limit that is the share divided by 1.25.
 
 In ``func`` every slice issues every cycle, every macro is at full access and the output store
 writes. In ``shift`` every flip-flop toggles at 100 MHz. The peak script of the hand-off
-(``peak_ir.rpt``, ``top-route-14`` with ``slice-route-16``) gives these figures. The top's peak
+(``peak_ir.rpt``, ``top-route-18`` with ``slice-route-18``) gives these figures. The top's peak
 includes its four slices.
 
 .. list-table::
@@ -473,17 +490,17 @@ includes its four slices.
      - 0.05%
    * - ``register_store``
      - ``func``
-     - 290.51 mW
-     - 1.00%
-     - 1.07%
+     - 289.93 mW
+     - 0.95%
+     - 1.06%
    * - ``register_store``
      - ``shift``
-     - 40.89 mW
-     - 0.15%
+     - 40.81 mW
+     - 0.14%
      - 0.17%
 
-At the workload the sign-off of ``top-route-14`` read 0.80% on ``VDD`` and 0.72% on ``VSS`` at the
-top.
+At the workload the sign-off of ``top-route-18`` read 0.825% on ``VDD`` and 0.688% on ``VSS`` at
+the top.
 
 Timing of the hand-off
 ----------------------
@@ -494,7 +511,8 @@ Timing of the hand-off
 (``MODE_ports.txt`` and ``MODE_port_paths.txt``), the 30 worst endpoints and the clock latency in
 ``func``, and at the top the chain crossings between shift groups (``shift_crossings.txt``). The
 session times the slices by their Liberty views, as the sign-off does, with the routed SPEF, 5% OCV
-and 10% on the SRAM macros. In ``shift`` it frees ``scan_en``, as the flow's reports do.
+and 10% on the SRAM macros. In ``shift`` it frees ``scan_en``, as the flow's reports do. The
+summaries of ``top-route-18`` and ``slice-route-18`` give these worst slacks.
 
 .. list-table::
    :header-rows: 1
@@ -507,46 +525,46 @@ and 10% on the SRAM macros. In ``shift`` it frees ``scan_en``, as the flow's rep
      - hold at FF
    * - ``register_store``
      - ``func``
-     - +2.7 ps
-     - +153.5 ps
-     - +24.5 ps
-     - +8.8 ps
+     - +4.4 ps
+     - +189.2 ps
+     - +21.0 ps
+     - +9.1 ps
    * - ``register_store``
      - ``shift``
-     - +632.8 ps
-     - +806.4 ps
-     - +24.5 ps
-     - +4.7 ps
+     - +627.1 ps
+     - +787.8 ps
+     - +21.0 ps
+     - +8.0 ps
    * - ``register_store``
      - ``capture``
-     - +869.4 ps
-     - +903.7 ps
-     - +24.5 ps
-     - +4.7 ps
+     - +880.2 ps
+     - +907.7 ps
+     - +21.0 ps
+     - +8.0 ps
    * - ``store_slice``
      - ``func``
-     - +7.7 ps
-     - +183.0 ps
-     - +19.8 ps
-     - +5.0 ps
+     - +16.5 ps
+     - +182.4 ps
+     - +18.7 ps
+     - +5.9 ps
    * - ``store_slice``
      - ``shift``
-     - +5,677.3 ps
-     - +5,792.0 ps
-     - +29.2 ps
-     - +5.0 ps
+     - +5,677.6 ps
+     - +5,792.3 ps
+     - +28.6 ps
+     - +5.9 ps
    * - ``store_slice``
      - ``capture``
-     - +9,069.7 ps
-     - +9,245.0 ps
-     - +19.8 ps
-     - +5.0 ps
+     - +9,078.5 ps
+     - +9,244.4 ps
+     - +18.7 ps
+     - +5.9 ps
 
-The worst ``func`` setup path of the top at SS runs from the output store's head pointer to
-``tile_data[68]`` (+2.7 ps in the hand-off's session, +6.2 ps in sign-off, which reads the task
-scheduler's pick into the fetch sequencer at +3.5 ps as its worst), as the port-group reports
-show. The four chain crossings between shift groups hold by 1,557.0 ps or more at FF and 1,590.5 ps
-or more at SS, and leave at least 7,719.7 ps of setup. The flat
+The worst ``func`` setup path of the top at SS lies inside the task scheduler, from
+``written_valid[0]`` to ``eligible[5]`` (+4.4 ps, in the hand-off's session and in sign-off). The
+worst port path runs from the output store's head pointer to ``tile_data[95]`` (+5.6 ps), as the
+port-group reports show. The four chain crossings between shift groups hold by 1,556.6 ps or more
+at FF and 1,629.9 ps or more at SS, and leave at least 7,727.2 ps of setup. The flat
 timing of the cluster, with each slice's netlist and SPEF, is the project's own check
 ``check-flat_timing`` and is not part of the hand-off.
 
