@@ -212,7 +212,10 @@ Second review
        ``top-route-9`` the same analysis held by 23.7 ps at SS and 2.2 ps at FF. With the scan
        clocks rebuilt and balanced at SS and FF (``runs/capture_clock_balance.rst``),
        ``top-route-16``, which is not a clean run, holds every crossing at FF: +17.4 ps or more
-       from the top into the slices and +40.9 ps or more back.
+       from the top into the slices and +40.9 ps or more back. In release 1.0 (``top-route-18``,
+       ``runs/release.rst``) sign-off holds ``capture`` by 8.0 ps at FF, and flat with the groups
+       apart the top into slices 0 to 3 holds by 20.4, 13.3, 20.6 and 25.2 ps at FF and the slices
+       into the top by 43.2 ps or more.
    * - S3
      - With one tile bit, tile 0 still draining, tile 1 closed and waiting, and tile 2 open gave
        tiles 0 and 2 the same bit. An output write of tile 2 to a row that tile 0's drain had not

@@ -483,9 +483,14 @@ fragment describes.
 
 ``flat_timing`` has run on the routed top ``top-route-14`` with ``slice-route-16``, where it fails
 on capture hold at FF alone (-9.5 ps on ``alu_ready[0]`` into slice 0, see the run table), and
-func holds by 5.9 ps at FF. With the slices' scan clocks rebuilt it passes on ``top-route-16``,
-which is not a clean run (capture hold +5.8 ps at FF, ``runs/capture_clock_balance.rst``). Its bad input is a copy of that slice netlist in which the hold buffer
-on ``alu_ready`` (``hold6111``, 43.5 ps) is removed and its two loads are joined to its input net,
+func holds by 5.9 ps at FF. With the slices' scan clocks rebuilt it passed on ``top-route-16``
+(not a clean run, ``runs/capture_clock_balance.rst``). In ``top-route-17``, the clean run of
+release 1.0, it failed on one scan wire's hold, -2.6 ps at FF in shift and capture, which sign-off
+also failed; in ``top-route-18``, which the trim's fix made from ``top-route-17``'s stages, it
+passes: func setup +4.4 ps at SS and hold +6.0 ps at FF, shift and capture hold +6.0 ps at FF, the
+top into slices 0 to 3 with the groups apart +20.4, +13.3, +20.6 and +25.2 ps at FF
+(``runs/release.rst``). Its bad input is a copy of ``slice-route-16``'s netlist, as ``top-route-14``
+used it, in which the hold buffer on ``alu_ready`` (``hold6111``, 43.5 ps) is removed and its two loads are joined to its input net,
 with the other inputs of that run. The check was run on it from a folder of its own with the make
 fragment's input variables and two threads for each of the two corners. The slice's SPEF still
 names the removed buffer and net, so OpenSTA warned and read no wire for the joined loads. Every

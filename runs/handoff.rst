@@ -1,6 +1,10 @@
 Hand-off of the routed cluster
 ==============================
 
+The hand-off of release 1.0, from ``top-route-18`` and ``slice-route-18``, is recorded in
+``runs/release.rst``, and its figures are in the integration notes. This record gives the earlier
+hand-off of ``top-route-14`` with ``slice-route-16``.
+
 Written by ``make handoff HANDOFF_RUN=top-route-14 HANDOFF_SLICE_RUN=slice-route-16
 HANDOFF_THREADS=3`` (commit 0278864, whose stage scripts are 6a9efe0's) into ``build/handoff/`` of
 the clone that ran ``make signoff``, from the finished stages of ``top-route-14`` and

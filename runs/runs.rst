@@ -591,3 +591,36 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 8,839.3
      - capture_clock_balance
+   * - ``slice-route-18``
+     - ef51921 (sign-off again at f2aaa86, nothing rebuilt)
+     - ``store_slice``, 4 entries
+     - GDS, views, sign-off and release runs (one ``make signoff`` from an empty build folder)
+     - +16.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - release
+   * - ``top-route-17``
+     - ef51921
+     - ``register_store``
+     - GDS, sign-off and the own checks (same ``make signoff``); sign-off fails one hold path
+     - +4.4
+     - 0
+     - -2.6 (shift and capture, FF)
+     - 0
+     - 0 router markers
+     - 8,823.6
+     - release
+   * - ``top-route-18``
+     - f2aaa86 (trim, finish and GDS; earlier stages are ``top-route-17``'s; a first try at bb8aaf2 was stopped)
+     - ``register_store``
+     - GDS, sign-off, own checks, release runs and hand-off
+     - +4.4
+     - 0
+     - +8.0 (shift and capture, FF)
+     - 0
+     - 0 router markers
+     - 8,823.6
+     - release
