@@ -152,15 +152,15 @@ if {[info exists ::env(VT_HOLD_LIST)]} {
   set bare {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max $eco_vt_hold_margin] {
-    set registers {}
+    set cells {}
     set has_logic 0
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port] || [sta::is_clock $pin]} {
         continue
       }
       set db_inst [sta::sta_to_db_inst [$pin instance]]
-      if {[$db_inst getName] ni $registers} {
-        lappend registers [$db_inst getName]
+      if {[$db_inst getName] ni $cells} {
+        lappend cells [$db_inst getName]
       }
       if {[drives_clock $db_inst]} {
         continue
@@ -175,42 +175,41 @@ if {[info exists ::env(VT_HOLD_LIST)]} {
         set has_logic 1
       }
     }
-    if {!$has_logic && [llength $registers]} {
-      lappend bare $registers
+    if {!$has_logic && [llength $cells]} {
+      lappend bare $cells
     }
   }
   # A path with no logic cell, a scan chain's wire from one register's output to the next one's scan input
   # (u_apb_regs.u_core.tile_count[2] to u_apb_regs.prdata[3] at -2.6 ps in shift and capture at FF, after
-  # top-route-17's last route of every net), has only its two registers to slow. Each is tried in its RVT
-  # twin and put back; the one that leaves the larger least hold slack at its own pins in this mode, the
-  # inputs it captures on included, is listed if that beats the path's slack. The func session then guards
-  # setup as for every listed cell.
-  foreach registers [lsort -unique $bare] {
+  # top-route-17's last route of every net), has only its two registers to slow: its other cells, if any,
+  # have no twin that the list may take. Each cell of the path is tried in its RVT twin and put back; of
+  # those whose least hold slack at their own pins in this mode (the inputs they capture on included) the
+  # swap raises, the one with the larger slack after it is listed. The func session then guards setup as for
+  # every listed cell.
+  foreach cells [lsort -unique $bare] {
     set best ""
     set best_after -1e9
-    set before 1e9
-    foreach name $registers {
+    foreach name $cells {
       set db_inst [$block findInst $name]
       set twin [vt_twin $db_inst R $dont_use]
-      set now [hold_slack $db_inst]
-      set before [expr {min($before, $now)}]
       if {[dict exists $listed $name] || $twin eq "" || [drives_clock $db_inst]} {
         continue
       }
+      set now [hold_slack $db_inst]
       set original [$db_inst getMaster]
       $db_inst swapMaster $twin
       set after [hold_slack $db_inst]
       $db_inst swapMaster $original
       puts [format "eco_vt: register %s in %s, hold at its pins %.1f -> %.1f ps" $name [$twin getName] $now $after]
-      if {$after > $best_after} {
+      if {$after > $now && $after > $best_after} {
         set best $name
         set best_twin [$twin getName]
         set best_after $after
       }
     }
-    if {$best ne "" && $best_after > $before} {
+    if {$best ne ""} {
       dict set listed $best $best_twin
-      puts [format "eco_vt: %s listed for its RVT twin (path %.1f ps)" $best $before]
+      puts [format "eco_vt: %s listed for its RVT twin (%.1f ps after)" $best $best_after]
     }
   }
   set file [open $::env(VT_HOLD_LIST) w]
