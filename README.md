@@ -84,7 +84,9 @@ miss, the scan wire hold path that the sign-off's `slack` check also found (`run
 
 Release 1.0 is commit 0bc3338 with the runs `slice-route-18` and `top-route-18`
 (`runs/release.rst`). Its `make signoff` ran at f2aaa86; 0bc3338 changes only the hand-off check's
-clock (step 4), and the commits after it change only this README, the records and the notes.
+clock (step 4). After it, one commit narrows the trim's rule for hold paths with no logic cell (a
+cell is listed only where its own swap raises its own hold slack; on `top-route-17`'s second ECO
+database the list is the same), and the others change only this README, the records and the notes.
 
 How it was made:
 
