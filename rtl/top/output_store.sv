@@ -40,13 +40,15 @@ module output_store (
 
   logic [3:0]   drains_waiting;
   logic         drain_go;
-  logic         parked;
-  logic [7:0]   parked_row;
-  logic         low_taken;
+  logic         drain_read;
+  logic [7:0]   drain_read_row;
   logic [8:0]   read_row;
+  logic [1:0]   direct;
+  logic [1:0]   spare_load;
+  logic [1:0]   spare_move;
+  logic [1:0]   spare_free;
+  logic [1:0]   spare_valid;
   logic [1:0]   take;
-  logic         row_taken;
-  logic         unpark;
   logic         beat_taken;
   logic [1:0]   beat_valid;
   logic [1:0]   beat_valid_next;
@@ -54,6 +56,8 @@ module output_store (
   logic         head_beat_next;
   logic         last_row;
   logic [255:0] read_beat [2];
+  logic [255:0] spare_data [2];
+  logic [7:0]   spare_row [2];
   logic [255:0] beat_data [2];
   logic [7:0]   beat_row [2];
 
@@ -65,20 +69,18 @@ module output_store (
   logic [5:0]   write_id [4];
   logic [127:0] read_data [4];
   logic [3:0]   write_finish;
-  logic [3:0]   read_start;
 
   // drain sequence
-  // Each beat of the parked row goes into its own buffer entry once that entry is empty, judged from the
-  // registered valid bit alone, so tile_ready reaches no clock gate and no data register. The next row is
-  // read in the cycle that takes beat 1, which keeps one beat a cycle on the port while tile_ready is high.
-  // A partial-mask write may read its macro while a drained row waits there for the beat buffer, so
-  // ow_ready never waits for tile_ready. The row is then read again, and the scheduler counts a row
-  // as drained only once both its beats are taken.
-  assign take[0] = parked & !low_taken & !beat_valid[0];
-  assign take[1] = parked & low_taken & !beat_valid[1];
-  assign row_taken = take[1];
-  assign drain_go = drain_active & !read_row[8] & (!parked | row_taken) & !(|(write_valid & write_phase));
-  assign unpark = parked & !row_taken & (|read_start);
+  // The macros' read data is valid only in the cycle after a read, so both beats of a row are taken in
+  // that cycle: each into its empty port entry, or else into the spare entry behind it. A row is read only
+  // when both spare entries will be free in the next cycle, judged from registered state alone, so
+  // tile_ready reaches no clock gate, no data register and no macro.
+  assign direct = {2{drain_read}} & ~beat_valid;
+  assign spare_load = {2{drain_read}} & beat_valid;
+  assign spare_move = spare_valid & ~beat_valid;
+  assign spare_free = ~beat_valid | ~(spare_valid | {2{drain_read}});
+  assign take = direct | spare_move;
+  assign drain_go = drain_active & !read_row[8] & (&spare_free) & !(|(write_valid & write_phase));
   assign beat_taken = tile_valid & tile_ready;
 
   always_ff @(posedge clk) begin
@@ -87,8 +89,8 @@ module output_store (
       drain_active <= 1'b0;
       drain_row <= '0;
       read_row <= '0;
-      parked <= 1'b0;
-      low_taken <= 1'b0;
+      drain_read <= 1'b0;
+      spare_valid <= '0;
     end
     else begin
       drains_waiting <= drains_waiting + 4'(drain_request) - 4'(!drain_active && drains_waiting != 4'd0);
@@ -104,21 +106,18 @@ module output_store (
         if (drain_go) begin
           read_row <= read_row + 9'd1;
         end
-        else if (unpark) begin
-          read_row <= {1'b0, parked_row};
-        end
-        if (row_taken) begin
-          drain_row <= {1'b0, parked_row} + 9'd1;
+        if (drain_read) begin
+          drain_row <= {1'b0, drain_read_row} + 9'd1;
         end
       end
-      parked <= drain_go | (parked & !row_taken & !unpark);
-      low_taken <= take[0] | (low_taken & !take[1]);
+      drain_read <= drain_go;
+      spare_valid <= spare_load | (spare_valid & ~spare_move);
     end
   end
 
   always_ff @(posedge clk) begin
     if (drain_go) begin
-      parked_row <= read_row[7:0];
+      drain_read_row <= read_row[7:0];
     end
   end
 
@@ -130,11 +129,30 @@ module output_store (
     end
   end
 
-  // beat buffer, entry b holds beat b of a row
+  // beat buffer, port entry b and its spare entry hold beat b of a row
   for (genvar b = 0; b < 2; b++) begin : g_beat
+    logic         spare_clk;
+    logic [255:0] spare;
+    logic [7:0]   spare_number;
     logic         gated_clk;
     logic [255:0] data;
     logic [7:0]   row;
+
+    clock_gate u_spare_gate (
+      .clk(clk),
+      .enable(spare_load[b]),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
+      .gated_clk(spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare <= read_beat[b];
+      spare_number <= drain_read_row;
+    end
+
+    assign spare_data[b] = spare;
+    assign spare_row[b] = spare_number;
 
     clock_gate u_gate (
       .clk(clk),
@@ -145,8 +163,8 @@ module output_store (
     );
 
     always_ff @(posedge gated_clk) begin
-      data <= read_beat[b];
-      row <= parked_row;
+      data <= spare_valid[b] ? spare_data[b] : read_beat[b];
+      row <= spare_valid[b] ? spare_row[b] : drain_read_row;
     end
 
     assign beat_data[b] = data;
@@ -179,7 +197,7 @@ module output_store (
       tile_valid <= beat_valid_next[head_beat_next];
       drain_end <= beat_taken & head_beat & last_row;
       if (take[1]) begin
-        last_row <= parked_row == 8'd255;
+        last_row <= (spare_valid[1] ? spare_row[1] : drain_read_row) == 8'd255;
       end
     end
   end
@@ -207,7 +225,6 @@ module output_store (
     assign empty = !(|write_mask[k]);
     assign write_now = write_valid[k] & (write_phase[k] | (full & !drain_go));
     assign read_now = write_valid[k] & !write_phase[k] & !full & !empty & !drain_go;
-    assign read_start[k] = read_now;
     assign write_finish[k] = write_now | (write_valid[k] & !write_phase[k] & empty);
 
     // a partial mask merges the row read in the previous cycle
