@@ -69,14 +69,14 @@
       "+test=conflicts",
       "+test=backpressure",
       "+test=tiles",
+      "+test=drain",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=apb",
       "+test=bist",
       "+test=bist_fault",
       "+test=review",
-      "+test=random +seed=1",
-      "+test=ready +seed=7"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

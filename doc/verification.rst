@@ -18,6 +18,15 @@ and the top testbench holds ``presetn`` low over three ``pclk`` edges at power-u
 synchronizer passes the reset on from any start. The slice's RTL assertions hold only once their
 own module has seen a reset cycle, by a flag that synthesis does not read.
 
+Both testbenches use the project's models of fakeram_256x128 and fakeregfile_128x64, which sign-off
+also takes for its simulations. Their read data behaves as in the kit's behavioural models. After an
+enabled read edge the output holds the addressed row, after a write of fakeram_256x128 it holds the
+row's old contents, and after an edge with the read enable low (``ce_in`` or ``ren_in``) it is
+unknown. A write stores its data as given, where the kit's models OR it into the row. Icarus keeps
+the unknown value as X. Verilator is two-state and sign-off builds the testbenches with
+``--x-assign unique``, so there an unknown read gives one fixed pseudo-random value for the whole
+run, and a beat or operand taken from it fails its compare.
+
 The Python model in ``model/`` is the reference for the workload. It holds the contents of the
 temporary, attribute and output stores, gives the operands of every instruction and the beats of
 every drained tile, generates the eight-task mix, and bounds its throughput with a cycle model of
@@ -150,6 +159,39 @@ collectors do not limit the mix.
 The workload run also prints the checksum of each tile of the mix, the 32-bit sum of the eight
 32-bit words of every beat of the tile, and compares it with the model's.
 
+Drain rate
+----------
+
+The ``drain`` run measures the drain in beats a cycle with ``tile_ready`` high, over the 448 beats
+from the 64th beat of a tile to its last. During three of its drains an output write of the next
+tile goes out on the ``dec_`` port every 8 or 4 cycles, to a row that the drain has already passed,
+with a mask of 0x7777 (a partial mask in every slice) or 0xFFFF. A drain must carry one beat a cycle
+while no partial-mask write is in progress, and each partial-mask write whose results return during
+the count may cost it at most one cycle. The run prints each rate as ``FIGURE drain_rate_NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - output writes of the next tile
+     - beats a cycle
+   * - ``idle``
+     - none
+     - 1.000
+   * - ``partial8``
+     - mask 0x7777, one every 8 cycles
+     - 0.875
+   * - ``partial4``
+     - mask 0x7777, one every 4 cycles
+     - 0.875
+   * - ``full4``
+     - mask 0xFFFF, one every 4 cycles
+     - 1.000
+
+The write cycle of a read-modify-write delays the next row read by one cycle. Once the drain has
+refilled its spare entries they absorb one such delay, so at one write every 4 cycles only every
+second write costs a cycle, and both partial-mask cases lose one cycle in eight.
+
 Top testbench runs
 ------------------
 
@@ -180,6 +222,12 @@ specification.
      - A next tile that writes rows that the drain has not read, ``tile_ready`` low in mid-drain
        while those writes wait, an empty tile between two, and random tiles under random
        ``tile_ready``.
+   * - ``drain``
+     - The drain of a tile against output writes of the next tile, with ``tile_ready`` high.
+       Full-mask writes to rows 0 to 63, each eligible once the drain has taken its row, are
+       written while later rows are drained, and at least 32 of them must return while the drain
+       is on a later row. The same writes then meet rows that wait in the beat buffer while
+       ``tile_ready`` is held low. Four drains then give the drain rate (see Drain rate).
    * - ``reset_core``
      - ``rst_n`` pulses of 0.5 to 3 cycles and longer ones in mid-traffic at full issue rate. The
        ready and valid outputs are low during reset, an APB access to a core-side register completes
@@ -188,6 +236,10 @@ specification.
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic. The completer takes no transfer while the core goes on, an
        access right behind the reset completes normally, and a BIST run goes on through the reset.
+       Then a ``presetn`` pulse of 4 ns is taken on the setup edge of a ``BIST_STATUS`` read alone,
+       so the completer is reset on one edge of the access phase while the acknowledge of that read
+       is still high. The completer waits in ``Pending`` on the next two edges, and the read must
+       complete with the status and without ``pslverr`` in 4 to 12 access cycles (9 in the RTL).
    * - ``apb``
      - The ``pclk``-side registers and unmapped addresses. ``COUNT_ISSUED``, ``COUNT_STALLS`` and
        ``COUNT_TILES`` read zero after a clear and then, read three times after each of three phases
@@ -226,14 +278,13 @@ specification.
        epochs, with the registers of the task slots moved between slots from one epoch to the next.
        Three times in each epoch ``test_mode`` is raised for 4 to 28 cycles in mid-traffic with the
        scan clocks low, which stops every clock group, and the store must go on where it stopped.
-   * - ``ready``
-     - The stream of the ``random`` run with a seed of its own and four times as many tile markers.
-       In two epochs ``tile_ready`` and each slice's ``alu_ready`` are drawn afresh in every cycle
-       by a fair coin, and in the other two each holds a random level over stretches of 1 to 400
-       cycles. Every beat arrives once and in order with its address, ``tile_last`` and data, and
-       every tile ends after exactly 512 beats. Each slice takes exactly one operand transfer for
-       each instruction, whose operands, control and tag hold while ``alu_valid`` waits. No lane
-       that is compared lacks a known value.
+       Four more epochs follow from fresh contents with four times as many tile markers. In two of
+       them ``tile_ready`` and each slice's ``alu_ready`` are drawn afresh in every cycle by a fair
+       coin, and in the other two each holds a random level over stretches of 1 to 400 cycles.
+       Over these four, every beat arrives once and in order with its address, ``tile_last`` and
+       data, and every tile ends after exactly 512 beats. Each slice takes exactly one operand
+       transfer for each instruction, whose operands, control and tag hold while ``alu_valid``
+       waits. No lane that is compared lacks a known value.
 
 Slice testbench runs
 --------------------
@@ -403,13 +454,11 @@ mutants drawn over all modules and 14 of 20 more in control logic (state machine
 enables, resets and one-bit outputs). A mutant is caught when a run fails or hangs, and with no
 mutant every run must pass. A survivor is answered with a better test, not with an exclusion.
 
-Both levels were run on the RTL and testbenches as they stand, after the slice testbench gained the
-check of macro accesses and the macro models that both testbenches share gained their counts. The
-slice was run with ``signoff run signoff/store_slice.toml --only lock,design,bench,mutants`` and
-again with ``--only lock,design,bench,coverage``, and the top with ``signoff run
-signoff/register_store.toml --only lock,design,bench,mutants,coverage``. Every run of both
-testbenches passes. The gate-level runs of sign-off (``gatesim``) were not repeated with the new
-check.
+Both levels were run on the RTL and testbenches as they stand, with the macro models' read data
+described above, by ``signoff run signoff/store_slice.toml --only
+lock,design,bench,mutants,coverage`` and the same command for ``signoff/register_store.toml``. Every
+run of both testbenches passes. The gate-level runs of sign-off (``gatesim``) were not repeated
+with these models.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +476,8 @@ check.
    * - ``register_store``
      - 29 of 30
      - 20 of 20
-     - 100% (781 of 781)
-     - 100% (301 of 301)
+     - 100% (785 of 785)
+     - 100% (306 of 306)
 
 Four survivors of the earlier draws were answered with tests. The attribute picker's request of entry
 2, source 1, dropped from ``survivor_any``, the flag of a leftover request, made that request wait
@@ -462,14 +511,12 @@ a level together must reach 90% of the lines and 90% of the branches of its RTL,
 module once however often it is placed. Code that can be reached by no input is excluded by name
 with its reason, and no coverage pragma is used.
 
-Before the ``apb`` run sent back-to-back transfers, the top reached 98.6% of its lines (730 of 740)
-and 98.2% of its branches (279 of 284). Every miss was in the APB completer's wait for the
-acknowledge of the previous transfer, which a transfer reaches only when its setup phase follows
-the previous access phase at once. The slice was at 100% of both (237 lines and 103 branches,
-before the assertions' reset flags were added). One branch of the top is excluded in its sign-off
-configuration: the completer waiting a second cycle for that acknowledge. The acknowledge falls at
-most three ``clk`` cycles (2.8 ns) after the request, so at the specification's clocks it is low by
-the next ``pclk`` edge.
+The APB completer waits in ``Pending`` while the acknowledge of an earlier transfer is still high.
+A core-side transfer whose setup phase follows the previous access phase at once waits there for
+one edge, which the back-to-back transfers of the ``apb`` run reach. A second edge in ``Pending``
+follows only an APB reset alone that drops the request of a transfer after its acknowledge has
+risen. The ``reset_apb`` run makes that case, so the branch is covered, and nothing is excluded
+from coverage at either level.
 
 Checks on the layout and the final netlists
 -------------------------------------------

@@ -1782,6 +1782,113 @@ module register_store_tb;
     $display("tiles: %0d tiles drained", tiles_drained);
   endtask
 
+  // drain rate with tile_ready high, from beat 64 to the end of the tile
+  // An output write of the next tile goes out every period cycles (none for 0) to a row that the drain has
+  // passed. A full-mask write must cost the drain nothing, and a partial-mask one at most one cycle.
+  task automatic drain_rate(int period, logic [15:0] mask, string name);
+    int     target;
+    int     first;
+    int     sent;
+    int     taken;
+    longint start;
+    longint cycles;
+    longint next_send;
+
+    target = tiles_drained + 1;
+    first = record_count;
+    push_instruction(tile_marker(1));
+    while (snap_count == 0 || drain_row < 16) begin
+      @(negedge clk);
+    end
+    sent = 0;
+    next_send = cycle;
+    start = -1;
+    while (tiles_drained < target) begin
+      if (start < 0 && drain_row >= 32) begin
+        start = cycle;
+      end
+      if (period > 0 && cycle >= next_send) begin
+        output_write(sent % 256, mask);
+        sent++;
+        next_send += period;
+      end
+      @(negedge clk);
+    end
+    cycles = cycle - start;
+
+    // writes whose results all returned while the beats were counted
+    taken = 0;
+    for (int serial = first; serial < record_count; serial++) begin
+      if (records[serial].returned == 4'hF && last_return(serial) > start && last_return(serial) <= cycle) begin
+        taken++;
+      end
+    end
+    $display("drain: 448 beats in %0d cycles, %0d writes of mask %04h sent one every %0d cycles, %0d returned meanwhile",
+             cycles, sent, mask, period, taken);
+    $display("FIGURE drain_rate_%s %0.4f", name, 448.0 / real'(cycles));
+    if (cycles - 448 > (mask == 16'hFFFF ? 0 : taken)) begin
+      fail($sformatf("drain took %0d cycles for 448 beats with %0d writes of mask %04h", cycles, taken, mask));
+    end
+    wait_quiet();
+  endtask
+
+  // the drain against output writes of the next tile
+  task automatic test_drain();
+    int first;
+    int target;
+    int met;
+    bit counted [64];
+
+    prologue(1);
+
+    // full-mask writes to drained rows, each granted while a later row is being taken
+    first = record_count;
+    target = tiles_drained + 1;
+    push_instruction(tile_marker(2));
+    for (int row = 0; row < 64; row++) begin
+      output_write(row, 16'hFFFF);
+      counted[row] = 0;
+    end
+    met = 0;
+    while (tiles_drained < target) begin
+      @(negedge clk);
+      for (int i = 0; i < 64 && first + i < record_count; i++) begin
+        if (!counted[i] && records[first + i].returned == 4'hF) begin
+          counted[i] = 1;
+          if (snap_count != 0 && drain_row > i + 1) begin
+            met++;
+          end
+        end
+      end
+    end
+    $display("drain: %0d of 64 full-mask writes of the next tile returned while the drain was on a later row", met);
+    if (met < 32) begin
+      fail($sformatf("only %0d of 64 next-tile writes met the drain of the tile before", met));
+    end
+
+    // the same with tile_ready low, so that rows wait in the beat buffer over the writes
+    push_instruction(tile_marker(3));
+    while (snap_count == 0 || drain_row < 40) begin
+      @(negedge clk);
+    end
+    tile_hold = 1;
+    for (int row = 0; row < 32; row++) begin
+      output_write(row, 16'hFFFF);
+    end
+    clocks(200);
+    tile_hold = 0;
+    push_instruction(tile_marker(4));
+    wait_quiet();
+
+    // rates
+    drain_rate(0, 16'hFFFF, "idle");
+    drain_rate(8, 16'h7777, "partial8");
+    drain_rate(4, 16'h7777, "partial4");
+    drain_rate(4, 16'hFFFF, "full4");
+    push_instruction(tile_marker(5));
+    wait_quiet();
+  endtask
+
   // core reset pulses at full issue rate
   task automatic test_reset_core();
     real lengths [7] = '{0.5, 1.0, 1.5, 2.0, 3.0, 0.5, 40.0};
@@ -1880,6 +1987,40 @@ module register_store_tb;
     clocks(8);
     if (bist_starts != 1) begin
       fail($sformatf("%0d BIST runs for one command across presetn", bist_starts));
+    end
+
+    // presetn taken on the setup edge of a core-side read alone
+    // The internal reset then falls on one edge of the access phase, after the acknowledge has risen, and
+    // the completer must restart the transfer only once that acknowledge has dropped.
+    begin
+      int access_cycles;
+
+      @(posedge pclk);
+      psel <= 1'b1;
+      penable <= 1'b0;
+      pwrite <= 1'b0;
+      paddr <= 12'h014;
+      #8.0;
+      presetn = 1'b0;
+      @(posedge pclk);
+      penable <= 1'b1;
+      #2.0;
+      presetn = 1'b1;
+      access_cycles = 0;
+      do begin
+        @(posedge pclk);
+        access_cycles++;
+      end while (!pready && access_cycles < 60);
+      data = prdata;
+      if (!pready || pslverr !== 1'b0 || data !== status || access_cycles < 4 || access_cycles > 12) begin
+        fail($sformatf("BIST_STATUS read with presetn on its setup edge: pready %0b pslverr %0b prdata %08h after %0d access cycles, expected %08h in 4 to 12",
+                       pready, pslverr, data, access_cycles, status));
+      end
+      psel <= 1'b0;
+      penable <= 1'b0;
+      $display("reset_apb: BIST_STATUS read with presetn on its setup edge completed in %0d access cycles",
+               access_cycles);
+      apb_expect(12'h014, status, "BIST_STATUS right behind it");
     end
     forget_memories();
     prologue(0);
@@ -2419,6 +2560,8 @@ module register_store_tb;
     tile_stall_pct = $urandom_range(40);
     dec_gap_pct = $urandom_range(10);
     random_epochs(0, 3);
+    alu_stall_pct = 0;
+    tile_stall_pct = 0;
   endtask
 
   // random stream with the ready inputs tossed or held
@@ -2504,8 +2647,11 @@ module register_store_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "review": test_review();
-      "random": test_random();
-      "ready": test_ready();
+      "drain": test_drain();
+      "random": begin
+        test_random();
+        test_ready();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d instructions, %0d attribute writes, %0d tiles, %0d cycles", test_name, record_count,

@@ -19,19 +19,22 @@ module fakeram_256x128 (
     access_number = macro_access::enroll(instance_name);
   end
 
-  // a write leaves the read data as it was
+  // Read data follows the kit's model: the old row on a write, and unknown after an edge with ce_in low.
+  // The write stores wd_in as it is, where the kit's model ORs it into the row.
   always @(posedge clk) begin
-    if (ce_in && we_in) begin
-      memory[addr_in] <= wd_in;
-      record(access_number, 1'b1);
-    end
-    else if (ce_in) begin
-      record(access_number, 1'b0);
+    if (ce_in) begin
+      record(access_number, we_in);
       rd_out <= memory[addr_in];
       if (int'(addr_in) == macro_fault::row && macro_fault::selects(instance_name)) begin
         rd_out <= macro_fault::stuck_value ? memory[addr_in] | (128'd1 << macro_fault::bit_index)
                                            : memory[addr_in] & ~(128'd1 << macro_fault::bit_index);
       end
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+    else begin
+      rd_out <= 'x;
     end
   end
 

@@ -22,7 +22,7 @@ module fakeregfile_128x64 (
     access_number = macro_access::enroll(instance_name);
   end
 
-  // read
+  // read, unknown after an edge with ren_in low
   always @(posedge rclk) begin
     if (ren_in) begin
       record(access_number, 1'b0);
@@ -31,6 +31,9 @@ module fakeregfile_128x64 (
         rdata_out <= macro_fault::stuck_value ? memory[raddr_in] | (64'd1 << macro_fault::bit_index)
                                               : memory[raddr_in] & ~(64'd1 << macro_fault::bit_index);
       end
+    end
+    else begin
+      rdata_out <= 'x;
     end
   end
 
