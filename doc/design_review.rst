@@ -73,10 +73,10 @@ Review of the plan
        result of the current tile, which the marker and so the drain waited for, and the store
        deadlocked. Without the hold, the row was overwritten before it was drained.
      - high
-     - Tiles are counted in decoder order (now modulo 32, case S3 below). An output write of a later
-       tile is not eligible until the drain has taken its row into its beat buffer. A partial-mask
-       write may read its macro while the drain waits for ``tile_ready``, so ``ow_ready`` waits only
-       for arbitration of the macro.
+     - Tiles are counted in decoder order (now modulo 32, case S3 below). An output write waits
+       until every earlier tile's drain has taken its row into the beat buffer. A partial-mask write
+       reads its macro in any cycle without a drain read, also while the drain waits for
+       ``tile_ready``, so ``ow_ready`` waits only for arbitration of the macro.
      - ``register_store_tb +test=tiles``: the order above, ``tile_ready`` low in mid-drain, and
        random multi-tile traffic with a no-progress watchdog. The run hung until the partial-mask
        read was allowed during a drain stall (commit 7dd98c4).
@@ -150,10 +150,12 @@ Review of the plan
      - The top's own structures exceed the estimate of 16,000 cells. The port buffers alone are
        about 3,400 cells, and the queues, in-flight table and comparators bring at least 24,000.
      - medium
-     - The estimate stands until measured. The first synthesis and placement give the figure, which
-       the specification then states. The shared pool (finding 3) saves about 1,500 flip-flops.
-     - ``top-synth-1`` gave 44,151 cells and ``top-synth-2`` 46,421 (9,465 flip-flops), which
-       replace the estimate in the specification. No placement of the top has been recorded yet.
+     - The first synthesis and placement give the figure, which the specification states beside
+       the requirement's. The shared pool (finding 3) saves about 1,500 flip-flops.
+     - ``top-synth-1`` gave 44,151 cells and ``top-synth-2`` 46,421 (9,465 flip-flops).
+       ``top-route-18`` has 47,102 at synthesis and ``top-place-3`` 51,518 placed, against the
+       requirement's 16,000 (Register store specification, section Sizes). Open: the sign-off's
+       ``size`` check fails, and the miss stands in the pending list.
    * - 13
      - The kit's fakeregfile model has pins that match neither its LEF nor its Liberty, and the
        kit's models OR the write data into the stored word, so March C- would fail on good macros.
@@ -221,8 +223,8 @@ Second review
        tiles 0 and 2 the same bit. An output write of tile 2 to a row that tile 0's drain had not
        read was then eligible and overwrote it.
      - high
-     - The top counts tiles modulo 32, and an output write waits until the drains of every earlier
-       tile have read its row.
+     - The top counts tiles modulo 32, and an output write waits until every earlier tile's drain
+       has taken its row into the beat buffer.
      - ``register_store_tb +test=tiles``: next-tile writes to rows not yet drained, and
        ``tile_ready`` low in mid-drain while they wait
    * - S4
@@ -318,12 +320,13 @@ reviewed in the same way, against the requirements and the specification alone.
 Review of the changes after RTL freeze
 --------------------------------------
 
-Three RTL commits followed the freeze: the output store's beat buffer with one entry for each beat,
-the attribute send registers and one BIST start register for each part (4af2bcb), and the
-scheduler's arrival registers for ``rd_`` and ``cmp_`` (76c91fb). They were reviewed against the
-requirements, the specification and the interface, by cycle tables and by simulations of the
-output store alone and of the whole store. The simulations ran in a harness of their own with a
-reference model, outside the repository, and are not testbench runs.
+This review covers the RTL commits made after the freeze that change the architecture: the output
+store's beat buffer, the attribute send registers and one BIST start register for each part
+(4af2bcb), the scheduler's arrival registers for ``rd_`` and ``cmp_`` (76c91fb), and the drain's
+spare entries (9de5ec2, finding C1). Each was worked through against the requirements, the
+specification and the interface, with cycle tables and with simulations of the output store alone
+and of the whole store. The simulations ran in a harness of their own with a reference model,
+outside the repository, and are not testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -335,23 +338,24 @@ reference model, outside the repository, and are not testbench runs.
      - fix
      - test or run
    * - C1
-     - With ``tile_ready`` high, every row waits one cycle between the take of beat 0 and the take
-       of beat 1. A full-mask output write of the next tile to an earlier row can be granted in that
-       cycle, because only a read unparks the row. If the macro's read data follows a write, as in
-       the kit's behavioural model of fakeram_256x128, beat 1 of row 5 then carries slice 0's lanes
-       2 and 3 of row 2. Before 4af2bcb both halves were taken on one edge, so only a row that
-       waited for a full buffer was exposed. The project's macro model holds its read data on a
-       write, so the testbench cannot see this, but the specification does not state what the
-       macro's read data does on a write or an idle cycle, although the drain relies on it holding.
-     - medium
-     - A write to the macro unparks a waiting row as a read does, so the row is read again, or the
-       specification states that the output store's macros hold their read data through write and
-       idle cycles. The first costs one extra read for each such write. It passed every run of the
-       output store below with both kinds of macro model.
-     - The specification now states the hold (Register store specification, section Function),
-       and the RTL is unchanged. Open: the testbench's macro model holds its read data, so no run
-       shows the case. The output store simulation shows the wrong beat with a model whose read
-       data follows a write, and none with one that holds it.
+     - One full-mask output write of tile 0 to row 0 and a tile marker, with ``tile_ready`` high.
+       The drain read row 0 in cycle t and took beat 0 in t+1, while the macro was idle, and beat 1
+       in t+2. With the read data of the kit's behavioural model of fakeram_256x128, which is
+       unknown after an edge with ``ce_in`` low and the old row after a write, beat 1 (``tile_addr``
+       0x001) carried unknown data in lanes 2 and 3 of every slice. The same held for beat 1 of
+       every row, and for both beats of a row that waited at the macro outputs while ``tile_ready``
+       was low. With a macro that holds its read data on idle cycles and returns the old row on a
+       write, a full-mask write of the next tile to row 0, granted between the two takes of row 28,
+       put row 0's lanes 2 and 3 into beat 1 of row 28. The testbench's macro model held its read
+       data, so no run showed either case.
+     - high
+     - Each beat of a row has a port entry and a spare entry behind it. A row is read only when both
+       spare entries will be free in the next cycle, and both beats are taken in the cycle after
+       the read, so the drain uses read data only in that cycle (Register store specification,
+       section Function). The testbench's macro model gives the read data of the kit's model: the
+       old row on a write, and unknown after an edge with ``ce_in`` low.
+     - The top testbench's drain runs, which fail on the drain as it stood with that macro model
+       and pass on the drain above.
    * - C2
      - Counting ``rd_`` and ``cmp_`` a cycle after arrival adds a cycle to every release of a hazard
        and to every retirement. A dependent chain in one task slows from 9.9 to 10.9 cycles an
@@ -365,19 +369,20 @@ reference model, outside the repository, and are not testbench runs.
        before), 0.8985 at 6 and 0.8990 at 8. The conflict-free stream stays at 0.9958.
    * - C3
      - The drain was worked through with ``tile_ready`` high throughout, toggling every cycle,
-       random, in stretches of 1 to 40 cycles and low for 300 cycles. Partial-mask writes of the
-       next tile to the row below ``drain_row`` unparked rows before beat 0 was taken and between
-       the two takes, and a second drain was queued behind the first. Every beat matched its row as
-       it stood when its drain started, a held beat never changed, ``tile_last`` marked beat 1 of row
+       random, in stretches of 1 to 40 cycles and low for 300 cycles. Output writes of the next tile
+       with random lane masks went to rows that the drain had taken, while rows waited in the beat
+       buffer, and a second drain was queued behind the first. Every beat matched its row as it
+       stood when its drain started, a held beat never changed, ``tile_last`` marked beat 1 of row
        255 and ``drain_end`` came exactly one cycle after it. With ``tile_ready`` high a drain sends
        512 beats in 512 cycles, and a queued drain sends its first beat five cycles after the last
        beat of the one before.
      - none
      - No change.
-     - Output store simulation, 50 runs with writes and 64 with a reset at beats 0 to 511. Open:
-       needs a test that lowers ``tile_ready`` while beat 1 of row R-1 is on the port, so that beat
-       0 of row R waits in the buffer, then sends a partial-mask write to row R-1 and checks both
-       beats of row R.
+     - Output store simulation of the RTL as it stands, with a macro model that gives the kit
+       model's read data: 50 runs with writes and 64 with a reset at every eighth beat from 0 to
+       504. Open: needs a test that lowers ``tile_ready`` while beat 1 of row R-1 is on the port, so
+       that beat 0 of row R waits in the buffer, then sends a partial-mask write to row R-1 and
+       checks both beats of row R.
    * - C4
      - A core reset was worked through while reports were in the arrival registers, an attribute
        write was half accepted and both beat-buffer entries were full. The slices enter reset on
@@ -389,7 +394,8 @@ reference model, outside the repository, and are not testbench runs.
      - Whole-store simulation, 111 runs in which the reset reached the scheduler with
        ``read_valid`` and ``written_valid`` up to 1111, with ``aw_valid`` at 1111, or with both
        beats held. No ready or valid output was high in reset, and operands and drains after it
-       were correct.
+       were correct. These runs were made on the drain before its spare entries
+       (9de5ec2), and have not been repeated on it.
    * - C5
      - Each slice's ``aw_addr`` and ``aw_data`` were compared at every transfer with its next write
        in acceptance order: back to back, a write accepted in the cycle that the previous one

@@ -290,11 +290,11 @@ part of the cluster alike.
      - during the reset
      - after release
    * - ``rst_n`` alone
-     - The pool, the in-flight table, the credits and the drain are emptied, and a BIST run ends
-       with ``BIST_STATUS`` and the fail bits at 0. ``dec_ready``, ``attr_ready``, ``res_ready``,
-       ``alu_valid`` and ``tile_valid`` are low. The macros keep their contents. An APB access to
-       a core-side register completes in its first access cycle with ``pslverr`` high and
-       ``prdata`` zero. The APB side keeps running.
+     - The pool, the in-flight table, the credits, the attribute queue and the drain are emptied,
+       and a BIST run ends with ``BIST_STATUS`` and the fail bits at 0. ``dec_ready``,
+       ``attr_ready``, ``res_ready``, ``alu_valid`` and ``tile_valid`` are low. The macros keep
+       their contents. An APB access to a core-side register completes in its first access cycle
+       with ``pslverr`` high and ``prdata`` zero. The APB side keeps running.
      - The core leaves reset about 70 ``clk`` cycles after the pin rises: two synchronizer
        stages, the 64-cycle stretch and three distribution stages. All five parts leave reset on
        the same edge.
@@ -304,12 +304,14 @@ part of the cluster alike.
      - A transfer whose setup phase fell in the completer's last reset cycles is started in its
        access phase and completes one cycle later than usual.
 
-The first access after a core reset needs no wait beyond the ready outputs. An instruction on
-``dec_`` and an attribute write on ``attr_`` presented in the first cycle after the reset ends are
-each taken once, and an APB access right behind an APB reset completes normally (top testbench,
-tests ``reset_core`` and ``reset_apb``). The four-phase handshakes between ``pclk`` and ``clk``
-return to idle after either reset and act only on a rising request, so no command is repeated.
-``rst_n`` and ``presetn`` stay high in ``shift`` and ``capture``.
+On ``dec_`` and ``attr_`` the first access after a core reset needs no wait beyond the ready
+outputs. An instruction on ``dec_`` and an attribute write on ``attr_`` presented in the first cycle
+after the reset ends are each taken once, and an APB access right behind an APB reset completes
+normally (top testbench, tests ``reset_core`` and ``reset_apb``). ``STATUS`` bit 0 clears up to
+three ``pclk`` cycles after the core leaves reset, and until then a core-side access completes with
+``pslverr`` high. The four-phase handshakes between ``pclk`` and ``clk`` return to idle after either
+reset and act only on a rising request, so no command is repeated. ``rst_n`` and ``presetn`` stay
+high in ``shift`` and ``capture``.
 
 Scan hook-up
 ------------
@@ -431,8 +433,9 @@ is set. A run takes 2,567 ``clk`` cycles, about 2.41 us at 1066 MHz, while ``dec
 after the write, and at most four APB accesses of 14 ``pclk`` cycles later. Bit 2 of
 ``BIST_STATUS`` gives the overall result. Fail bits 9k+8 to 9k are slice k's macros (the
 temporary banks 0 to 3 in bits 0 to 7, lanes 0 and 1 at the even bit and lanes 2 and 3 at the odd
-one, and the attribute bank in bit 8), and bits 39 to 36 are the output store's four macros. A
-core-side register completes in 4 to 12 ``pclk`` cycles.
+one, and the attribute bank in bit 8), and bits 39 to 36 are the output store's four macros. An
+access to a core-side register has ``pready`` high in the 4th to 12th ``pclk`` cycle after its
+setup phase.
 
 ``presetn`` does not stop a run. ``rst_n`` resets the engines and ends a run, ``BIST_STATUS`` then
 reads 0, and the run must be started again.

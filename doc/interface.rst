@@ -72,7 +72,8 @@ Top-level ports
    * - ``dec_ready``
      - out
      - 1
-     - registered; high when at least two pool places are free
+     - registered; high when at least two pool places were free in the previous cycle, so the pool
+       can fill all 16 places
    * - ``dec_instr``
      - in
      - 96
@@ -331,23 +332,25 @@ above, for attribute writes and for ``dec_task_idle``. A task head that waits on
 raises ``iss_valid`` three cycles after it at the earliest.
 
 Write-through. A result that a slice reports on ``cmp_`` in some cycle is seen by every instruction
-issued to that slice in a later cycle. Once a slice has reported an instruction on ``rd_``, its
-operands are captured, so a later write cannot change them.
+issued to that slice in a later cycle. A result reported on ``cmp_`` from the cycle in which an
+instruction is issued until its ``rd_`` report may or may not be in that instruction's operands.
+Once a slice has reported an instruction on ``rd_``, its operands are captured, so a later write
+cannot change them.
 
 Attribute writes. Writes and instructions are ordered by acceptance. An instruction accepted in
 the same cycle as an attribute write comes before it. A write waits until every instruction before
 it that reads its row has been read in all four slices. An instruction after it that reads the row
 waits until the write is written in all four slices.
 
-Tiles. Each tile marker closes a tile and ends it in acceptance order. An instruction belongs to
-the tile that is open when it is accepted. A marker is taken when it is its task's head and every
-output write accepted before it has been written. It then starts the drain of the output store,
-once the previous drain has ended. An output write of a tile waits until the drain of every earlier
-tile has taken its row into the drain's beat buffer. A partial-mask write may read its macro while
-the drain waits for ``tile_ready``, and the drain then reads that row again, so ``ow_ready`` waits
-only for arbitration of the macro. The top counts tiles modulo 32. At most 15 drains can be taken
-and not yet ended, and a further marker waits as its task's head, so the count of open tiles less
-drained tiles never exceeds 31.
+Tiles. Each tile marker closes a tile and ends it in acceptance order. An instruction belongs to the
+tile that is open when it is accepted. A marker is taken when it is its task's head and every output
+write accepted before it has been written. It then starts the drain of the output store, once the
+previous drain has ended. An output write waits until every earlier tile's drain has taken its row
+into the beat buffer. Output writes of different task slots to one lane of a row are not ordered,
+and the lane holds one of them. ``ow_ready`` waits only for arbitration of the output store's macros
+between the slice's writes and the drain, never for ``tile_ready``. The top counts tiles modulo 32.
+At most 15 drains can be taken and not yet ended, and a further marker waits as its task's head, so
+the count of open tiles less drained tiles never exceeds 31.
 
 Register reuse across task slots. ``dec_task_idle[s]`` is low from the cycle after an instruction
 of slot s is accepted until slot s has nothing in the pool and nothing in flight. The decoder may
@@ -362,9 +365,10 @@ lanes, 32 bits each, and a row holds one output of 16 pixels. A write with a ful
 written at once. A partial mask is written by read-modify-write. A write with an empty mask
 completes without a macro access. Writes of the four slices proceed independently.
 
-The drain reads rows 0 to 255 in order and sends each as two beats. Beat b of a row carries lanes
-2b and 2b+1 of each slice: ``tile_data[64k+63:64k]`` is slice k's lane 2b in the low half and lane
-2b+1 in the high half. ``tile_addr`` is ``{row, b}`` and ``tile_last`` marks beat 1 of row 255.
+The drain reads rows 0 to 255 in order, takes each row into its beat buffer in the cycle after the
+read, and sends it as two beats. Beat b of a row carries lanes 2b and 2b+1 of each slice:
+``tile_data[64k+63:64k]`` is slice k's lane 2b in the low half and lane 2b+1 in the high half.
+``tile_addr`` is ``{row, b}`` and ``tile_last`` marks beat 1 of row 255.
 
 Reset
 -----
@@ -376,10 +380,17 @@ two, and the slice's port register on ``rst_n`` is the third, so all five parts 
 reset on the same edge. The stretched core reset, not the pin, is synchronized into ``pclk``.
 
 While the core is in reset, ``dec_ready``, ``attr_ready``, ``res_ready``, ``alu_valid`` and
-``tile_valid`` are low and the pool, the in-flight table and the drain are empty. The output store
-and the temporary and attribute banks keep their contents. A BIST run ends (see Memory BIST). An
-APB access to a core-side register completes in its first access cycle with ``pslverr`` high and
-``prdata`` zero.
+``tile_valid`` are low and the pool, the in-flight table, the attribute queue and the drain are
+empty. The output store and the temporary and attribute banks keep their contents. An attribute
+write accepted before a core reset takes effect may be written in all, some or none of the slices.
+A BIST run ends (see Memory BIST).
+
+``STATUS`` bit 0 shows the core reset as the ``pclk`` side sees it. While it is set, an APB access
+to a core-side register completes in its first access cycle with ``pslverr`` high and ``prdata``
+zero. ``STATUS`` bit 0 clears up to three ``pclk`` cycles after the core leaves reset, and until
+then a core-side access completes with ``pslverr`` high. A core-side access still waiting for its
+acknowledge when a core reset reaches the ``pclk`` side completes in the next cycle with
+``pslverr`` high and ``prdata`` zero. Its command may or may not have acted.
 
 While ``presetn`` is low the APB completer takes no transfer and the core keeps running. A BIST run
 that was started goes on.
@@ -390,13 +401,14 @@ acts on a request only on its rising edge, so no command is repeated after eithe
 APB registers
 -------------
 
-Addresses are byte addresses of 32-bit words. A ``pclk``-side register completes in the first
-access cycle. Core-side registers take a request and acknowledge across the clock domains and
-complete in 4 to 12 ``pclk`` cycles. An access to an unmapped or unaligned address (``paddr[1:0]``
-not zero) completes with ``pslverr`` high. A write to a read-only register is ignored and completes
-without error, and a read of a write-only register returns 0. A transfer whose setup phase fell in
-the completer's last reset cycles is started in its access phase and completes one cycle later
-than usual.
+Addresses are byte addresses of 32-bit words. A ``pclk``-side register completes in the first access
+cycle. Core-side registers take a request and acknowledge across the clock domains, and ``pready``
+is high in the 4th to 12th ``pclk`` cycle after the setup phase. An access to an unmapped or
+unaligned address (``paddr[1:0]`` not zero) completes in its first access cycle with ``pslverr``
+high. A write to a read-only register is ignored and completes without error, and a read of a
+write-only register returns 0. Bits that a register does not list read 0. A transfer whose setup
+phase fell in the completer's last reset cycles is started in its access phase and completes one
+cycle later than usual.
 
 .. list-table::
    :header-rows: 1
@@ -468,14 +480,16 @@ than usual.
      - drains completed
 
 The 40 fail bits are slice k's ``bist_fail[8:0]`` in bits 9k+8:9k and the output store's four
-macros in bits 39:36. The counters wrap.
+macros in bits 39:36. The counters wrap. A core reset clears the four counters.
 
 Memory BIST
 -----------
 
-A BIST run starts March C- in every slice and in the output store at once, and overwrites every
-macro. While it runs, ``dec_ready`` and ``attr_ready`` are low. It must be started only with the
-pool and the in-flight table empty and no drain active.
+A BIST run starts March C- in every slice and in the output store at once. A run leaves zero in
+every word of every macro. While it runs, ``dec_ready`` and ``attr_ready`` are low. It must be
+started only with the pool and the in-flight table empty and no drain active. A start during a run
+begins the run again. An attribute write that is still queued when a run starts is lost, and its
+row reads zero after the run.
 
 A core reset ends a run. ``BIST_STATUS`` and the fail bits then read 0, the macros hold what the run
 had written so far, and the run must be started again.

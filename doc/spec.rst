@@ -25,8 +25,8 @@ The decoder sends one 96-bit decoded instruction a cycle on the ``dec_`` port. T
 allocation is done by the decoder, so every operand specifier names a physical register. The top
 accepts instructions into a pool of 16 places shared by the 16 task slots and kept in order for
 each slot. The ``dec_`` port is registered, and its register holds one of the 16 places.
-``dec_ready`` is registered and asserted while at least two places are free, so it does not depend
-on the incoming instruction and one waiting task does not stop the decoder.
+``dec_ready`` is registered and asserted when at least two places were free in the previous cycle,
+so it does not depend on the incoming instruction and one waiting task does not stop the decoder.
 
 The task scheduler keeps up to four instructions in flight for each task slot, with their
 destination and sources. Each cycle it picks the oldest eligible task head by the rules of the
@@ -59,20 +59,31 @@ of a 32x32 tile. The macros have no write mask, so a write with a partial lane m
 read-modify-write. A tile marker waits until every earlier output write has been written, then the
 drain reads the 256 rows in order and sends each as two 256-bit beats on ``tile_``.
 
-The drain's beat buffer has one entry for each beat of a row. Each entry takes its half of the row
-at the macro outputs as soon as the entry is empty, and the next row is read in the cycle in which
-beat 1 is taken, so the port carries one beat a cycle while ``tile_ready`` stays high. An entry is
-loaded, and its clock gate opened, on registered state alone, and ``tile_data`` is selected from the
-two entries by a registered head pointer. ``tile_ready`` therefore loads only five registers: the
-valid bits of the two entries, the head pointer, ``tile_valid`` and the end of the drain, which is
-registered and comes one cycle after the last beat. The scheduler holds an output write of a later
-tile until the drain has taken both beats of its row, by the tile rule of the interface document. A
-partial-mask write may read its macro while a row waits there for the beat buffer, and the drain
-then reads that row again, so ``ow_ready`` waits only for arbitration of the macro. A waiting row
-is not read again after a write, because the drain relies on the macros holding their read data
-through write and idle cycles, as the project's model of fakeram_256x128 does. The kit's behavioural
-model drives its read data unknown on an idle cycle, so a macro built to it would need the drain
-changed.
+The design takes the read data of fakeram_256x128 to behave as in the kit's behavioural model.
+After an edge with ``ce_in`` high and ``we_in`` low, ``rd_out`` holds the addressed row. After a
+write it holds the row's old contents, and after an edge with ``ce_in`` low it is unknown. Read data
+is therefore used only in the cycle after a read of that row, in the output store as in the slices.
+
+The drain's beat buffer holds each beat of a row in a port entry, with a spare entry behind it. A
+row is read only when both spare entries will be free in the next cycle. This is judged from
+registered state alone, and holds for a beat when its port entry is empty, or when its spare entry
+is empty and no row read is pending. In the cycle after the read both beats of the row are taken,
+each into its port entry if that is empty and otherwise into its spare entry, and ``drain_row``
+advances in that cycle. A spare entry moves into its port entry as soon as the port entry is empty.
+``tile_data`` is selected from the two port entries by a registered head pointer. Every entry is
+loaded, and its clock gate opened, on registered state alone, so ``tile_ready`` loads only five
+registers: the valid bits of the two port entries, the head pointer, ``tile_valid`` and the end of
+the drain, which is registered and comes one cycle after the last beat.
+
+The drain shares each macro with the output writes of its slice. A full-mask write is written in a
+cycle without a drain read. A partial-mask write reads its macro in a cycle without a drain read,
+and its write cycle holds off the next drain read, so ``ow_ready`` waits only for arbitration of the
+macro, never for ``tile_ready``. While ``tile_ready`` stays high and no partial-mask output write is
+in progress, a row is read every second cycle and the port carries one beat a cycle. Each
+partial-mask write can delay a row read by one cycle, and refilled spare entries absorb one such
+delay, so with one partial-mask write of the next tile every 8 or every 4 cycles the drain carries
+0.875 beats a cycle. Full-mask writes cost it nothing (testbench run ``drain``). An output write
+waits until every earlier tile's drain has taken its row into the beat buffer.
 
 The APB3 completer runs on ``pclk`` and holds identification, status, BIST control and results, and
 four event counters. Values cross between ``pclk`` and ``clk`` by two-stage synchronizers and
@@ -229,12 +240,13 @@ that is registered at the port, so a slice enters and leaves reset one cycle aft
 That port register is the third stage of the slice's chain, so all five parts enter and leave reset
 on the same edge. The stretched reset is also synchronized into ``pclk``.
 
-A core reset alone empties the pool, the in-flight table, the credits and the drain, and keeps the
-contents of every macro. It also ends a BIST run. It holds ``dec_ready``, ``attr_ready``,
-``res_ready``, ``alu_valid`` and ``tile_valid`` low. During it, an APB access to a core-side
-register completes in its first access cycle with ``pslverr`` high. The 64-cycle stretch lasts six
-``pclk`` periods (60 ns), so the ``pclk`` side samples every core reset at least five times, however
-short the pulse at the pin.
+A core reset alone empties the pool, the in-flight table, the credits, the attribute queue and the
+drain, and keeps the contents of every macro. An attribute write accepted before a core reset takes
+effect may be written in all, some or none of the slices. A core reset also ends a BIST run. It
+holds ``dec_ready``, ``attr_ready``, ``res_ready``, ``alu_valid`` and ``tile_valid`` low. During it,
+an APB access to a core-side register completes in its first access cycle with ``pslverr`` high. The
+64-cycle stretch lasts six ``pclk`` periods (60 ns), so the ``pclk`` side samples every core reset
+at least five times, however short the pulse at the pin.
 
 An APB reset alone resets the completer and the ``pclk`` side of the handshakes. The core keeps
 running, and a BIST run that was started goes on.
@@ -280,11 +292,11 @@ Memory BIST
 A BIST controller in the top starts one March C- engine in each slice, over its nine macros, and one
 in the output store, over its four, at the same time. An engine walks 256 addresses, and the
 fakeregfile wrappers ignore the upper 128. March C- makes ten accesses to each address, 2,560 in
-all, and a slice's run takes 2,563 ``clk`` cycles from ``bist_start`` to ``bist_done`` at its ports
-(slice testbench). In the top, ``dec_ready`` and ``attr_ready`` stay low for 2,567 cycles of a run
-(top testbench). Each macro wrapper has a mux that selects the BIST or the functional access and
-compares read data against the expected value, with a sticky fail flag. The controller collects the
-40 fail flags and reports them in the APB registers.
+all, and at a slice's ports ``bist_done`` rises on the 2,563rd ``clk`` edge after the edge that
+samples ``bist_start`` (slice testbench). In the top, ``dec_ready`` and ``attr_ready`` stay low for
+2,567 cycles of a run (top testbench). Each macro wrapper has a mux that selects the BIST or the
+functional access and compares read data against the expected value, with a sticky fail flag. The
+controller collects the 40 fail flags and reports them in the APB registers.
 
 A core reset stops the engines and clears the controller's status and the fail flags, so a run that
 it cuts short must be started again.
@@ -411,24 +423,35 @@ Sizes
    :header-rows: 1
 
    * - level
-     - cells
+     - cells, the requirement's
+     - cells, measured
      - flip-flops
      - macros
      - macro area
    * - ``store_slice``, 4 collector entries
-     - 24,280 after placement (run ``slice-place-4``)
+     - about 23,000
+     - 24,488 at synthesis, 25,319 placed and 27,868 routed (run ``slice-route-18``)
      - 3,813
      - 8 fakeregfile_128x64 (8.36 x 33.6 um), 1 fakeram_256x128 (16.72 x 84.0 um)
      - 3,652 um\ :sup:`2`
    * - ``register_store``, own
-     - 47,107 after synthesis (run ``top-route-8``)
+     - about 16,000
+     - 47,102 at synthesis and 59,129 routed (run ``top-route-18``), 51,518 placed (run
+       ``top-place-3``)
      - 10,081
      - 4 fakeram_256x128
      - 5,618 um\ :sup:`2`
+   * - cluster as placed
+     - about 108,000
+     - about 152,800 (four slices of 25,319 and the top's 51,518)
+     -
+     - 40
+     -
 
-The requirement estimated about 23,000 cells for a slice and 16,000 for the top's own logic. The
-measured figures above replace both estimates and are the planned sizes: 24,500 cells for a slice and
-47,100 for the top's own logic, whose ceiling in the top's limits is 64,000.
+The requirement's figures are also the size limits of sign-off, which allows 1.5 times them at
+synthesis. A slice is within that allowance. The top's own logic is about three times its figure at
+synthesis, and the cluster as placed is over 40% above its figure, so both miss the requirement.
+Section Top below gives the parts of the top's count.
 
 Slice
 ~~~~~
@@ -462,14 +485,14 @@ Top
 ~~~
 
 The top's own logic, synthesized with the slices and the output-store macros as black boxes, has
-47,107 cells (run ``top-route-8``), 686 more than before the changes after RTL freeze (run
-``top-synth-2``), most of them the 544 attribute send registers. The largest parts are the 64 in-flight places (about 3,100
+47,102 cells (run ``top-route-18``). The largest parts are the 64 in-flight places (about 3,100
 flip-flops), the pool (about 1,600), the attribute write queue (about 1,000) and the eligibility
 compares of the 16 task heads against their four in-flight places (about 8,800 cells), as counted
-in run ``top-synth-1``. The band of 29,504 um\ :sup:`2` (273.19 x 108 um) holds the 5,618 um\ :sup:`2`
-of macros and the 6,386 um\ :sup:`2` of synthesized logic in 40.7% of its area before scan, repair
-and the tree. Placed with scan and repair (run ``top-place-3``), the top has 51,518 cells of
-7,572 um\ :sup:`2`, over three times the requirement's estimate of 16,000 cells.
+in run ``top-synth-1``, and the 544 attribute send registers. The band of 29,504 um\ :sup:`2`
+(273.19 x 108 um) holds the 5,618 um\ :sup:`2` of macros and the 6,386 um\ :sup:`2` of synthesized
+logic in 40.7% of its area before scan, repair and the tree. Placed with scan and repair (run
+``top-place-3``), the top has 51,518 cells of 7,572 um\ :sup:`2`, over three times the
+requirement's 16,000 cells.
 
 Timing budgets
 --------------

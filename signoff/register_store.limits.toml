@@ -1,8 +1,8 @@
 # register_store: the top of one shading cluster's register store, with four store_slice instances
 kind = "block"
 kit = "asap7"
-cells = 64000                      # ceiling for the top's own logic: synthesized at 46,974 cells, which
-                                   # replaces the first estimate of 16,000, with room for closure changes
+cells = 16000                      # the requirement's size of the top's own logic ("about 16,000 cells");
+                                   # sign-off allows 1.5 times it at synthesis
 
 [limits]
 ir_drop_pct = 2.0                  # top share (2.5%) of 3% at 1.25x peak, as an upper bound at the workload

@@ -88,11 +88,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own scan segments are stitched after global placement"
 
-[[coverage.exclude]]
-module = "apb_regs"
-text = ["else if (!acknowledge_synced) begin"]
-reason = "a transfer waits in Pending for the acknowledge of the one before to fall, which falls at most three clk cycles (2.8 ns at the specification's clk) after the request, so it is low by the next pclk edge and Pending never lasts a second cycle"
-
 # clock-domain crossings (Register store specification, Clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
@@ -136,4 +131,4 @@ scheme = "other"
 from = ["u_apb_regs.prdata", "u_apb_regs.scratch"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out carries the chains' last flops, which have no function in func; the port is timed only in shift"
+reason = "in func, scan_out carries the ends of the chains, which have no function there, and the path from these pclk registers is bounded by the maximum delay from pclk to clk"

@@ -1,7 +1,7 @@
 # store_slice: one of the four identical slices of the register store (hardened partition)
 kind = "block"
 kit = "asap7"
-cells = 46000                      # ceiling: twice the planned 23,000
+cells = 23000                      # the requirement's size of a slice ("about 23,000 cells"); sign-off allows 1.5 times it
 
 [limits]
 ir_drop_pct = 0.4                  # slice share (0.5%) of 3% at 1.25x peak, as an upper bound at the workload

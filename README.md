@@ -46,8 +46,9 @@ records the rebuild on them.
 | conflict-free stream | at least 0.95 IPC (design review) | 0.996 | `ipc-sweep-3`; sign-off `bench` of `top-route-18` | met in RTL simulation |
 | latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice testbench `+test=latency`; sign-off `bench` of `slice-route-18` | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in `slice-route-18` and `top-route-18` | met |
-| slice cells | about 23,000 | 24,488 at synthesis, 27,868 routed | `slice-route-18` | nearest count in the 4 to 8 range |
-| top's own cells | 47,100 planned, at most 64,000 | 47,102 at synthesis, 59,129 routed | `top-route-18` | met |
+| slice cells | about 23,000 | 24,488 at synthesis, 25,319 placed, 27,868 routed | `slice-route-18` | met at synthesis within sign-off's 1.5 times (4 collector entries, the nearest count in the 4 to 8 range) |
+| top's own cells | about 16,000 | 47,102 at synthesis, 51,518 placed (`top-place-3`), 59,129 routed | `top-route-18` | missed (`signoff/pending`) |
+| cluster as placed | about 108,000 cells and 40 SRAM macros | about 152,800 cells (four slices of 25,319 and the top's 51,518) and 40 macros | `slice-route-18`, `top-place-3` | missed |
 | slice utilization | 56%, fixed at RTL freeze | 56.40% placed, 59.0% routed; die 12,707 um2 (at most 12,708) | `slice-route-18` | met |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +16.5 ps at SS, hold +5.9 ps at FF; release run SIGNOFF PASS, 29 checks | `slice-route-18` | met |
 | top setup and hold, every mode | no violation at SS and FF | setup +4.4 ps at SS in func, hold +8.0 ps at FF in shift and capture; met in every mode and corner (sign-off) | `top-route-18` | met |
@@ -149,11 +150,6 @@ Thin items and their next steps:
   step: decode the beat buffer's read select from registers (a one-hot copy of the head pointer),
   an RTL change after freeze, and retime the scheduler's eligibility from the written flags one
   stage earlier; either gives setup margin that the ECO and trim cannot.
-- The output-store drain relies on the SRAMs holding their read data through write and idle cycles
-  (design review C1). The specification states this, and the testbench's macro model holds its read
-  data, so no run shows the case. Next step: have the macro supplier confirm the read-data hold, or
-  make a write unpark a waiting row as a read does (one extra read per such write), and run the
-  output store with a macro model whose read data follows a write.
 - The top's testbench runs `random` with one seed, since the `ready` run took the second seed's
   place at the bench's limit of twelve runs. Next step: a longer `random` run with a second seed
   inside the same run, so that the count of runs stays at twelve.
@@ -173,8 +169,7 @@ rounds route every net. The threshold-voltage trim reads its slack by path searc
 agrees with the next extraction (+4.4 ps at SS in `top-route-18`).
 
 Open: a `make signoff` from an empty build folder at the release commit, as above.
-The output-store drain relies on the SRAMs holding their read data through write and idle cycles
-(design review C1). The top's testbench runs `random` with one seed.
+The top's testbench runs `random` with one seed.
 
 ## Tools
 
