@@ -4,6 +4,7 @@
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/synchronizer.sv",
+    "rtl/lib/register_copy.sv",
     "rtl/lib/regfile_macro.sv",
     "rtl/lib/ram_macro.sv",
     "rtl/lib/bist_engine.sv",

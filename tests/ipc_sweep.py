@@ -48,6 +48,12 @@ endmodule
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 """,
+    "DFFHQNx1_ASAP7_75t_L": """module DFFHQNx1_ASAP7_75t_L (output logic QN, input logic D, input logic CLK);
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+endmodule
+""",
 }
 ENTRIES_DEFAULT = re.compile(r"(parameter\s+(?:int\s+(?:unsigned\s+)?)?COLLECTOR_ENTRIES\s*=\s*)(\d+)")
 FIGURE = re.compile(r"^FIGURE\s+(\S+)\s+(\S+)")

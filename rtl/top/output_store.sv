@@ -54,6 +54,8 @@ module output_store (
   logic [1:0]   beat_valid_next;
   logic         head_beat;
   logic         head_beat_next;
+  logic         select_next;
+  logic [7:0]   data_select;
   logic         last_row;
   logic [255:0] read_beat [2];
   logic [255:0] spare_data [2];
@@ -202,7 +204,21 @@ module output_store (
     end
   end
 
-  assign tile_data = head_beat ? beat_data[1] : beat_data[0];
+  // tile_data select
+  // Each 32-bit group of tile_data takes its select from a copy of the head pointer of its own, so that no
+  // select tree of 256 loads stands between the register and the port.
+  assign select_next = rst_n & head_beat_next;
+
+  for (genvar g = 0; g < 8; g++) begin : g_select
+    register_copy u_copy (
+      .clk(clk),
+      .d(select_next),
+      .q(data_select[g])
+    );
+
+    assign tile_data[32 * g +: 32] = data_select[g] ? beat_data[1][32 * g +: 32] : beat_data[0][32 * g +: 32];
+  end
+
   assign tile_addr = {head_beat ? beat_row[1] : beat_row[0], head_beat};
   assign tile_last = tile_valid & head_beat & last_row;
 
