@@ -70,10 +70,12 @@ registered state alone, and holds for a beat when its port entry is empty, or wh
 is empty and no row read is pending. In the cycle after the read both beats of the row are taken,
 each into its port entry if that is empty and otherwise into its spare entry, and ``drain_row``
 advances in that cycle. A spare entry moves into its port entry as soon as the port entry is empty.
-``tile_data`` is selected from the two port entries by a registered head pointer. Every entry is
-loaded, and its clock gate opened, on registered state alone, so ``tile_ready`` loads only five
-registers: the valid bits of the two port entries, the head pointer, ``tile_valid`` and the end of
-the drain, which is registered and comes one cycle after the last beat.
+A registered head pointer selects the port entry on the port. Each 32-bit group of ``tile_data``
+takes that select from a copy of the head pointer of its own, so that no select tree of 256 loads
+lies on the port's path. Every entry is loaded, and its clock gate opened, on registered state
+alone, so ``tile_ready`` loads only 13 registers: the valid bits of the two port entries, the head
+pointer and its eight copies, ``tile_valid`` and the end of the drain, which is registered and comes
+one cycle after the last beat.
 
 The drain shares each macro with the output writes of its slice. A full-mask write is written in a
 cycle without a drain read. A partial-mask write reads its macro in a cycle without a drain read,
