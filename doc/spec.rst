@@ -432,20 +432,19 @@ Sizes
      - macro area
    * - ``store_slice``, 4 collector entries
      - about 23,000
-     - 24,488 at synthesis, 25,319 placed and 27,868 routed (run ``slice-route-18``)
+     - 24,488 at synthesis, 25,319 placed and 27,868 routed (run ``slice-route-19``)
      - 3,813
      - 8 fakeregfile_128x64 (8.36 x 33.6 um), 1 fakeram_256x128 (16.72 x 84.0 um)
      - 3,652 um\ :sup:`2`
    * - ``register_store``, own
      - about 16,000
-     - 47,102 at synthesis and 59,129 routed (run ``top-route-18``), 51,518 placed (run
-       ``top-place-3``)
-     - 10,081
+     - 49,326 at synthesis, 53,980 placed and 61,697 routed (run ``top-route-20``)
+     - 10,618
      - 4 fakeram_256x128
      - 5,618 um\ :sup:`2`
    * - cluster as placed
      - about 108,000
-     - about 152,800 (four slices of 25,319 and the top's 51,518)
+     - about 155,300 (four slices of 25,319 and the top's 53,980)
      -
      - 40
      -
@@ -487,14 +486,14 @@ Top
 ~~~
 
 The top's own logic, synthesized with the slices and the output-store macros as black boxes, has
-47,102 cells (run ``top-route-18``). The largest parts are the 64 in-flight places (about 3,100
+49,326 cells (run ``top-route-20``). The largest parts are the 64 in-flight places (about 3,100
 flip-flops), the pool (about 1,600), the attribute write queue (about 1,000) and the eligibility
 compares of the 16 task heads against their four in-flight places (about 8,800 cells), as counted
-in run ``top-synth-1``, and the 544 attribute send registers. The band of 29,504 um\ :sup:`2`
-(273.19 x 108 um) holds the 5,618 um\ :sup:`2` of macros and the 6,386 um\ :sup:`2` of synthesized
-logic in 40.7% of its area before scan, repair and the tree. Placed with scan and repair (run
-``top-place-3``), the top has 51,518 cells of 7,572 um\ :sup:`2`, over three times the
-requirement's 16,000 cells.
+in run ``top-synth-1``, the 544 attribute send registers and the drain's 528 flip-flops of spare
+entries. The band of 29,504 um\ :sup:`2` (273.19 x 108 um) holds the 5,618 um\ :sup:`2` of macros and
+the 6,386 um\ :sup:`2` of synthesized logic in 40.7% of its area before scan, repair and the tree.
+Placed with scan and repair (run ``top-route-20``), the top has 53,980 cells of 8,196 um\ :sup:`2`,
+over three times the requirement's 16,000 cells.
 
 Timing budgets
 --------------

@@ -142,19 +142,19 @@ no instruction reads a register that another writes.
    * - eight-task mix
      - 6
      - at least 0.85
-     - 0.918
+     - 0.8985
    * - eight-task mix
      - 4
      - about 0.75
-     - 0.919
+     - 0.8922
    * - conflict-free stream
      - 6
      - at least 0.95
      - 0.996
 
-The measured figures are those of run ``ipc-sweep-2`` in the run table, with the RTL's
-``COLLECTOR_ENTRIES`` set to each count in a copy. At 8 entries the mix reads 0.911, so the
-collectors do not limit the mix.
+The measured figures are those of run ``ipc-sweep-4`` in the run table (``runs/ipc_sweep.rst``),
+with the RTL's ``COLLECTOR_ENTRIES`` set to each count in a copy. At 8 entries the mix reads 0.8990,
+so the collectors do not limit the mix.
 
 The workload run also prints the checksum of each tile of the mix, the 32-bit sum of the eight
 32-bit words of every beat of the tile, and compares it with the model's.

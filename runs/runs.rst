@@ -624,3 +624,47 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 8,823.6
      - release
+   * - ``slice-route-19``
+     - 9de5ec2 (the slice's inputs are those of ``slice-route-18``)
+     - ``store_slice``, 4 entries
+     - GDS, views and sign-off
+     - +16.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - output_store_drain
+   * - ``top-route-19``
+     - 9de5ec2
+     - ``register_store``
+     - global route; stopped in the first ECO round
+     - -36.9
+     - -2,315.5
+     - -11.6 (shift, FF)
+     - 0
+     - not run
+     - 9,003.3
+     - output_store_drain
+   * - ``top-route-20``
+     - bc9e1ac
+     - ``register_store``
+     - GDS, sign-off and the own checks
+     - +3.1
+     - 0
+     - +5.1 (shift, FF)
+     - 0
+     - 0 router markers
+     - 9,205.2
+     - output_store_drain
+   * - ``ipc-sweep-4``
+     - 7d93e98 (RTL of bc9e1ac)
+     - both, top testbench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see ``ipc_sweep.rst``
+     - output_store_drain

@@ -1,0 +1,117 @@
+Output-store drain with the kit's read data
+===========================================
+
+Runs ``slice-route-19``, ``top-route-19`` and ``top-route-20``, from an empty build folder on a
+fresh machine. They follow release 1.0 (``runs/release.rst``).
+
+Cause
+-----
+
+The drain took beat 1 of every row one cycle or more after the row's read, from the macro outputs.
+The kit's behavioural model of fakeram_256x128 drives its read data unknown after an edge with
+``ce_in`` low and returns the old row on a write, so only the cycle after a read gives the row. The
+project's macro model held its read data, so no testbench run saw it. With a copy of the model
+changed to the kit's read data, the top bench on 45473c6 failed 10 of its 16 runs, the first miss
+being:
+
+.. code-block:: text
+
+   BENCH FAIL tile 0 row 0 lane 2 drained c9df0177, expected 30000004 (cycle 1636)
+
+Under sign-off's Verilator (``--x-assign unique``) the unknown value is one pseudo-random word for
+the whole run.
+
+Fix
+---
+
+9de5ec2 gives each beat a spare entry behind its port entry. A row is read only when both spare
+entries will be free in the next cycle, and both beats are taken in the cycle after the read.
+fa5d0d8 gives both macro models the kit's read data and adds the ``drain`` run.
+
+With both models giving the kit's read data, the top bench on 9de5ec2 passes its 16 runs, and the
+new ``drain`` run fails on the drain of 45473c6 in the case of design review C1 (a full-mask write
+of the next tile to row 0, granted between the two takes of row 8, on a copy of the model that holds
+its read data over idle cycles):
+
+.. code-block:: text
+
+   tile 1 row 8 lane 2 drained 30000004, expected 3000190c
+
+Drain rate with ``tile_ready`` high (``drain`` run, beats 64 to 511 of a tile):
+
+.. code-block:: text
+
+   output writes of the next tile          45473c6   9de5ec2
+   none                                      1.000     1.000
+   partial mask, one every 8 cycles          0.752     0.875
+   partial mask, one every 4 cycles          0.500     0.875
+   full mask, one every 4 cycles             1.000     1.000
+
+Throughput of the eight-task mix (``tests/ipc_sweep.py``, ``runs/ipc_sweep.rst``): 0.8922, 0.8985
+and 0.8990 at 4, 6 and 8 collector entries, where 45473c6 gave 0.8930, 0.8980 and 0.8990. At 4
+entries the mix takes 3,443 cycles in place of 3,440. The drain's own cycles are the same. The runs
+first differ in the second tile's drain, where an output write of the next tile reaches the store a
+cycle earlier, because ``drain_row`` now advances in the cycle after a row's read. Two variants were
+run on the bench and not kept: advancing ``drain_row`` one cycle later, through a register, gave
+0.8930 (3,440 cycles), and advancing it when beat 1 enters its port entry gave 0.8917 (3,445
+cycles). So the figure moves by a few cycles either way with the cycle in which a row is released, and
+the design keeps the earliest safe release. The specification's target is 0.85.
+
+``top-route-19``
+----------------
+
+The top on 9de5ec2, with ``slice-route-19``. At global route, func setup at SS was -36.9 ps (TNS
+-2,315.5 ps), every one of the 30 worst endpoints a ``tile_data`` port:
+
+.. code-block:: text
+
+   -36.9     9      u_output_store.head_beat$_SDFF_PN0_/QN     tile_data[90]
+   -36.1     9      u_output_store.head_beat$_SDFF_PN0_/QN     tile_data[184]
+
+The head pointer's select net of 265 loads passed six buffers, about 300 ps from the register's
+output to the last mux, where ``top-route-18`` met the path by 5.6 ps. bc9e1ac selects each 32-bit group of ``tile_data`` by a
+copy of the head pointer of its own. Synthesis merges equal registers written in RTL (a test
+synthesis of the output store alone joined all eight copies into ``head_beat``), so each copy is a
+kit flop behind a wrapper. The run was stopped in its first ECO round.
+
+``slice-route-19`` and ``top-route-20``
+---------------------------------------
+
+The slice, from an empty build folder at 9de5ec2, repeated ``slice-route-18`` figure for figure in
+27 minutes from synthesis to views: setup +16.5 ps at SS, hold +5.9 ps at FF, 3,633.1 um2. Its
+sign-off (``--record``) gave SIGNOFF PASS, 28 checks.
+
+The top at bc9e1ac, on the slice's views. Its make was stopped by mistake during detailed routing.
+The router's session ran on to its end and wrote its database (0 violations), and the same make was
+started again, which found the stage up to date by content and went on.
+
+.. code-block:: text
+
+   stage                        func setup SS   func hold FF   test-mode hold FF
+   global route                      -2.4 ps         6.1 ps         -5.0 ps (capture)
+   ECO round 1 (before repair)      -19.2 ps        min -13.6 ps (the round's own report)
+   ECO round 2 (before repair)       -9.2 ps        min  -6.4 ps (the round's own report)
+   threshold-voltage trim       one round, 70 cells to SLVT
+   final (extracted)                 +3.1 ps         9.5 ps          5.1 ps (shift)
+
+No ``tile_data`` path was among the worst endpoints listed at global route. Final: 61,697 cells, 9,205.2 um2, hold buffers
+4.34% of cell area, SLVT 1.35% of cells.
+
+The sign-off (``signoff run signoff/register_store.toml -j 8 --record``) gave SIGNOFF OPEN, 28
+checks passed, with ``size`` open (46,493 cells against 24,000, ``signoff/pending``):
+
+.. code-block:: text
+
+   setup/func/SS          +3.3 ps  u_attribute_path.g_place[0].row[3] -> u_task_scheduler.wait_flight[1][47]
+   output_setup/func/SS   +4.2 ps  u_output_store.g_beat[1].data[129] -> tile_data[129]
+   hold, every mode, FF   +5.4 ps
+   IR at the workload     0.81% VDD, 0.66% VSS (339.8 mW)
+
+The nine own checks, each ``make check-NAME`` in the same build folder, passed: flat timing func
++3.3 ps at SS and +6.0 ps at FF, shift and capture hold +5.4 ps at FF, top into slices 0 to 3 with
+the groups apart +44.0, +33.5, +40.7 and +46.2 ps at FF; the shift simulation 25,870 flops in 16
+chains with 0 mismatches; peak IR of the top 1.05% on VDD in ``func``. The reports are in
+``runs/checks/``.
+
+Not run: one ``make signoff`` over both levels (its steps ran by hand, side by side), the release
+runs (``signoff run --release``), since the top's sign-off is open.
