@@ -8,10 +8,11 @@ The GPU places eight such clusters. The ports and registers are specified in the
 interface document, and the design, floorplan, clocks and budgets in the Register store
 specification.
 
-The figures below come from the hand-off of run ``top-route-18`` with the slice of run
-``slice-route-18``, written by the hand-off's make file from those runs' routed databases. The
-sign-off command gave SIGNOFF PASS on both runs (29 checks at the top, 28 at the slice), and the
-README gives the rest of their sign-off.
+The figures below come from the hand-off of run ``top-route-20`` with the slice of run
+``slice-route-19``, written by the hand-off's make file from those runs' routed databases. The
+sign-off command gave SIGNOFF PASS on ``slice-route-19`` (28 checks). On ``top-route-20`` it gave
+SIGNOFF OPEN, with 28 checks passed and the ``size`` check open, because the top's own logic has
+more cells than the specification allows. The README gives the rest of their sign-off.
 
 Views
 -----
@@ -88,17 +89,17 @@ Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` reads the delivered views as a chip's integration reads them and writes
-``build/handoff/check/handoff_check.rpt``. The hand-off of ``top-route-18`` with ``slice-route-18``
+``build/handoff/check/handoff_check.rpt``. The hand-off of ``top-route-20`` with ``slice-route-19``
 passed all 35 items:
 
 - OpenROAD links a wrapper netlist that instantiates ``register_store`` on the top's LEF and SS
   Liberty alone, with no warning. Every one of the 3,436 port bits finds its LEF pin.
 - OpenSTA links the wrapper on each Liberty view with no warning and times its data ports against
   ``clk`` at 938 ps, with a propagated clock and no outside delay. The clock-to-output is longest at
-  SS and shortest at FF. The worst output slack is -42.1 ps at SS (``tile_data[95]``), 208.0 ps at
-  TT (``tile_data[83]``) and 339.0 ps at FF (``tile_data[87]``), and the arc of ``tile_data[95]``
-  is 980.1, 730.2 and 587.2 ps. The arcs count from the ``clk`` pin and include the cluster's
-  insertion delay, which the chip's clock tree balances (see Clocks and port budgets).
+  SS and shortest at FF. The worst output slack is -29.1 ps at SS (``tile_data[129]``), 225.8 ps
+  at TT and 350.7 ps at FF (both ``tile_data[92]``), so the longest arc is 967.1, 712.2 and
+  587.3 ps. The arcs count from the ``clk`` pin and include the cluster's insertion delay, which
+  the chip's clock tree balances (see Clocks and port budgets).
 - Each level's SDC of every mode reads on the delivered netlist, its Liberty and SPEF in OpenSTA
   with no warning, gives the same commands when written again, and gives the worst setup and hold
   slack at SS of the hand-off's reports (within 0.5 ps, and equal to the printed 0.1 ps in every
@@ -107,20 +108,21 @@ passed all 35 items:
   four filled ``store_slice`` cells and four ``fakeram_256x128`` cells. The slice places eight
   ``fakeregfile_128x64`` cells and one ``fakeram_256x128`` cell.
 
-The check was seen to fail on a copy of the hand-off with one pin taken out of the LEF, the SS view
-copied as the FF view, a constraint on a port that does not exist, and the slices emptied in the
-GDS. With the clock propagated (below), the check was run again on a copy of the
-``top-route-18`` hand-off with the SS view copied as the FF view, and failed on that item alone
-(output slack SS -42.1, TT 208.0 and FF -42.1 ps).
+The check was seen to fail on copies of an earlier hand-off with one pin taken out of the LEF, the
+SS view copied as the FF view, a constraint on a port that does not exist, and the slices emptied
+in the GDS. With the clock propagated (below), a copy of the ``top-route-18`` hand-off with the SS
+view copied as the FF view failed on the corner order alone (output slack SS -42.1, TT 208.0 and
+FF -42.1 ps).
 
 The chip should time the cluster's Liberty views with a propagated clock. With an ideal clock
 OpenSTA takes the view's ``max_clock_tree_path`` of ``clk`` off every clock-to-output arrival, so
 the figures shift by that value. The views' ``min_clock_tree_path`` and ``max_clock_tree_path``
-values are as ``write_timing_model`` wrote them. At TT and FF the max value is below the min value
-(rising, 208.0 against 344.1 ps at TT and 172.2 against 279.6 ps at FF). At SS the rising max
-value is 564.8 ps against a min of 456.1 ps, and the falling max value of 300.6 ps is below its
-min of 483.6 ps. Timed with an ideal clock, the views of ``top-route-18`` gave an output slack of
-522.6 ps at SS, 416.0 ps at TT and 511.2 ps at FF, out of corner order.
+values are as ``write_timing_model`` wrote them. In the views of ``top-route-20`` the max value at
+TT and FF is below the min value (rising, 192.5 against 330.8 ps at TT and 159.4 against 264.3 ps
+at FF). At SS the rising max value is 557.8 ps against a min of 238.8 ps, and the falling max
+value of 275.4 ps is below its min of 473.0 ps. Timed with an ideal clock, the views of
+``top-route-18``, whose values had the same pattern, gave an output slack of 522.6 ps at SS,
+416.0 ps at TT and 511.2 ps at FF, out of corner order.
 
 Pin order
 ---------
@@ -129,7 +131,7 @@ The files ``handoff/register_store_pins.txt`` and ``handoff/store_slice_pins.txt
 signal pin with its direction, edge, layer, centre in um, bus and bit, edge by edge, south and
 north from west to east, east and west from south to north. ``flow/pin_order.tcl`` writes them
 from the routed database, and their first line names the run. The files in the repository come
-from ``top-route-18`` and ``slice-route-18``, and ``make handoff`` writes them again.
+from ``top-route-20`` and ``slice-route-19``, and ``make handoff`` writes them again.
 
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply. The middle band of the
 cluster, from y = 100.0 to 207.8 um, carries the pins of the west and east edges, so that no
@@ -179,7 +181,7 @@ signal has to cross a slice.
 
 Each slice's scan clock enters at the end of the band nearest the slice's clock mux, so that its
 trunk of clock buffers to the mux is 69 to 70 um long (``top-route-16``). In the pin-order files
-of ``top-route-18`` and ``slice-route-18`` the four slice scan clocks lie at the band ends, as in
+of ``top-route-20`` and ``slice-route-19`` the four slice scan clocks lie at the band ends, as in
 the table above.
 
 A slice's ALU pins follow its lanes. From west to east its span holds lane 0, lane 1, the narrow
@@ -209,18 +211,17 @@ ports to this figure.
      - insertion delay of ``clk``
      - slice's own, from its ``clk`` pin
    * - SS
-     - 511.6 ps
+     - 497.6 ps
      - 234.9 ps
    * - TT
-     - 382.8 ps
+     - 372.0 ps
      - 177.8 ps
    * - FF
-     - 309.7 ps
+     - 300.8 ps
      - 144.8 ps
 
-The figures are those of the hand-off's ``_clock.txt`` files (``top-route-18`` and
-``slice-route-18``). The published insertion delay of the cluster is that of ``top-route-18``,
-511.6 ps at SS, 382.8 ps at TT and 309.7 ps at FF.
+The figures are those of the hand-off's ``_clock.txt`` files of ``top-route-20`` and
+``slice-route-19``, and the middle column is the published insertion delay of the cluster.
 
 Every port budget counts from the insertion delay of its clock. In the delivered SDC it refers to
 the top register whose clock arrives nearest that mean at every corner. A clock that reaches none
@@ -267,11 +268,11 @@ clock's edge at the pin.
      - ``scan_clk``
 
 The minimum delay outside is 0 for every budget but ``scan_in`` in ``shift``. Every input is
-driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF. In the SDC files of ``top-route-18``
-the reference registers are ``u_task_scheduler.g_flight[34].fields[18]$_DFF_P_`` for ``clk``,
-``u_task_scheduler.g_flight[34].fields[29]$_DFF_P_`` for ``scan_clk``,
-``u_apb_regs.prdata[22]$_SDFF_PN0_`` for ``pclk`` and
-``u_task_scheduler.flight_written[32][1]$_SDFFCE_PN0P_`` for ``scan_clk_top``. ``rst_n`` and
+driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF. In the SDC files of ``top-route-20``
+the reference registers are ``u_output_store.g_beat[0].data[64]$_DFF_P_`` for ``clk``,
+``u_output_store.g_beat[0].data[188]$_DFF_P_`` for ``scan_clk``,
+``u_apb_regs.scratch[0]$_SDFFE_PN0P_`` for ``pclk`` and
+``u_task_scheduler.head_valid[1]$_SDFFE_PN0P_`` for ``scan_clk_top``. ``rst_n`` and
 ``presetn`` are asynchronous. They are given their clock at the pin, the path to the first
 synchronizer stage is bounded to 938 ps, and hold is not checked.
 
@@ -346,16 +347,16 @@ inverted output, so the data is inverted at some stages, which the test patterns
    * - top
      - ``scan_clk_top``
      - 0 ns
-     - 630 or 631
+     - 663 or 664
    * - whole chain
      -
      -
-     - 1,582 to 1,587
+     - 1,615 to 1,620
 
-The segment lengths are those of the chain lists of ``slice-route-18`` (3,813 flip-flops in each
-slice) and ``top-route-18`` (10,081 in the top). The scan-shift simulation of ``top-route-18``
-shifted all 25,333 flip-flops through the 16 chains with no mismatch. A load takes 1,587 shift
-cycles, or 15.9 us at 100 MHz.
+The segment lengths are those of the chain lists of ``slice-route-19`` (3,813 flip-flops in each
+slice) and ``top-route-20`` (10,618 in the top). The scan-shift simulation of ``top-route-20``
+shifted all 25,870 flip-flops through the 16 chains with no mismatch. A load takes 1,620 shift
+cycles, or 16.2 us at 100 MHz.
 
 The test controller of the chip keeps these levels:
 
@@ -470,7 +471,7 @@ limit that is the share divided by 1.25.
 
 In ``func`` every slice issues every cycle, every macro is at full access and the output store
 writes. In ``shift`` every flip-flop toggles at 100 MHz. The peak script of the hand-off
-(``peak_ir.rpt``, ``top-route-18`` with ``slice-route-18``) gives these figures. The top's peak
+(``peak_ir.rpt``, ``top-route-20`` with ``slice-route-19``) gives these figures. The top's peak
 includes its four slices.
 
 .. list-table::
@@ -493,16 +494,16 @@ includes its four slices.
      - 0.05%
    * - ``register_store``
      - ``func``
-     - 289.93 mW
-     - 0.95%
-     - 1.06%
+     - 292.80 mW
+     - 1.05%
+     - 1.02%
    * - ``register_store``
      - ``shift``
-     - 40.81 mW
-     - 0.14%
-     - 0.17%
+     - 41.17 mW
+     - 0.15%
+     - 0.15%
 
-At the workload the sign-off of ``top-route-18`` read 0.825% on ``VDD`` and 0.688% on ``VSS`` at
+At the workload the sign-off of ``top-route-20`` read 0.814% on ``VDD`` and 0.655% on ``VSS`` at
 the top.
 
 Timing of the hand-off
@@ -515,7 +516,7 @@ Timing of the hand-off
 ``func``, and at the top the chain crossings between shift groups (``shift_crossings.txt``). The
 session times the slices by their Liberty views, as the sign-off does, with the routed SPEF, 5% OCV
 and 10% on the SRAM macros. In ``shift`` it frees ``scan_en``, as the flow's reports do. The
-summaries of ``top-route-18`` and ``slice-route-18`` give these worst slacks.
+summaries of ``top-route-20`` and ``slice-route-19`` give these worst slacks.
 
 .. list-table::
    :header-rows: 1
@@ -528,22 +529,22 @@ summaries of ``top-route-18`` and ``slice-route-18`` give these worst slacks.
      - hold at FF
    * - ``register_store``
      - ``func``
-     - +4.4 ps
-     - +189.2 ps
-     - +21.0 ps
-     - +9.1 ps
+     - +3.1 ps
+     - +190.9 ps
+     - +20.7 ps
+     - +9.5 ps
    * - ``register_store``
      - ``shift``
-     - +627.1 ps
-     - +787.8 ps
-     - +21.0 ps
-     - +8.0 ps
+     - +605.0 ps
+     - +766.4 ps
+     - +20.7 ps
+     - +5.1 ps
    * - ``register_store``
      - ``capture``
-     - +880.2 ps
-     - +907.7 ps
-     - +21.0 ps
-     - +8.0 ps
+     - +865.7 ps
+     - +901.8 ps
+     - +20.7 ps
+     - +5.4 ps
    * - ``store_slice``
      - ``func``
      - +16.5 ps
@@ -563,13 +564,15 @@ summaries of ``top-route-18`` and ``slice-route-18`` give these worst slacks.
      - +18.7 ps
      - +5.9 ps
 
-The worst ``func`` setup path of the top at SS lies inside the task scheduler, from
-``written_valid[0]`` to ``eligible[5]`` (+4.4 ps, in the hand-off's session and in sign-off). The
-worst port path runs from the output store's head pointer to ``tile_data[95]`` (+5.6 ps), as the
-port-group reports show. The four chain crossings between shift groups hold by 1,556.6 ps or more
-at FF and 1,629.9 ps or more at SS, and leave at least 7,727.2 ps of setup. The flat
-timing of the cluster, with each slice's netlist and SPEF, is the project's own check
-``check-flat_timing`` and is not part of the hand-off.
+The worst ``func`` setup path of the top at SS in the hand-off's session is a port path, from
+``u_output_store.g_beat[1].data[129]`` to ``tile_data[129]`` (+3.1 ps). Sign-off counts that
+budget from another register near the mean (``u_attribute_path.g_place[0].data[92]``) and gives
+the path +4.2 ps. The worst path between registers runs from ``u_attribute_path.g_place[0].row[3]``
+to ``u_task_scheduler.wait_flight[1][47]`` (+3.3 ps, in the hand-off's session and in sign-off).
+The four chain crossings between shift groups hold by 1,549.1 ps or more at FF and 1,621.0 ps or
+more at SS, and leave at least 7,746.3 ps of setup. The flat timing of the cluster, with each
+slice's netlist and SPEF, is the project's own check ``check-flat_timing`` and is not part of the
+hand-off.
 
 What rests on estimates
 -----------------------
