@@ -101,8 +101,10 @@ miss, the scan wire hold path that the sign-off's `slack` check also found (`run
    `make check-NAME` for each of the nine own checks (all pass).
 
 So no single `make signoff` made these results. Since the top's `size` check is open, the design is
-not signed off. The hand-off views, the pin-order files and the figures of the integration notes
-(`doc/integration.rst`) come from the hand-off of the layout named there.
+not signed off. `make handoff HANDOFF_RUN=top-route-20 HANDOFF_SLICE_RUN=slice-route-19` in a fresh clone, from
+the build folder of these runs, wrote both levels' views, and `make handoff-check` read them back
+as an integrator: handoff_check PASS, 35 of 35 items. The pin-order files in `handoff/` and the
+figures of the integration notes (`doc/integration.rst`) come from that hand-off.
 
 Release 1.0 (commit 0bc3338, runs `slice-route-18` and `top-route-18`, `runs/release.rst`) was
 signed off by the sign-off command at both levels under the size limits of its time, but its output
