@@ -113,5 +113,8 @@ the groups apart +44.0, +33.5, +40.7 and +46.2 ps at FF; the shift simulation 25
 chains with 0 mismatches; peak IR of the top 1.05% on VDD in ``func``. The reports are in
 ``runs/checks/``.
 
-Not run: one ``make signoff`` over both levels (its steps ran by hand, side by side), the release
-runs (``signoff run --release``), since the top's sign-off is open.
+``make signoff`` at bc9e1ac in the same build folder then found every stage up to date and ran both
+sign-offs with ``--record`` and the nine own checks again, with the same results: slice SIGNOFF
+PASS (28), top SIGNOFF OPEN (28 passed, ``size`` open), every own check passing. The make reported
+no failed step, since the OPEN verdict does not fail it. Not run: the release runs (``signoff run --release``), since the top's
+sign-off is open.

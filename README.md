@@ -100,8 +100,13 @@ miss, the scan wire hold path that the sign-off's `slack` check also found (`run
    signoff/register_store.toml --record` (SIGNOFF OPEN, 28 checks passed, `size` open), and
    `make check-NAME` for each of the nine own checks (all pass).
 
-So no single `make signoff` made these results. Since the top's `size` check is open, the design is
-not signed off. `make handoff HANDOFF_RUN=top-route-20 HANDOFF_SLICE_RUN=slice-route-19` in a fresh clone, from
+4. `make signoff` at bc9e1ac in the same build folder, which found every stage of both levels up to
+   date and ran both sign-offs with `--record` and the nine own checks again: the slice SIGNOFF PASS
+   (28 checks), the top SIGNOFF OPEN (28 checks passed, `size` open) with the same figures, and
+   every own check passed. The make reported no failed step, since the sign-off command's OPEN
+   verdict does not fail it.
+
+Since the top's `size` check is open, the design is not signed off. `make handoff HANDOFF_RUN=top-route-20 HANDOFF_SLICE_RUN=slice-route-19` in a fresh clone, from
 the build folder of these runs, wrote both levels' views, and `make handoff-check` read them back
 as an integrator: handoff_check PASS, 35 of 35 items. The pin-order files in `handoff/` and the
 figures of the integration notes (`doc/integration.rst`) come from that hand-off.
@@ -141,7 +146,7 @@ rounds route only the nets they touched where those are at most a tenth of the r
 slice's round); at the top the router stopped on pin access with the other wires kept, so the top's
 rounds route every net.
 
-Open: the top's size, and a single `make signoff` run over both levels.
+Open: the top's size.
 
 ## Tools
 
