@@ -120,8 +120,8 @@ What is open:
 
 - The top's own logic is about three times the requirement's 16,000 cells, so sign-off's `size`
   check fails and the top is SIGNOFF OPEN (`signoff/pending`, specification section Sizes).
-- The throughput of the eight-task mix at 4 collector entries is 0.8922, where the RTL before the
-  drain's spare entries gave 0.8930 (`runs/output_store_drain.rst`). The specification's target is
+- The throughput of the eight-task mix at 4 collector entries is 0.8922 (`ipc-sweep-4`), where the
+  RTL before the drain's spare entries gave 0.8930 (`ipc-sweep-3`, `runs/output_store_drain.rst`). The specification's target is
   0.85.
 
 Thin items and their next steps:
