@@ -77,6 +77,9 @@ module output_store (
   // that cycle: each into its empty port entry, or else into the spare entry behind it. A row is read only
   // when both spare entries will be free in the next cycle, judged from registered state alone, so
   // tile_ready reaches no clock gate, no data register and no macro.
+  // drain_row counts the rows read. An output write of the next tile to a row is eligible from the cycle
+  // after the row's read, and it passes the pick, a slice and the ALU before it reaches the macro, so it
+  // is written after the row was taken.
   assign direct = {2{drain_read}} & ~beat_valid;
   assign spare_load = {2{drain_read}} & beat_valid;
   assign spare_move = spare_valid & ~beat_valid;
@@ -107,9 +110,7 @@ module output_store (
       else begin
         if (drain_go) begin
           read_row <= read_row + 9'd1;
-        end
-        if (drain_read) begin
-          drain_row <= {1'b0, drain_read_row} + 9'd1;
+          drain_row <= read_row + 9'd1;
         end
       end
       drain_read <= drain_go;
