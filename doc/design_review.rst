@@ -74,7 +74,7 @@ Review of the plan
        deadlocked. Without the hold, the row was overwritten before it was drained.
      - high
      - Tiles are counted in decoder order (now modulo 32, case S3 below). An output write waits
-       until every earlier tile's drain has taken its row into the beat buffer. A partial-mask write
+       until every earlier tile's drain has read its row. A partial-mask write
        reads its macro in any cycle without a drain read, also while the drain waits for
        ``tile_ready``, so ``ow_ready`` waits only for arbitration of the macro.
      - ``register_store_tb +test=tiles``: the order above, ``tile_ready`` low in mid-drain, and
@@ -224,7 +224,7 @@ Second review
        read was then eligible and overwrote it.
      - high
      - The top counts tiles modulo 32, and an output write waits until every earlier tile's drain
-       has taken its row into the beat buffer.
+       has read its row.
      - ``register_store_tb +test=tiles``: next-tile writes to rows not yet drained, and
        ``tile_ready`` low in mid-drain while they wait
    * - S4
@@ -351,11 +351,13 @@ outside the repository, and are not testbench runs.
      - high
      - Each beat of a row has a port entry and a spare entry behind it. A row is read only when both
        spare entries will be free in the next cycle, and both beats are taken in the cycle after
-       the read, so the drain uses read data only in that cycle (Register store specification,
-       section Function). The testbench's macro model gives the read data of the kit's model: the
+       the read, so the drain uses read data only in that cycle. ``drain_row`` counts the rows
+       read, so an output write of the next tile is eligible from the cycle after its row's read
+       (Register store specification, section Function). The testbench's macro model gives the read data of the kit's model: the
        old row on a write, and unknown after an edge with ``ce_in`` low.
      - The top testbench's drain runs, which fail on the drain as it stood with that macro model
-       and pass on the drain above.
+       and pass on the drain above. The release of ``drain_row`` at the read (593ce59) was run in
+       the top testbench's 16 runs only, not in the harness of this review.
    * - C2
      - Counting ``rd_`` and ``cmp_`` a cycle after arrival adds a cycle to every release of a hazard
        and to every retirement. A dependent chain in one task slows from 9.9 to 10.9 cycles an

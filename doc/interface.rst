@@ -345,12 +345,12 @@ waits until the write is written in all four slices.
 Tiles. Each tile marker closes a tile and ends it in acceptance order. An instruction belongs to the
 tile that is open when it is accepted. A marker is taken when it is its task's head and every output
 write accepted before it has been written. It then starts the drain of the output store, once the
-previous drain has ended. An output write waits until every earlier tile's drain has taken its row
-into the beat buffer. Output writes of different task slots to one lane of a row are not ordered,
-and the lane holds one of them. ``ow_ready`` waits only for arbitration of the output store's macros
-between the slice's writes and the drain, never for ``tile_ready``. The top counts tiles modulo 32.
-At most 15 drains can be taken and not yet ended, and a further marker waits as its task's head, so
-the count of open tiles less drained tiles never exceeds 31.
+previous drain has ended. An output write waits until every earlier tile's drain has read its row.
+Output writes of different task slots to one lane of a row are not ordered, and the lane holds one
+of them. ``ow_ready`` waits only for arbitration of the output store's macros between the slice's
+writes and the drain, never for ``tile_ready``. The top counts tiles modulo 32. At most 15 drains
+can be taken and not yet ended, and a further marker waits as its task's head, so the count of open
+tiles less drained tiles never exceeds 31.
 
 Register reuse across task slots. ``dec_task_idle[s]`` is low from the cycle after an instruction
 of slot s is accepted until slot s has nothing in the pool and nothing in flight. The decoder may

@@ -68,14 +68,14 @@ The drain's beat buffer holds each beat of a row in a port entry, with a spare e
 row is read only when both spare entries will be free in the next cycle. This is judged from
 registered state alone, and holds for a beat when its port entry is empty, or when its spare entry
 is empty and no row read is pending. In the cycle after the read both beats of the row are taken,
-each into its port entry if that is empty and otherwise into its spare entry, and ``drain_row``
-advances in that cycle. A spare entry moves into its port entry as soon as the port entry is empty.
-A registered head pointer selects the port entry on the port. Each 32-bit group of ``tile_data``
-takes that select from a copy of the head pointer of its own, so that no select tree of 256 loads
-lies on the port's path. Every entry is loaded, and its clock gate opened, on registered state
-alone, so ``tile_ready`` loads only 13 registers: the valid bits of the two port entries, the head
-pointer and its eight copies, ``tile_valid`` and the end of the drain, which is registered and comes
-one cycle after the last beat.
+each into its port entry if that is empty and otherwise into its spare entry. ``drain_row`` counts
+the rows read and advances with each read. A spare entry moves into its port entry as soon as the
+port entry is empty. A registered head pointer selects the port entry on the port. Each 32-bit group
+of ``tile_data`` takes that select from a copy of the head pointer of its own, so that no select
+tree of 256 loads lies on the port's path. Every entry is loaded, and its clock gate opened, on
+registered state alone, so ``tile_ready`` loads only 13 registers: the valid bits of the two port
+entries, the head pointer and its eight copies, ``tile_valid`` and the end of the drain, which is
+registered and comes one cycle after the last beat.
 
 The drain shares each macro with the output writes of its slice. A full-mask write is written in a
 cycle without a drain read. A partial-mask write reads its macro in a cycle without a drain read,
@@ -85,7 +85,8 @@ in progress, a row is read every second cycle and the port carries one beat a cy
 partial-mask write can delay a row read by one cycle, and refilled spare entries absorb one such
 delay, so with one partial-mask write of the next tile every 8 or every 4 cycles the drain carries
 0.875 beats a cycle. Full-mask writes cost it nothing (testbench run ``drain``). An output write
-waits until every earlier tile's drain has taken its row into the beat buffer.
+waits until every earlier tile's drain has read its row. Such a write passes the pick, a slice and
+the ALU before it reaches its macro, so it is written after the drain has taken the row.
 
 The APB3 completer runs on ``pclk`` and holds identification, status, BIST control and results, and
 four event counters. Values cross between ``pclk`` and ``clk`` by two-stage synchronizers and

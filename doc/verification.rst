@@ -142,18 +142,18 @@ no instruction reads a register that another writes.
    * - eight-task mix
      - 6
      - at least 0.85
-     - 0.8985
+     - 0.8941
    * - eight-task mix
      - 4
      - about 0.75
-     - 0.8922
+     - 0.8938
    * - conflict-free stream
      - 6
      - at least 0.95
      - 0.996
 
-The measured figures are those of run ``ipc-sweep-4`` in the run table (``runs/ipc_sweep.rst``),
-with the RTL's ``COLLECTOR_ENTRIES`` set to each count in a copy. At 8 entries the mix reads 0.8990,
+The measured figures are those of run ``ipc-sweep-5`` in the run table (``runs/ipc_sweep.rst``),
+with the RTL's ``COLLECTOR_ENTRIES`` set to each count in a copy. At 8 entries the mix reads 0.8946,
 so the collectors do not limit the mix.
 
 The workload run also prints the checksum of each tile of the mix, the 32-bit sum of the eight
@@ -224,7 +224,7 @@ specification.
        ``tile_ready``.
    * - ``drain``
      - The drain of a tile against output writes of the next tile, with ``tile_ready`` high.
-       Full-mask writes to rows 0 to 63, each eligible once the drain has taken its row, are
+       Full-mask writes to rows 0 to 63, each eligible once the drain has read its row, are
        written while later rows are drained, and at least 32 of them must return while the drain
        is on a later row. The same writes then meet rows that wait in the beat buffer while
        ``tile_ready`` is held low. Four drains then give the drain rate (see Drain rate).

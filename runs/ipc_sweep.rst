@@ -1,7 +1,7 @@
 Throughput sweep of the collector entries
 =========================================
 
-Written by tests/ipc_sweep.py on 2026-12-24 02:43 UTC, commit 7d93e98, sources e0011e88852f.
+Written by tests/ipc_sweep.py on 2026-12-24 07:31 UTC, commit 593ce59, with uncommitted changes, sources 15df0427a28f.
 
 The top testbench was built with Verilator for each collector count, with the default of
 ``COLLECTOR_ENTRIES`` set in a copy of the RTL. The workload run measures the eight-task mix, and
@@ -20,7 +20,7 @@ cycle model (``python3 -m model``).
    * - 4
      - eight-task mix
      - ``+test=workload``
-     - 0.8922
+     - 0.8938
      - 0.899
      - BENCH PASS
    * - 4
@@ -32,7 +32,7 @@ cycle model (``python3 -m model``).
    * - 6
      - eight-task mix
      - ``+test=workload``
-     - 0.8985
+     - 0.8941
      - 0.901
      - BENCH PASS
    * - 6
@@ -44,7 +44,7 @@ cycle model (``python3 -m model``).
    * - 8
      - eight-task mix
      - ``+test=workload``
-     - 0.8990
+     - 0.8946
      - 0.906
      - BENCH PASS
    * - 8

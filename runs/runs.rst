@@ -668,3 +668,14 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - n/a
      - see ``ipc_sweep.rst``
      - output_store_drain
+   * - ``ipc-sweep-5``
+     - 593ce59 (document changes uncommitted)
+     - both, top testbench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see ``ipc_sweep.rst``
+     - output_store_drain

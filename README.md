@@ -31,7 +31,9 @@ and `doc/store_slice_placed.png`.*
 
 Every figure names the run that produced it; `runs/runs.rst` lists the runs with their commits.
 The figures of this table come from `slice-route-19` and `top-route-20` at commit bc9e1ac, built from
-an empty build folder (`runs/output_store_drain.rst`). The RTL was frozen at commit 9007eaa (see the
+an empty build folder (`runs/output_store_drain.rst`), except the throughput rows, which are of
+593ce59. 593ce59 changes the top's RTL after these layouts (`drain_row` counts the rows read), so
+the layout and sign-off figures here are not yet of the RTL as it stands; its layout is the next run. The RTL was frozen at commit 9007eaa (see the
 specification, RTL freeze). Seven changes after freeze give their reasons in their commits: b4f516f
 takes the attribute and tile ports off the clock gates' enables (`top-cts-2`); 4af2bcb gives the
 tile port a beat buffer loaded from registered state and the slices' attribute buses send registers
@@ -45,8 +47,8 @@ C1); bc9e1ac selects each 32-bit group of `tile_data` by a copy of the head poin
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| throughput, eight-task mix | at least 0.85 IPC | 0.8922 at 4 collector entries (0.8985 at 6, 0.8990 at 8) | `ipc-sweep-4`; sign-off `bench` of `top-route-20` 0.8922 | met in RTL simulation |
-| conflict-free stream | at least 0.95 IPC (design review) | 0.996 | `ipc-sweep-4`; sign-off `bench` of `top-route-20` | met in RTL simulation |
+| throughput, eight-task mix | at least 0.85 IPC | 0.8938 at 4 collector entries (0.8941 at 6, 0.8946 at 8) | `ipc-sweep-5` | met in RTL simulation |
+| conflict-free stream | at least 0.95 IPC (design review) | 0.996 | `ipc-sweep-5` | met in RTL simulation |
 | drain rate, `tile_ready` high | one beat a cycle while no partial-mask output write is in progress | 1.000; 0.875 with a partial-mask write of the next tile every 8 or 4 cycles; 1.000 with full-mask writes every 4 cycles | top testbench `+test=drain`; sign-off `bench` of `top-route-20` | met in RTL simulation |
 | latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice testbench `+test=latency`; sign-off `bench` of `slice-route-19` | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, no exclusion | sign-off `coverage` in `slice-route-19` and `top-route-20` | met |
@@ -120,9 +122,6 @@ What is open:
 
 - The top's own logic is about three times the requirement's 16,000 cells, so sign-off's `size`
   check fails and the top is SIGNOFF OPEN (`signoff/pending`, specification section Sizes).
-- The throughput of the eight-task mix at 4 collector entries is 0.8922 (`ipc-sweep-4`), where the
-  RTL before the drain's spare entries gave 0.8930 (`ipc-sweep-3`, `runs/output_store_drain.rst`). The specification's target is
-  0.85.
 
 Thin items and their next steps:
 
