@@ -153,7 +153,7 @@ Review of the plan
      - The first synthesis and placement give the figure, which the specification states beside
        the requirement's. The shared pool (finding 3) saves about 1,500 flip-flops.
      - ``top-synth-1`` gave 44,151 cells and ``top-synth-2`` 46,421 (9,465 flip-flops).
-       ``top-route-20`` has 49,326 at synthesis and 53,980 placed, against the
+       ``top-route-21`` has 49,196 at synthesis and 53,836 placed, against the
        requirement's 16,000 (Register store specification, section Sizes). Open: the sign-off's
        ``size`` check fails, and the miss stands in the pending list.
    * - 13

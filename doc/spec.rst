@@ -433,14 +433,14 @@ Sizes
      - macro area
    * - ``store_slice``, 4 collector entries
      - about 23,000
-     - 24,488 at synthesis, 25,319 placed and 27,868 routed (run ``slice-route-19``)
+     - 24,488 at synthesis, 25,319 placed and 27,868 routed (run ``slice-route-20``)
      - 3,813
      - 8 fakeregfile_128x64 (8.36 x 33.6 um), 1 fakeram_256x128 (16.72 x 84.0 um)
      - 3,652 um\ :sup:`2`
    * - ``register_store``, own
      - about 16,000
-     - 49,326 at synthesis, 53,980 placed and 61,697 routed (run ``top-route-20``)
-     - 10,618
+     - 49,196 at synthesis, 53,836 placed and 60,676 routed (run ``top-route-21``)
+     - 10,609
      - 4 fakeram_256x128
      - 5,618 um\ :sup:`2`
    * - cluster as placed
@@ -493,7 +493,7 @@ compares of the 16 task heads against their four in-flight places (about 8,800 c
 in run ``top-synth-1``, the 544 attribute send registers and the drain's 528 flip-flops of spare
 entries. The band of 29,504 um\ :sup:`2` (273.19 x 108 um) holds the 5,618 um\ :sup:`2` of macros and
 the 6,386 um\ :sup:`2` of synthesized logic in 40.7% of its area before scan, repair and the tree.
-Placed with scan and repair (run ``top-route-20``), its cells take 8,196 um\ :sup:`2`.
+Placed with scan and repair (run ``top-route-21``), its cells take 8,187 um\ :sup:`2`.
 
 Timing budgets
 --------------

@@ -536,9 +536,12 @@ release 1.0, it failed on one scan wire's hold, -2.6 ps at FF in shift and captu
 also failed; in ``top-route-18``, which the trim's fix made from ``top-route-17``'s stages, it
 passes: func setup +4.4 ps at SS and hold +6.0 ps at FF, shift and capture hold +6.0 ps at FF, the
 top into slices 0 to 3 with the groups apart +20.4, +13.3, +20.6 and +25.2 ps at FF
-(``runs/release.rst``). On ``top-route-20`` with ``slice-route-19`` it passes: func setup +3.3 ps at
-SS and hold +6.0 ps at FF, shift and capture hold +5.4 ps at FF, the top into slices 0 to 3 with the
-groups apart +44.0, +33.5, +40.7 and +46.2 ps at FF (``runs/output_store_drain.rst``). Its bad input is a copy of ``slice-route-16``'s netlist, as ``top-route-14``
+(``runs/release.rst``). On ``top-route-20`` with ``slice-route-19`` it passed: the top into slices 0 to 3 with the
+groups apart +44.0, +33.5, +40.7 and +46.2 ps at FF. On ``top-route-21`` with ``slice-route-20`` it
+fails on capture hold at FF, -0.7 ps from the port ``alu_ready[3]`` into slice 3's
+``u_dispatch.alu_valid``, and the top into slices 0 to 3 with the groups apart gives +1.1, +3.8,
++9.7 and -0.7 ps at FF. Func setup is +3.8 ps at SS and hold +0.4 ps at FF, shift hold +6.0 ps at
+FF (``runs/output_store_drain.rst``). Its bad input is a copy of ``slice-route-16``'s netlist, as ``top-route-14``
 used it, in which the hold buffer on ``alu_ready`` (``hold6111``, 43.5 ps) is removed and its two loads are joined to its input net,
 with the other inputs of that run. The check was run on it from a folder of its own with the make
 fragment's input variables and two threads for each of the two corners. The slice's SPEF still

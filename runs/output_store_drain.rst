@@ -1,8 +1,8 @@
 Output-store drain with the kit's read data
 ===========================================
 
-Runs ``slice-route-19``, ``top-route-19`` and ``top-route-20``, from an empty build folder on a
-fresh machine. They follow release 1.0 (``runs/release.rst``).
+Runs ``slice-route-19``, ``top-route-19``, ``top-route-20``, ``slice-route-20`` and ``top-route-21``, each
+pair from an empty build folder on a fresh machine. They follow release 1.0 (``runs/release.rst``).
 
 Cause
 -----
@@ -118,3 +118,95 @@ sign-offs with ``--record`` and the nine own checks again, with the same results
 PASS (28), top SIGNOFF OPEN (28 passed, ``size`` open), every own check passing. The make reported
 no failed step, since the OPEN verdict does not fail it. Not run: the release runs (``signoff run --release``), since the top's
 sign-off is open.
+
+Release at the read (593ce59)
+-----------------------------
+
+``drain_row`` now counts the rows read, so an output write of the next tile to a row is eligible
+from the cycle after the row's read, one cycle earlier than in 9de5ec2. The write still passes the
+pick, a slice and the ALU before it reaches the macro, so it is written after both beats were
+taken. The top bench on 593ce59 (``signoff run --only bench``) passed its 16 runs, and the
+``drain`` run's rates did not change. ``ipc-sweep-5`` (``runs/ipc_sweep.rst``):
+
+.. code-block:: text
+
+   collector entries          4        6        8
+   ipc-sweep-4 (bc9e1ac)   0.8922   0.8985   0.8990
+   ipc-sweep-5 (593ce59)   0.8938   0.8941   0.8946
+
+At 4 entries the mix takes 3,437 cycles. At 6 and 8 entries the mix fell by about 0.0045, which was
+not looked into, since the design is built with 4.
+
+``slice-route-20`` and ``top-route-21``
+---------------------------------------
+
+Both levels at 593ce59, from an empty build folder on a fresh machine. The slice repeated
+``slice-route-19`` figure for figure in 45 minutes from synthesis to views, beside a CI run on the
+same machine, and its sign-off
+(``--record``) gave SIGNOFF PASS, 28 checks, setup +16.5 ps at SS and hold +5.9 ps at FF.
+
+.. code-block:: text
+
+   stage                        func setup SS   hold
+   synthesis                        +150.6 ps
+   placement                          +3.6 ps   53,836 cells, 77.3%
+   clock tree                         +0.9 ps   +0.5 ps (func SS)
+   global route                       +0.1 ps   +2.3 ps (shift FF), 0 overflow
+   detailed route                               0 violations
+   ECO round 1 (before repair)       -43.0 ps   -21.9 ps; 466 hold buffers, 804 repeaters, every net routed again, 0 markers
+   ECO round 2 (before repair)        -6.5 ps   -9.1 ps; 48 hold buffers, 3,398 touched nets routed again, 0 markers
+   threshold-voltage trim       one round, 74 cells to SLVT
+   final (extracted)                  +3.8 ps   +9.3 ps (shift FF)
+
+The top took 2 h 15 min from synthesis to GDS. Final: 60,676 cells, 9,115.6 um2, hold buffers 3.52% of cell area, SLVT 1.50% of cells. In round 2
+the touched nets were rerouted with the other wires kept, and the router finished with no marker.
+
+The first sign-off (``signoff run signoff/register_store.toml -j 8 --record``) gave SIGNOFF FAIL,
+27 checks passed, ``size`` open and ``crossings`` failed:
+
+.. code-block:: text
+
+   fail other/u_apb_regs.prdata: u_apb_regs.scratch: matches no crossing that an earlier entry has not taken
+
+In this layout the scan stitch left no ``scratch`` register at a chain end, so the entry for the
+``pclk`` registers that reach ``scan_out`` in func names ``prdata`` alone now. ``--only crossings``
+then passed, 11 of 11 items.
+
+The second sign-off gave SIGNOFF OPEN, 28 checks passed, ``size`` open:
+
+.. code-block:: text
+
+   setup, every mode, SS   +3.8 ps  (setup_slack_ns 0.003757)
+   hold, every mode, FF    +9.1 ps  (hold_slack_ns 0.009054)
+   size                    46,401 cells against 24,000
+   IR at the workload      0.85% VDD, 0.69% VSS (339.7 mW)
+   bench                   16 of 16, eight-task mix 0.8938 IPC in 3,437 cycles
+
+The nine own checks, each ``make check-NAME`` in the same build folder: eight pass, and
+``flat_timing`` fails on capture hold at FF, flat:
+
+.. code-block:: text
+
+   capture  ff  setup_wns_ps 906.6 hold_wns_ps -0.7
+   capture_groups ff  crossing scan_clk_top -> scan_clk_s3  setup_wns_ps 5769.5 hold_wns_ps -0.7
+
+   Startpoint: alu_ready[3] (input port clocked by scan_clk)
+   Endpoint: u_slice3/u_dispatch.alu_valid$_SDFF_PN0_
+    275.8  275.8   clock network delay (propagated)
+     43.6  360.2 v u_slice3/hold6111/Y (HB4xp67_ASAP7_75t_L)
+    376.6          data arrival time
+    360.3  360.3   clock network delay (propagated)
+    377.3          data required time
+     -0.7   slack (VIOLATED)
+
+The port's input delay counts from the mean arrival at the top's flip-flops (275.8 ps at FF), and
+slice 3's flip-flops are clocked 84.5 ps later. The sign-off's ``slack`` check times the slice by its
+Liberty view and passes. ``top-route-20`` met it, and the same
+path into slice 0 missed by 9.5 ps in ``top-route-14``. It is listed in ``signoff/pending``. Its fix,
+a hold buffer on the top's ``alu_ready[3]`` net by ECO on the routed database, was not run.
+The other figures: func setup +3.8 ps at SS and hold +0.4 ps at FF, shift hold +6.0 ps at FF, the
+shift scan simulation 25,861 flip-flops through 16 chains with no mismatch, peak IR of the top
+1.00% on VDD and 1.03% on VSS in ``func``. The reports are in ``runs/checks/``.
+
+Not run on these layouts: ``make signoff`` as one make, the hand-off and ``make handoff-check``, and
+the release runs (``signoff run --release``), since the top's sign-off is open.

@@ -679,3 +679,25 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - n/a
      - see ``ipc_sweep.rst``
      - output_store_drain
+   * - ``slice-route-20``
+     - 593ce59 (the slice's inputs are those of ``slice-route-19``)
+     - ``store_slice``, 4 entries
+     - GDS, views and sign-off
+     - +16.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - output_store_drain
+   * - ``top-route-21``
+     - 593ce59
+     - ``register_store``
+     - GDS, sign-off and the own checks
+     - +3.8
+     - 0
+     - +9.3 (shift, FF)
+     - 0
+     - 0 router markers
+     - 9,115.6
+     - output_store_drain

@@ -128,7 +128,7 @@ reason = "the response is held stable until the request falls, and prdata takes 
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.prdata", "u_apb_regs.scratch"]
+from = ["u_apb_regs.prdata"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "in func, scan_out carries the ends of the chains, which have no function there, and the path from these pclk registers is bounded by the maximum delay from pclk to clk"

@@ -10,7 +10,7 @@ driven by make.
 
 ![register_store routed](doc/register_store_routed.png)
 
-*`register_store` as routed in run `top-route-20` (`make LEVEL=register_store picture-final`): the four
+*`register_store` as routed in run `top-route-21` (`make LEVEL=register_store picture-final`): the four
 slices as their abstracts in grey, slices 2 and 3 mirrored above the band, the output-store macros as
 pairs near the band's west and east edges, and the top's own cells between them (orange flip-flops,
 blue logic, green buffers, red clock gates). The placed top and slice are in `doc/register_store_placed.png`
@@ -30,10 +30,8 @@ and `doc/store_slice_placed.png`.*
 ## Targets and results
 
 Every figure names the run that produced it; `runs/runs.rst` lists the runs with their commits.
-The figures of this table come from `slice-route-19` and `top-route-20` at commit bc9e1ac, built from
-an empty build folder (`runs/output_store_drain.rst`), except the throughput rows, which are of
-593ce59. 593ce59 changes the top's RTL after these layouts (`drain_row` counts the rows read), so
-the layout and sign-off figures here are not yet of the RTL as it stands; its layout is the next run. The RTL was frozen at commit 9007eaa (see the
+The figures of this table come from `slice-route-20` and `top-route-21` at commit 593ce59, built from
+an empty build folder (`runs/output_store_drain.rst`). The RTL was frozen at commit 9007eaa (see the
 specification, RTL freeze). Seven changes after freeze give their reasons in their commits: b4f516f
 takes the attribute and tile ports off the clock gates' enables (`top-cts-2`); 4af2bcb gives the
 tile port a beat buffer loaded from registered state and the slices' attribute buses send registers
@@ -42,43 +40,44 @@ arrival at the top, so the slices are clocked at the top's mean; 8dea54f gives t
 data enable in place of a clock gate (`top-route-8`); 9de5ec2 gives the drain a spare entry behind
 each port entry, so that it uses the macros' read data only in the cycle after a read (design review
 C1); bc9e1ac selects each 32-bit group of `tile_data` by a copy of the head pointer of its own
-(`top-route-19`). `runs/top_closure.rst` records the rebuild on the earlier ones, and
-`runs/output_store_drain.rst` on the last two.
+(`top-route-19`); 593ce59 lets `drain_row` count the rows read, so an output write of the next tile
+is eligible from the cycle after its row's read (`ipc-sweep-5`). `runs/top_closure.rst` records the rebuild on the earlier ones, and
+`runs/output_store_drain.rst` on the last three.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
 | throughput, eight-task mix | at least 0.85 IPC | 0.8938 at 4 collector entries (0.8941 at 6, 0.8946 at 8) | `ipc-sweep-5` | met in RTL simulation |
 | conflict-free stream | at least 0.95 IPC (design review) | 0.996 | `ipc-sweep-5` | met in RTL simulation |
-| drain rate, `tile_ready` high | one beat a cycle while no partial-mask output write is in progress | 1.000; 0.875 with a partial-mask write of the next tile every 8 or 4 cycles; 1.000 with full-mask writes every 4 cycles | top testbench `+test=drain`; sign-off `bench` of `top-route-20` | met in RTL simulation |
-| latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice testbench `+test=latency`; sign-off `bench` of `slice-route-19` | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels, no exclusion | sign-off `coverage` in `slice-route-19` and `top-route-20` | met |
-| slice cells | about 23,000 | 24,488 at synthesis, 25,319 placed, 27,868 routed | `slice-route-19` | met at synthesis within sign-off's 1.5 times (4 collector entries, the nearest count in the 4 to 8 range) |
-| top's own cells | about 16,000 | 49,326 at synthesis (46,493 as sign-off's `size` counts them, against 24,000), 53,980 placed, 61,697 routed | `top-route-20` | missed (`signoff/pending`) |
-| cluster as placed | about 108,000 cells and 40 SRAM macros | about 155,300 cells (four slices of 25,319 and the top's 53,980) and 40 macros | `slice-route-19`, `top-route-20` | missed |
-| slice utilization | 56%, fixed at RTL freeze | 56.40% placed, 59.0% routed; die 12,707 um2 (at most 12,708) | `slice-route-19` | met |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +16.5 ps at SS, hold +5.9 ps at FF | `slice-route-19` | met |
-| top setup and hold, every mode | no violation at SS and FF | setup +3.3 ps at SS in func, hold +5.4 ps at FF; met in every mode and corner (sign-off) | `top-route-20` | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, `size` open (the top's own cells above) | `top-route-20` | missed on size |
-| SLVT share | at most 32% of cells | 0.71% (slice), 1.35% (top) | `slice-route-19`, `top-route-20` | met |
-| hold buffers | under 8% of cell area | 4.84% (slice), 4.34% (top) | `slice-route-19`, `top-route-20` | met |
-| channels between slices | at most 10 um | 6.21 um | `top-route-20` | met |
-| static IR drop, slice | 0.4% at the workload (sign-off) | 0.31% on VDD | `slice-route-19` | met |
-| static IR drop, top | 2.0% at the workload (sign-off) | 0.81% on VDD, 0.66% on VSS, 6 x 6 bumps | `top-route-20` | met |
+| drain rate, `tile_ready` high | one beat a cycle while no partial-mask output write is in progress | 1.000; 0.875 with a partial-mask write of the next tile every 8 or 4 cycles; 1.000 with full-mask writes every 4 cycles | top testbench `+test=drain`; sign-off `bench` of `top-route-21` | met in RTL simulation |
+| latency, slice port to ALU port | at most 5 cycles | 4 cycles | slice testbench `+test=latency`; sign-off `bench` of `slice-route-20` | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels, no exclusion | sign-off `coverage` in `slice-route-20` and `top-route-21` | met |
+| slice cells | about 23,000 | 24,488 at synthesis, 25,319 placed, 27,868 routed | `slice-route-20` | met at synthesis within sign-off's 1.5 times (4 collector entries, the nearest count in the 4 to 8 range) |
+| top's own cells | about 16,000 | 49,196 at synthesis (46,401 as sign-off's `size` counts them, against 24,000), 53,836 placed, 60,676 routed | `top-route-21` | missed (`signoff/pending`) |
+| cluster as placed | about 108,000 cells and 40 SRAM macros | about 155,100 cells (four slices of 25,319 and the top's 53,836) and 40 macros | `slice-route-20`, `top-route-21` | missed |
+| slice utilization | 56%, fixed at RTL freeze | 56.40% placed, 59.0% routed; die 12,707 um2 (at most 12,708) | `slice-route-20` | met |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +16.5 ps at SS, hold +5.9 ps at FF | `slice-route-20` | met |
+| top setup and hold, every mode | no violation at SS and FF | setup +3.8 ps at SS in func, hold +9.1 ps at FF; met in every mode and corner (sign-off, timing the slices by their Liberty views). Flat, capture hold at FF is -0.7 ps (`flat_timing` below) | `top-route-21` | met in sign-off, missed flat |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, `size` open (the top's own cells above) | `top-route-21` | missed on size |
+| SLVT share | at most 32% of cells | 0.71% (slice), 1.50% (top) | `slice-route-20`, `top-route-21` | met |
+| hold buffers | under 8% of cell area | 4.84% (slice), 3.52% (top) | `slice-route-20`, `top-route-21` | met |
+| channels between slices | at most 10 um | 6.21 um | `top-route-21` | met |
+| static IR drop, slice | 0.4% at the workload (sign-off) | 0.31% on VDD | `slice-route-20` | met |
+| static IR drop, top | 2.0% at the workload (sign-off) | 0.85% on VDD, 0.69% on VSS, 6 x 6 bumps | `top-route-21` | met |
 
 The project's own checks (`make check-NAME`, each writing `build/checks/NAME.rpt`; the reports on
-`slice-route-19` and `top-route-20` are copied to `runs/checks/`):
+`slice-route-20` and `top-route-21` are copied to `runs/checks/`):
 
 | check | target | result | state |
 | --- | --- | --- | --- |
-| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups, capture with the five scan groups clocked apart | `top-route-20`: func setup +3.3 ps at SS and hold +6.0 ps at FF; shift and capture hold +5.4 ps at FF; the four crossings between shift groups hold by 1,525.3 ps or more at FF; with the groups clocked apart, top into slices 0 to 3 +44.0, +33.5, +40.7, +46.2 ps and slices into the top +22.9 ps or more at FF. Earlier: `top-route-17` -2.6 ps at FF in shift and capture on one scan wire, `top-route-14` capture -9.5 ps at FF | met |
-| `shift_simulation` | every chain, staggered edges, final netlist | 25,870 flops in 16 chains of 1,615 to 1,620, 0 mismatches | met |
+| `flat_timing` | every mode at SS and FF, both levels flat, chain crossings between shift groups, capture with the five scan groups clocked apart | `top-route-21`: capture hold -0.7 ps at FF, from the port `alu_ready[3]` into slice 3's `u_dispatch.alu_valid`, also with the groups clocked apart (top into slices 0 to 3 +1.1, +3.8, +9.7, -0.7 ps, slices into the top +52.4 ps or more at FF); func setup +3.8 ps at SS and hold +0.4 ps at FF; shift hold +6.0 ps at FF; the four crossings between shift groups hold by 1,531.5 ps or more at FF. Earlier: `top-route-20` met with +5.4 ps, `top-route-17` -2.6 ps at FF in shift and capture on one scan wire, `top-route-14` capture -9.5 ps at FF on `alu_ready[0]` | missed (`signoff/pending`) |
+| `shift_simulation` | every chain, staggered edges, final netlist | 25,861 flops in 16 chains of 1,615 to 1,620, 0 mismatches | met |
 | `reset_simulation` | no control output unknown after reset, Icarus | 0 unknown at both levels | met |
 | `netlist_bist` | BIST passes on the final netlist and reports injected faults | clean run and two faults at both levels | met |
-| `peak_ir` | 3% at 1.25 times the `func` and `shift` peaks, shared 0.5% slice and 2.5% top | slice 0.31% `func`, 0.05% `shift`; top 1.05% on VDD and 1.02% on VSS in `func`, 0.15% in `shift` | met |
+| `peak_ir` | 3% at 1.25 times the `func` and `shift` peaks, shared 0.5% slice and 2.5% top | slice 0.31% `func`, 0.05% `shift`; top 1.00% on VDD and 1.03% on VSS in `func`, 0.15% in `shift` | met |
 | `slice_utilization` | 56% of the placed scan netlist | 56.40% | met |
 | `channel_width` | at most 10 um | 6.21 um | met |
-| `slvt_share` | at most 32% | slice 0.71%, top 1.35% | met |
-| `hold_buffer_share` | under 8% | slice 4.84%, top 4.34% | met |
+| `slvt_share` | at most 32% | slice 0.71%, top 1.50% | met |
+| `hold_buffer_share` | under 8% | slice 4.84%, top 3.52% | met |
 
 Each check was seen to fail on a bad input, made as its `checks/NAME.mk` describes; `flat_timing`'s
 capture analysis with the groups clocked apart failed on a SPEF with one clock leaf's capacitance
@@ -89,29 +88,23 @@ miss, the scan wire hold path that the sign-off's `slack` check also found (`run
 
 ## Layout of the mended drain
 
-`slice-route-19` and `top-route-20` were built on this machine from an empty build folder, at
-9de5ec2 for the slice and bc9e1ac for the top (the slice's inputs are the same at both):
+`slice-route-20` and `top-route-21` were built at 593ce59 on this machine from an empty build
+folder:
 
-1. `make LEVEL=store_slice gds views`: the slice repeated `slice-route-18` figure for figure.
-2. `make LEVEL=register_store gds`. The make was stopped by mistake during detailed routing. Its
-   router session ran on to its end and wrote the routed database, and the same command was then
-   started again, which found that stage up to date by content and ran the ECO rounds, the trim, the
-   finish and the GDS.
+1. `make LEVEL=store_slice gds views`: the slice repeated `slice-route-19` figure for figure.
+2. `make LEVEL=register_store gds`, in 2 h 15 min from synthesis to GDS.
 3. The steps that `make signoff` runs after the GDS, by hand and side by side instead of in one make:
    `signoff run signoff/store_slice.toml --record` (SIGNOFF PASS, 28 checks), `signoff run
-   signoff/register_store.toml --record` (SIGNOFF OPEN, 28 checks passed, `size` open), and
-   `make check-NAME` for each of the nine own checks (all pass).
+   signoff/register_store.toml --record`, and `make check-NAME` for each of the nine own checks.
+   The top's first sign-off failed `crossings` on a `[[crossing]]` entry that named `scratch`,
+   which no longer ends a scan chain in this layout. With the entry naming `prdata` alone, the
+   second gave SIGNOFF OPEN, 28 checks passed, `size` open. Eight own checks pass and `flat_timing` fails (below).
 
-4. `make signoff` at bc9e1ac in the same build folder, which found every stage of both levels up to
-   date and ran both sign-offs with `--record` and the nine own checks again: the slice SIGNOFF PASS
-   (28 checks), the top SIGNOFF OPEN (28 checks passed, `size` open) with the same figures, and
-   every own check passed. The make reported no failed step, since the sign-off command's OPEN
-   verdict does not fail it.
-
-Since the top's `size` check is open, the design is not signed off. `make handoff HANDOFF_RUN=top-route-20 HANDOFF_SLICE_RUN=slice-route-19` in a fresh clone, from
-the build folder of these runs, wrote both levels' views, and `make handoff-check` read them back
-as an integrator: handoff_check PASS, 35 of 35 items. The pin-order files in `handoff/` and the
-figures of the integration notes (`doc/integration.rst`) come from that hand-off.
+`make signoff` as one make and the hand-off were not run on these layouts. The pin-order files in
+`handoff/` and the figures of the integration notes (`doc/integration.rst`) are still those of the
+hand-off of `top-route-20` with `slice-route-19` (bc9e1ac), whose top differs from `top-route-21`
+only in the drain release of 593ce59 and in its layout; both are to be written again from
+`top-route-21`.
 
 Release 1.0 (commit 0bc3338, runs `slice-route-18` and `top-route-18`, `runs/release.rst`) was
 signed off by the sign-off command at both levels under the size limits of its time, but its output
@@ -122,14 +115,17 @@ What is open:
 
 - The top's own logic is about three times the requirement's 16,000 cells, so sign-off's `size`
   check fails and the top is SIGNOFF OPEN (`signoff/pending`, specification section Sizes).
+- `flat_timing` misses capture hold at FF by 0.7 ps on `top-route-21`, from the port
+  `alu_ready[3]` into slice 3's `u_dispatch.alu_valid`, where slice 3's capture clock is 84.5 ps
+  later than the port's reference. The sign-off, which times the slices by their Liberty views,
+  passes. Next step: a hold buffer on the top's `alu_ready[3]` net, by ECO on the routed database.
 
 Thin items and their next steps:
 
-- The top's func setup at SS is +3.3 ps in sign-off and flat (`top-route-20`), on a path of 22
-  levels from the attribute queue's row (`u_attribute_path.g_place[0].row[3]`) into the scheduler's
-  `wait_flight[1][47]`. The worst port path, from a beat-buffer port entry into `tile_data[129]`,
-  has +4.2 ps. Next step: retime the scheduler's wait and eligibility logic one stage earlier, an
-  RTL change after freeze that gives setup margin the ECO and trim cannot.
+- The top's func setup at SS is +3.8 ps in sign-off and flat (`top-route-21`), on paths of 19
+  levels from the scheduler's `order_pending[1]` into `wait_flight[0][45]`. Next step: retime the
+  scheduler's wait and eligibility logic one stage earlier, an RTL change after freeze that gives
+  setup margin the ECO and trim cannot.
 - The top's testbench runs `random` with one seed, since the bench is at its limit of twelve runs
   (the former `ready` run is now the last four epochs of `random`). Next step: a second seed inside
   the same run.
@@ -140,12 +136,11 @@ Closed: the interface, the full-size RTL of both levels with its changes after f
 testbenches from the specification with macro models that give the kit's read data (every run
 passes, coverage 100% with no exclusion, and the mutant bars are met at both levels), the Python
 model, the constraints of both levels in the three modes, and both levels from RTL to GDS with every
-sign-off check but the top's `size` passing and every own check passing (`top-route-20`). The ECO
-rounds route only the nets they touched where those are at most a tenth of the routed nets (the
-slice's round); at the top the router stopped on pin access with the other wires kept, so the top's
-rounds route every net.
+sign-off check but the top's `size` passing (`top-route-21`). The ECO rounds route only the nets
+they touched where those are at most a tenth of the routed nets. In `top-route-21` the second
+round routed its 3,398 touched nets so, and the first routed every net.
 
-Open: the top's size.
+Open: the top's size, and the flat capture hold of `alu_ready[3]` into slice 3.
 
 ## Tools
 
