@@ -133,7 +133,7 @@ $(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl flow/route_fill.
 # The last misses after extraction are mended on the routed database. The top takes a second round, on the
 # first one's routed result, whose repairs see the extracted wires of the first one's repeaters, and then a
 # threshold-voltage trim that changes no wire.
-ECO_DB := $(if $(filter register_store,$(LEVEL)),$(BUILD)/9_eco_vt.odb,$(BUILD)/9_eco.odb)
+ECO_DB := $(if $(filter register_store,$(LEVEL)),$(BUILD)/9_eco_flat.odb,$(BUILD)/9_eco.odb)
 eco: $(ECO_DB)
 $(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/eco_route.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
   $(PARTITION_VIEWS) $(BUILD)/9_route_detail.odb)
@@ -150,6 +150,36 @@ $(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/partitions.tcl flow/ext
 	done
 	VT_HOLD_LISTS="$(BUILD)/9_eco_vt_hold_shift.txt $(BUILD)/9_eco_vt_hold_capture.txt" INPUT_DB=$(BUILD)/9_eco_2.odb \
 	  OUTPUT_DB=$@ $(OPENROAD) flow/eco_vt.tcl > $(BUILD)/9_eco_vt.log 2>&1
+
+# The top's last stage mends the hold misses that flat timing of the cluster shows at the slices' inputs and
+# the views hide (flow/eco_flat.tcl). Each mode at each corner is listed by a flat session of its own, after a
+# session of the top alone has named the registers that the port budgets count from.
+PARTITION_NETLISTS := $(foreach lef,$(filter %.lef,$(PARTITION_VIEWS)),build/$(basename $(notdir $(lef)))/10_final.v)
+PARTITION_SPEFS := $(PARTITION_NETLISTS:.v=.spef)
+FLAT_HOLD_MODES := func shift capture
+$(BUILD)/9_eco_flat.odb: $(call stamp,flow/eco_flat.tcl flow/flat_hold.tcl flow/flat_session.tcl flow/eco_route.tcl flow/route_fill.tcl flow/netlist_checks.tcl \
+  flow/extract.tcl flow/net_names.tcl flow/partitions.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) $(PARTITION_NETLISTS) $(PARTITION_SPEFS) \
+  $(BUILD)/9_eco_vt.odb)
+	STEP=prepare INPUT_DB=$(BUILD)/9_eco_vt.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco_flat.tcl > $(BUILD)/9_eco_flat_prepare.log 2>&1
+	rm -f $(BUILD)/9_eco_flat_hold_*.txt $(BUILD)/9_eco_flat_setup_*.txt
+	for corner in ss ff; do \
+	  for mode in $(FLAT_HOLD_MODES); do \
+	    for tool in openroad sta; do \
+	      role=$$([ $$tool = openroad ] && echo reference || echo flat); \
+	      ROLE=$$role MODE=$$mode CORNER=$$corner SLICE_NETLIST=$(PARTITION_NETLISTS) SLICE_SPEF=$(PARTITION_SPEFS) \
+	        SLICE_VIEWS=$(dir $(firstword $(filter %.lef,$(PARTITION_VIEWS)))) TOP_NETLIST=$(BUILD)/9_eco_flat_before.v \
+	        TOP_DATABASE=$(BUILD)/9_eco_flat_before.odb TOP_SPEF=$(BUILD)/9_eco_flat_before.spef \
+	        REFERENCE=$(BUILD)/9_eco_flat_reference_$${mode}_$$corner.tsv HOLD_LIST=$(BUILD)/9_eco_flat_hold_$${mode}_$$corner.txt \
+	        SETUP_LIST=$(BUILD)/9_eco_flat_setup_$${mode}_$$corner.txt \
+	        timeout 1800 $$tool -no_init -no_splash -threads 4 -exit flow/flat_hold.tcl \
+	          > $(BUILD)/9_eco_flat_$${mode}_$${corner}_$$role.log 2>&1 || { rm -f $(BUILD)/9_eco_flat_{hold,setup}_$${mode}_$$corner.txt; break; }; \
+	    done & \
+	  done; \
+	  wait; \
+	done
+	HOLD_LISTS="$(foreach corner,ss ff,$(foreach mode,$(FLAT_HOLD_MODES),$(BUILD)/9_eco_flat_hold_$(mode)_$(corner).txt))" \
+	  SETUP_LISTS="$(foreach corner,ss ff,$(foreach mode,$(FLAT_HOLD_MODES),$(BUILD)/9_eco_flat_setup_$(mode)_$(corner).txt))" \
+	  STEP=edit INPUT_DB=$(BUILD)/9_eco_flat_before.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco_flat.tcl > $(BUILD)/9_eco_flat.log 2>&1
 
 finish: $(BUILD)/10_final.odb
 $(BUILD)/10_final.odb: $(call stamp,flow/finish.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
