@@ -210,14 +210,17 @@ Second review
        (+58.7 ps or more at FF) and from the top into slice 3 (+10.7 ps); the paths from the top
        into slices 0, 1 and 2, the ALU ready inputs, miss by 9.5, 7.4 and 5.4 ps at FF and hold by
        3.0 ps or more at SS. The cause is the balance of the groups' scan clocks, made at SS
-       (``runs/clean_signoff.rst``); the miss stays open in ``signoff/pending``. On
+       (``runs/clean_signoff.rst``); the miss was listed in ``signoff/pending``. On
        ``top-route-9`` the same analysis held by 23.7 ps at SS and 2.2 ps at FF. With the scan
        clocks rebuilt and balanced at SS and FF (``runs/capture_clock_balance.rst``),
        ``top-route-16``, which is not a clean run, holds every crossing at FF: +17.4 ps or more
        from the top into the slices and +40.9 ps or more back. In release 1.0 (``top-route-18``,
        ``runs/release.rst``) sign-off holds ``capture`` by 8.0 ps at FF, and flat with the groups
        apart the top into slices 0 to 3 holds by 20.4, 13.3, 20.6 and 25.2 ps at FF and the slices
-       into the top by 43.2 ps or more.
+       into the top by 43.2 ps or more. ``top-route-21`` missed from the top into slice 3 by 0.7 ps
+       at FF. The top's flat hold stage, which buffers the slice inputs that flat timing shows thin,
+       gives ``top-route-22`` +1.1, +10.1, +17.0 and +5.1 ps into slices 0 to 3 and +52.4 ps or
+       more back.
    * - S3
      - With one tile bit, tile 0 still draining, tile 1 closed and waiting, and tile 2 open gave
        tiles 0 and 2 the same bit. An output write of tile 2 to a row that tile 0's drain had not

@@ -439,7 +439,8 @@ Sizes
      - 3,652 um\ :sup:`2`
    * - ``register_store``, own
      - about 16,000
-     - 49,196 at synthesis, 53,836 placed and 60,676 routed (run ``top-route-21``)
+     - 49,196 at synthesis and 53,836 placed (run ``top-route-21``), 60,700 routed (run
+       ``top-route-22``)
      - 10,609
      - 4 fakeram_256x128
      - 5,618 um\ :sup:`2`

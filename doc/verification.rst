@@ -538,10 +538,15 @@ passes: func setup +4.4 ps at SS and hold +6.0 ps at FF, shift and capture hold 
 top into slices 0 to 3 with the groups apart +20.4, +13.3, +20.6 and +25.2 ps at FF
 (``runs/release.rst``). On ``top-route-20`` with ``slice-route-19`` it passed: the top into slices 0 to 3 with the
 groups apart +44.0, +33.5, +40.7 and +46.2 ps at FF. On ``top-route-21`` with ``slice-route-20`` it
-fails on capture hold at FF, -0.7 ps from the port ``alu_ready[3]`` into slice 3's
-``u_dispatch.alu_valid``, and the top into slices 0 to 3 with the groups apart gives +1.1, +3.8,
-+9.7 and -0.7 ps at FF. Func setup is +3.8 ps at SS and hold +0.4 ps at FF, shift hold +6.0 ps at
-FF (``runs/output_store_drain.rst``). Its bad input is a copy of ``slice-route-16``'s netlist, as ``top-route-14``
+failed on capture hold at FF, -0.7 ps from the port ``alu_ready[3]`` into slice 3's
+``u_dispatch.alu_valid``, and the top into slices 0 to 3 with the groups apart gave +1.1, +3.8,
++9.7 and -0.7 ps at FF. On ``top-route-22``, which the top's flat hold stage made from it, it
+passes: func setup +1.6 ps at SS and hold +6.0 ps at FF, shift hold +6.0 ps at FF, capture hold
++1.1 ps at FF, and the top into slices 0 to 3 with the groups apart +1.1, +10.1, +17.0 and +5.1 ps
+at FF (``runs/output_store_drain.rst``). The check's session set-up lies in a file that the flat
+hold stage shares. After it moved there, the shift bad input that the check's make fragment describes
+(slice 0's scan inputs tied low in the top's netlist, made from the stage's input netlist) failed
+the check with "0 chain crossings timed". Its bad input is a copy of ``slice-route-16``'s netlist, as ``top-route-14``
 used it, in which the hold buffer on ``alu_ready`` (``hold6111``, 43.5 ps) is removed and its two loads are joined to its input net,
 with the other inputs of that run. The check was run on it from a folder of its own with the make
 fragment's input variables and two threads for each of the two corners. The slice's SPEF still

@@ -2,7 +2,8 @@ Output-store drain with the kit's read data
 ===========================================
 
 Runs ``slice-route-19``, ``top-route-19``, ``top-route-20``, ``slice-route-20`` and ``top-route-21``, each
-pair from an empty build folder on a fresh machine. They follow release 1.0 (``runs/release.rst``).
+pair from an empty build folder on a fresh machine, and ``top-route-22``, the flat hold stage on
+``top-route-21``. They follow release 1.0 (``runs/release.rst``).
 
 Cause
 -----
@@ -202,11 +203,70 @@ The nine own checks, each ``make check-NAME`` in the same build folder: eight pa
 The port's input delay counts from the mean arrival at the top's flip-flops (275.8 ps at FF), and
 slice 3's flip-flops are clocked 84.5 ps later. The sign-off's ``slack`` check times the slice by its
 Liberty view and passes. ``top-route-20`` met it, and the same
-path into slice 0 missed by 9.5 ps in ``top-route-14``. It is listed in ``signoff/pending``. Its fix,
-a hold buffer on the top's ``alu_ready[3]`` net by ECO on the routed database, was not run.
+path into slice 0 missed by 9.5 ps in ``top-route-14``. It was mended in ``top-route-22`` (below).
 The other figures: func setup +3.8 ps at SS and hold +0.4 ps at FF, shift hold +6.0 ps at FF, the
 shift scan simulation 25,861 flip-flops through 16 chains with no mismatch, peak IR of the top
 1.00% on VDD and 1.03% on VSS in ``func``. The reports are in ``runs/checks/``.
 
-Not run on these layouts: ``make signoff`` as one make, the hand-off and ``make handoff-check``, and
-the release runs (``signoff run --release``), since the top's sign-off is open.
+``top-route-22``: the flat hold stage
+-------------------------------------
+
+The ECO rounds time each slice by its Liberty view, and a view cannot show how a path from the top
+meets the registers inside the slice. The top's flow therefore gained a last stage after the
+threshold-voltage trim, ``9_eco_flat`` (``flow/eco_flat.tcl``, commit 198c92d). It times the
+cluster flat, the top's netlist and extraction with each slice's netlist and SPEF, in func, shift
+and capture at SS and FF, each in an OpenSTA session of its own (``flow/flat_hold.tcl``, with the
+session set-up that the flat timing check also uses). Each slice input that a path from the top
+crosses with a flat hold slack under 5 ps is listed with what it lacks. The stage puts hold
+buffers ahead of each listed input until its hold by the views has grown at each corner by that
+amount, and keeps a buffer only where the flat setup slack through the input, less the buffer's
+cost at SS by the views, and the views' own setup slack stay at 5 ps or more. The touched nets
+are then routed with the other wires kept.
+
+``make LEVEL=register_store gds`` ran the stage on ``top-route-21``'s trimmed database and then the
+finish and GDS stages. The earlier stages' inputs were unchanged, so none ran again. The flat
+sessions took 8 minutes at 3 x 4 threads. Capture at FF listed 23 slice inputs and func at FF 5,
+25 in all, and no other mode or corner listed any. The route of the touched nets took 4 minutes.
+
+.. code-block:: text
+
+   slice inputs listed            25 (alu_ready of slices 0 and 3, res_tag and res_data bits)
+   lacked at FF                   0.5 to 5.7 ps
+   buffered                       24, one HB1xp67 each, 9.8 to 14.8 ps gained at FF
+   left                           u_slice0/alu_ready: flat setup would fall to 5.0 ps
+   u_slice3/alu_ready             lacked 5.7 ps, gained 10.6; setup 21.9 ps by the views, 7.7 flat (estimated)
+   nets routed again              48, 0 markers
+   final                          60,700 cells, 9,117.0 um2, hold buffers 3.53%, SLVT 1.50%
+   flow's report, extracted       func setup +3.8 ps at SS, hold +9.3 ps (shift, FF)
+
+The sign-off (``signoff run signoff/register_store.toml -j 8 --record``) gave SIGNOFF OPEN, 28
+checks passed, ``size`` open, with the figures of ``top-route-21``: setup +3.8 ps at SS, hold +9.1
+ps at FF, IR 0.85% on VDD and 0.69% on VSS at 339.7 mW, bench 16 of 16, eight-task mix 0.8938 IPC.
+All nine own checks pass. ``flat_timing``:
+
+.. code-block:: text
+
+   func     ss  setup_wns_ps 1.6 hold_wns_ps 18.0
+   func     ff  setup_wns_ps 180.3 hold_wns_ps 6.0
+   shift    ff  setup_wns_ps 792.2 hold_wns_ps 6.0
+   capture  ff  setup_wns_ps 906.6 hold_wns_ps 1.1
+   capture_groups ff  crossing scan_clk_top -> scan_clk_s0 .. s3  hold_wns_ps 1.1, 10.1, 17.0, 5.1
+
+Slice 3's worst capture hold from the top rose from -0.7 to +5.1 ps at FF, less than the 10.6 ps
+that the views gave the buffer. Two figures are thin. Capture hold at FF is +1.1 ps from ``alu_ready[0]`` into slice 0, the input
+that the stage left. Flat func setup at SS fell from +3.8 to +1.6 ps, on ``alu_ready[3]`` into slice
+3's output clock gate enable (``u_dispatch.u_out_gate``): the stage estimated 7.7 ps after the
+buffer, 6.1 ps more than the flat timing of the routed result. The buffer's new nets carry no
+extracted parasitics in the edit session, so the estimate left out their wires; whether that
+accounts for all of the 6.1 ps was not measured. The same path had 30.4 ps before
+the stage. Both ports drive a short hold path (``alu_valid``) and a long setup path (the clock
+gate's enable) inside the slice, so a buffer at the top delays both. The sign-off's own slack
+check, timing the slices by their views, is unchanged at +3.8 ps, whose worst path lies in the
+scheduler.
+
+The flat timing check's set-up moved into the shared session file. Its shift bad input, the top's
+netlist with slice 0's scan inputs tied low (made from the stage's input netlist), still fails it
+with "0 chain crossings timed".
+
+Not run on this layout: ``make signoff`` as one make, and the release runs (``signoff run
+--release``), since the top's sign-off is open.

@@ -701,3 +701,14 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 9,115.6
      - output_store_drain
+   * - ``top-route-22``
+     - 198c92d (``top-route-21`` with the flat hold stage)
+     - ``register_store``
+     - GDS, sign-off, the own checks and the hand-off
+     - +3.8
+     - 0
+     - +9.3 (shift, FF)
+     - 0
+     - 0 router markers
+     - 9,117.0
+     - output_store_drain
