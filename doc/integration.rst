@@ -8,9 +8,9 @@ The GPU places eight such clusters. The ports and registers are specified in the
 interface document, and the design, floorplan, clocks and budgets in the Register store
 specification.
 
-The figures below come from the hand-off of run ``top-route-20`` with the slice of run
-``slice-route-19``, written by the hand-off's make file from those runs' routed databases. The
-sign-off command gave SIGNOFF PASS on ``slice-route-19`` (28 checks). On ``top-route-20`` it gave
+The figures below come from the hand-off of run ``top-route-22`` with the slice of run
+``slice-route-20``, written by the hand-off's make file from those runs' routed databases. The
+sign-off command gave SIGNOFF PASS on ``slice-route-20`` (28 checks). On ``top-route-22`` it gave
 SIGNOFF OPEN, with 28 checks passed and the ``size`` check open, because the top's own logic has
 more cells than the specification allows. The README gives the rest of their sign-off.
 
@@ -89,17 +89,17 @@ Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` reads the delivered views as a chip's integration reads them and writes
-``build/handoff/check/handoff_check.rpt``. The hand-off of ``top-route-20`` with ``slice-route-19``
+``build/handoff/check/handoff_check.rpt``. The hand-off of ``top-route-22`` with ``slice-route-20``
 passed all 35 items:
 
 - OpenROAD links a wrapper netlist that instantiates ``register_store`` on the top's LEF and SS
   Liberty alone, with no warning. Every one of the 3,436 port bits finds its LEF pin.
 - OpenSTA links the wrapper on each Liberty view with no warning and times its data ports against
   ``clk`` at 938 ps, with a propagated clock and no outside delay. The clock-to-output is longest at
-  SS and shortest at FF. The worst output slack is -29.1 ps at SS (``tile_data[129]``), 225.8 ps
-  at TT and 350.7 ps at FF (both ``tile_data[92]``), so the longest arc is 967.1, 712.2 and
-  587.3 ps. The arcs count from the ``clk`` pin and include the cluster's insertion delay, which
-  the chip's clock tree balances (see Clocks and port budgets).
+  SS and shortest at FF. The worst output slack is -25.6 ps at SS, 212.2 ps at TT and 339.2 ps at
+  FF, each on ``tile_data[184]``, so the longest arc is 963.6, 725.8 and 598.8 ps. The arcs count
+  from the ``clk`` pin and include the cluster's insertion delay, which the chip's clock tree
+  balances (see Clocks and port budgets).
 - Each level's SDC of every mode reads on the delivered netlist, its Liberty and SPEF in OpenSTA
   with no warning, gives the same commands when written again, and gives the worst setup and hold
   slack at SS of the hand-off's reports (within 0.5 ps, and equal to the printed 0.1 ps in every
@@ -117,12 +117,12 @@ FF -42.1 ps).
 The chip should time the cluster's Liberty views with a propagated clock. With an ideal clock
 OpenSTA takes the view's ``max_clock_tree_path`` of ``clk`` off every clock-to-output arrival, so
 the figures shift by that value. The views' ``min_clock_tree_path`` and ``max_clock_tree_path``
-values are as ``write_timing_model`` wrote them. In the views of ``top-route-20`` the max value at
-TT and FF is below the min value (rising, 192.5 against 330.8 ps at TT and 159.4 against 264.3 ps
-at FF). At SS the rising max value is 557.8 ps against a min of 238.8 ps, and the falling max
-value of 275.4 ps is below its min of 473.0 ps. Timed with an ideal clock, the views of
-``top-route-18``, whose values had the same pattern, gave an output slack of 522.6 ps at SS,
-416.0 ps at TT and 511.2 ps at FF, out of corner order.
+values are as ``write_timing_model`` wrote them. In the views of ``top-route-22`` the max value is
+below the min value at every corner, rising and falling (rising, 265.7 against 422.9 ps at SS,
+203.7 against 317.7 ps at TT and 167.0 against 257.3 ps at FF). Timed with an ideal clock, the
+views of ``top-route-18``, whose rising max value at SS was above its min, gave an output slack of
+522.6 ps at SS, 416.0 ps at TT and 511.2 ps at FF, out of corner order. The views of
+``top-route-22`` were not timed with an ideal clock.
 
 Pin order
 ---------
@@ -131,7 +131,7 @@ The files ``handoff/register_store_pins.txt`` and ``handoff/store_slice_pins.txt
 signal pin with its direction, edge, layer, centre in um, bus and bit, edge by edge, south and
 north from west to east, east and west from south to north. ``flow/pin_order.tcl`` writes them
 from the routed database, and their first line names the run. The files in the repository come
-from ``top-route-20`` and ``slice-route-19``, and ``make handoff`` writes them again.
+from ``top-route-22`` and ``slice-route-20``, and ``make handoff`` writes them again.
 
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply. The middle band of the
 cluster, from y = 100.0 to 207.8 um, carries the pins of the west and east edges, so that no
@@ -181,7 +181,7 @@ signal has to cross a slice.
 
 Each slice's scan clock enters at the end of the band nearest the slice's clock mux, so that its
 trunk of clock buffers to the mux is 69 to 70 um long (``top-route-16``). In the pin-order files
-of ``top-route-20`` and ``slice-route-19`` the four slice scan clocks lie at the band ends, as in
+of ``top-route-22`` and ``slice-route-20`` the four slice scan clocks lie at the band ends, as in
 the table above.
 
 A slice's ALU pins follow its lanes. From west to east its span holds lane 0, lane 1, the narrow
@@ -211,17 +211,17 @@ ports to this figure.
      - insertion delay of ``clk``
      - slice's own, from its ``clk`` pin
    * - SS
-     - 497.6 ps
+     - 501.8 ps
      - 234.9 ps
    * - TT
-     - 372.0 ps
+     - 373.3 ps
      - 177.8 ps
    * - FF
-     - 300.8 ps
+     - 300.4 ps
      - 144.8 ps
 
-The figures are those of the hand-off's ``_clock.txt`` files of ``top-route-20`` and
-``slice-route-19``, and the middle column is the published insertion delay of the cluster.
+The figures are those of the hand-off's ``_clock.txt`` files of ``top-route-22`` and
+``slice-route-20``, and the middle column is the published insertion delay of the cluster.
 
 Every port budget counts from the insertion delay of its clock. In the delivered SDC it refers to
 the top register whose clock arrives nearest that mean at every corner. A clock that reaches none
@@ -268,11 +268,11 @@ clock's edge at the pin.
      - ``scan_clk``
 
 The minimum delay outside is 0 for every budget but ``scan_in`` in ``shift``. Every input is
-driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF. In the SDC files of ``top-route-20``
-the reference registers are ``u_output_store.g_beat[0].data[64]$_DFF_P_`` for ``clk``,
-``u_output_store.g_beat[0].data[188]$_DFF_P_`` for ``scan_clk``,
-``u_apb_regs.scratch[0]$_SDFFE_PN0P_`` for ``pclk`` and
-``u_task_scheduler.head_valid[1]$_SDFFE_PN0P_`` for ``scan_clk_top``. ``rst_n`` and
+driven by a BUFx4_ASAP7_75t_R and every output drives 10 fF. In the SDC files of ``top-route-22``
+the reference registers are ``u_task_scheduler.g_head[9].fields[19]$_DFF_P_`` for ``clk``,
+``u_task_scheduler.g_head[9].fields[30]$_DFF_P_`` for ``scan_clk``,
+``u_apb_regs.scratch[29]$_SDFFE_PN0P_`` for ``pclk`` and
+``u_output_store.drain_read_row[6]$_DFFE_PP_`` for ``scan_clk_top``. ``rst_n`` and
 ``presetn`` are asynchronous. They are given their clock at the pin, the path to the first
 synchronizer stage is bounded to 938 ps, and hold is not checked.
 
@@ -353,9 +353,9 @@ inverted output, so the data is inverted at some stages, which the test patterns
      -
      - 1,615 to 1,620
 
-The segment lengths are those of the chain lists of ``slice-route-19`` (3,813 flip-flops in each
-slice) and ``top-route-20`` (10,618 in the top). The scan-shift simulation of ``top-route-20``
-shifted all 25,870 flip-flops through the 16 chains with no mismatch. A load takes 1,620 shift
+The segment lengths are those of the chain lists of ``slice-route-20`` (3,813 flip-flops in each
+slice) and ``top-route-22`` (10,609 in the top). The scan-shift simulation of ``top-route-22``
+shifted all 25,861 flip-flops through the 16 chains with no mismatch. A load takes 1,620 shift
 cycles, or 16.2 us at 100 MHz.
 
 The test controller of the chip keeps these levels:
@@ -448,7 +448,7 @@ The supply comes from bumps at 50 um pitch over the whole cluster, 6 x 6 of them
 pad on the die, VDD and VSS in a checkerboard, so the bumps of one rail are about 71 um apart. The
 top's grid has M9 and M8 as meshes of 2.0 um stripes at 6.0 um pitch over the block, and M7
 straps of 0.544 um at 5.4 um pitch down to the slices' M6 strap pins and to the band's own M6 and
-M5 straps. The LEF's supply pins are the M9 stripes, 46 of ``VDD`` and 47 of ``VSS``. A cluster
+M5 straps. The LEF's supply pins are the M9 stripes, 45 of ``VDD`` and 46 of ``VSS``. A cluster
 that stands on the package's bump grid with another offset gets five columns, and its drop has not
 been measured.
 
@@ -471,7 +471,7 @@ limit that is the share divided by 1.25.
 
 In ``func`` every slice issues every cycle, every macro is at full access and the output store
 writes. In ``shift`` every flip-flop toggles at 100 MHz. The peak script of the hand-off
-(``peak_ir.rpt``, ``top-route-20`` with ``slice-route-19``) gives these figures. The top's peak
+(``peak_ir.rpt``, ``top-route-22`` with ``slice-route-20``) gives these figures. The top's peak
 includes its four slices.
 
 .. list-table::
@@ -494,17 +494,17 @@ includes its four slices.
      - 0.05%
    * - ``register_store``
      - ``func``
-     - 292.80 mW
-     - 1.05%
-     - 1.02%
+     - 292.44 mW
+     - 1.00%
+     - 1.03%
    * - ``register_store``
      - ``shift``
-     - 41.17 mW
-     - 0.15%
+     - 41.10 mW
+     - 0.14%
      - 0.15%
 
-At the workload the sign-off of ``top-route-20`` read 0.814% on ``VDD`` and 0.655% on ``VSS`` at
-the top.
+At the workload the sign-off of ``top-route-22`` read a static drop of 0.85% on VDD and 0.69% on
+VSS at the top, at 339.7 mW.
 
 Timing of the hand-off
 ----------------------
@@ -516,7 +516,7 @@ Timing of the hand-off
 ``func``, and at the top the chain crossings between shift groups (``shift_crossings.txt``). The
 session times the slices by their Liberty views, as the sign-off does, with the routed SPEF, 5% OCV
 and 10% on the SRAM macros. In ``shift`` it frees ``scan_en``, as the flow's reports do. The
-summaries of ``top-route-20`` and ``slice-route-19`` give these worst slacks.
+summaries of ``top-route-22`` and ``slice-route-20`` give these worst slacks.
 
 .. list-table::
    :header-rows: 1
@@ -529,22 +529,22 @@ summaries of ``top-route-20`` and ``slice-route-19`` give these worst slacks.
      - hold at FF
    * - ``register_store``
      - ``func``
-     - +3.1 ps
-     - +190.9 ps
-     - +20.7 ps
-     - +9.5 ps
+     - +3.8 ps
+     - +179.4 ps
+     - +18.0 ps
+     - +10.0 ps
    * - ``register_store``
      - ``shift``
-     - +605.0 ps
-     - +766.4 ps
-     - +20.7 ps
-     - +5.1 ps
+     - +656.1 ps
+     - +804.4 ps
+     - +18.0 ps
+     - +9.3 ps
    * - ``register_store``
      - ``capture``
-     - +865.7 ps
-     - +901.8 ps
-     - +20.7 ps
-     - +5.4 ps
+     - +876.4 ps
+     - +906.6 ps
+     - +18.0 ps
+     - +10.0 ps
    * - ``store_slice``
      - ``func``
      - +16.5 ps
@@ -564,15 +564,15 @@ summaries of ``top-route-20`` and ``slice-route-19`` give these worst slacks.
      - +18.7 ps
      - +5.9 ps
 
-The worst ``func`` setup path of the top at SS in the hand-off's session is a port path, from
-``u_output_store.g_beat[1].data[129]`` to ``tile_data[129]`` (+3.1 ps). Sign-off counts that
-budget from another register near the mean (``u_attribute_path.g_place[0].data[92]``) and gives
-the path +4.2 ps. The worst path between registers runs from ``u_attribute_path.g_place[0].row[3]``
-to ``u_task_scheduler.wait_flight[1][47]`` (+3.3 ps, in the hand-off's session and in sign-off).
-The four chain crossings between shift groups hold by 1,549.1 ps or more at FF and 1,621.0 ps or
-more at SS, and leave at least 7,746.3 ps of setup. The flat timing of the cluster, with each
-slice's netlist and SPEF, is the project's own check ``check-flat_timing`` and is not part of the
-hand-off.
+The worst ``func`` setup path of the top at SS lies inside the task scheduler, from
+``u_task_scheduler.order_pending[1]`` to ``u_task_scheduler.wait_flight[0][45]`` (+3.8 ps in the
+hand-off's session, +3.8 ps in sign-off). The worst port path runs from ``dec_valid`` to
+``u_task_scheduler.dec_task_idle[9]`` (+8.1 ps), and the worst output path from
+``u_output_store.g_select[5].u_copy.u_flop`` to ``tile_data[184]`` (+11.8 ps), as the port-group
+reports show. The four chain crossings between shift groups hold by 1,549.7 ps or more at FF and
+1,614.1 ps or more at SS, and leave at least 7,686.4 ps of setup. The flat timing of the cluster,
+with each slice's netlist and SPEF, is the project's own check ``check-flat_timing`` and is not
+part of the hand-off.
 
 What rests on estimates
 -----------------------

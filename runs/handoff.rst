@@ -2,8 +2,9 @@ Hand-off of the routed cluster
 ==============================
 
 The hand-off of release 1.0, from ``top-route-18`` and ``slice-route-18``, is recorded in
-``runs/release.rst``, and its figures are in the integration notes. This record gives the earlier
-hand-off of ``top-route-14`` with ``slice-route-16``.
+``runs/release.rst``, and the latest, from ``top-route-22`` and ``slice-route-20``, in
+``runs/output_store_drain.rst``; the integration notes give the latest one's figures. This record
+gives the earlier hand-off of ``top-route-14`` with ``slice-route-16``.
 
 Written by ``make handoff HANDOFF_RUN=top-route-14 HANDOFF_SLICE_RUN=slice-route-16
 HANDOFF_THREADS=3`` (commit 0278864, whose stage scripts are 6a9efe0's) into ``build/handoff/`` of

@@ -268,5 +268,17 @@ The flat timing check's set-up moved into the shared session file. Its shift bad
 netlist with slice 0's scan inputs tied low (made from the stage's input netlist), still fails it
 with "0 chain crossings timed".
 
+The hand-off, ``make handoff HANDOFF_RUN=top-route-22 HANDOFF_SLICE_RUN=slice-route-20
+HANDOFF_THREADS=4`` in a fresh clone at 198c92d with ``HANDOFF_SOURCE`` set to the build folder,
+took 21 minutes and wrote nothing into that folder, as listings of its files before and after
+showed. ``make handoff-check`` gave ``handoff_check PASS``, 35 of 35 items, in 2 minutes. The
+pin-order files changed only in their header line, and the integration notes give the new views'
+figures. Against ``top-route-20``'s hand-off, the views' worst output slack moved to
+``tile_data[184]`` (-25.6 ps at SS, from -29.1 ps), the published insertion delay of ``clk`` to
+501.8, 373.3 and 300.4 ps at SS, TT and FF, and every port budget's reference register changed.
+The integration notes gave 46 and 47 M9 supply stripes in the top's LEF, where this LEF and the
+DEF have 45 of ``VDD`` and 46 of ``VSS``. ``top-route-20``'s LEF was not read again to see whether
+the earlier figure was a miscount.
+
 Not run on this layout: ``make signoff`` as one make, and the release runs (``signoff run
 --release``), since the top's sign-off is open.

@@ -105,8 +105,10 @@ folder, and `top-route-22` from `top-route-21` by the flat hold stage of 198c92d
    signoff/register_store.toml --record` on `top-route-22` (SIGNOFF OPEN, 28 checks passed, `size`
    open), and `make check-NAME` for each of the nine own checks, all of which pass.
 
-The hand-off was not yet written from `top-route-22`: the pin-order files in `handoff/` and the
-figures of the integration notes are still those of `top-route-20` with `slice-route-19`.
+5. `make handoff HANDOFF_RUN=top-route-22 HANDOFF_SLICE_RUN=slice-route-20 HANDOFF_THREADS=4` and
+   `make handoff-check` in a fresh clone at 198c92d, with `HANDOFF_SOURCE` set to the build folder:
+   `handoff_check PASS`, 35 of 35 items, in 21 and 2 minutes. The pin-order files in `handoff/`
+   (only their header line changed) and the figures of the integration notes come from it.
 
 `make signoff` as one make was not run on these layouts.
 
