@@ -280,5 +280,10 @@ The integration notes gave 46 and 47 M9 supply stripes in the top's LEF, where t
 DEF have 45 of ``VDD`` and 46 of ``VSS``. ``top-route-20``'s LEF was not read again to see whether
 the earlier figure was a miscount.
 
-Not run on this layout: ``make signoff`` as one make, and the release runs (``signoff run
---release``), since the top's sign-off is open.
+``make signoff`` at 848b3f6 in the same build folder (16:57 to 18:00) found every stage up to date
+and ran the slice's sign-off (SIGNOFF PASS, 28 checks), the top's (SIGNOFF OPEN, 28 passed,
+``size`` open) and the nine own checks, which all passed, and exited 0. Its figures in
+``runs/signoff.csv`` and its check reports equal those above but for run times.
+
+Not run on this layout: ``make signoff`` from an empty build folder, and the release runs
+(``signoff run --release``), since the top's sign-off is open.

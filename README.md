@@ -110,7 +110,10 @@ folder, and `top-route-22` from `top-route-21` by the flat hold stage of 198c92d
    `handoff_check PASS`, 35 of 35 items, in 21 and 2 minutes. The pin-order files in `handoff/`
    (only their header line changed) and the figures of the integration notes come from it.
 
-`make signoff` as one make was not run on these layouts.
+6. `make signoff` at 848b3f6 in the same build folder found every stage up to date and ran both
+   sign-offs and the nine own checks in 63 minutes: SIGNOFF PASS on the slice, SIGNOFF OPEN on the
+   top (28 passed, `size` open), every own check passing, and the same figures in the run record.
+   It was not run from an empty build folder, which takes about four and a half hours.
 
 Release 1.0 (commit 0bc3338, runs `slice-route-18` and `top-route-18`, `runs/release.rst`) was
 signed off by the sign-off command at both levels under the size limits of its time, but its output
@@ -175,7 +178,9 @@ netlist.
     make signoff
 
 rebuilds both levels from a clean checkout to GDS (and the slice's views, which the top is built
-on), runs `signoff run` on each, slice first, and then the project's own checks. It takes hours and runs outside continuous integration.
+on), runs `signoff run` on each, slice first, and then the project's own checks. Its exit status
+follows the sign-off command's, which is 0 for SIGNOFF OPEN as well as for SIGNOFF PASS, so only
+the verdict lines of its output tell whether a level is signed off. It takes hours and runs outside continuous integration.
 
     make handoff HANDOFF_RUN=top-route-N HANDOFF_SLICE_RUN=slice-route-M
     make handoff-check
