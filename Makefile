@@ -135,10 +135,10 @@ $(BUILD)/9_route_detail.odb: $(call stamp,flow/route_detail.tcl flow/route_fill.
 # threshold-voltage trim that changes no wire.
 ECO_DB := $(if $(filter register_store,$(LEVEL)),$(BUILD)/9_eco_flat.odb,$(BUILD)/9_eco.odb)
 eco: $(ECO_DB)
-$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/eco_route.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
+$(BUILD)/9_eco.odb: $(call stamp,flow/eco.tcl flow/eco_edit.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/eco_route.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
   $(PARTITION_VIEWS) $(BUILD)/9_route_detail.odb)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco.log 2>&1
-$(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/eco_route.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
+$(BUILD)/9_eco_2.odb: $(call stamp,flow/eco.tcl flow/eco_edit.tcl flow/mode_hold.tcl flow/partitions.tcl flow/route_fill.tcl flow/eco_route.tcl flow/extract.tcl flow/netlist_checks.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) \
   $(PARTITION_VIEWS) $(BUILD)/9_eco.odb)
 	INPUT_DB=$(BUILD)/9_eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/9_eco_2.log 2>&1
 $(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/partitions.tcl flow/extract.tcl flow/net_names.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) \
@@ -157,7 +157,7 @@ $(BUILD)/9_eco_vt.odb: $(call stamp,flow/eco_vt.tcl flow/partitions.tcl flow/ext
 PARTITION_NETLISTS := $(foreach lef,$(filter %.lef,$(PARTITION_VIEWS)),build/$(basename $(notdir $(lef)))/10_final.v)
 PARTITION_SPEFS := $(PARTITION_NETLISTS:.v=.spef)
 FLAT_HOLD_MODES := func shift capture
-$(BUILD)/9_eco_flat.odb: $(call stamp,flow/eco_flat.tcl flow/flat_hold.tcl flow/flat_session.tcl flow/eco_route.tcl flow/route_fill.tcl flow/netlist_checks.tcl \
+$(BUILD)/9_eco_flat.odb: $(call stamp,flow/eco_flat.tcl flow/eco_edit.tcl flow/flat_hold.tcl flow/flat_session.tcl flow/eco_route.tcl flow/route_fill.tcl flow/netlist_checks.tcl \
   flow/extract.tcl flow/net_names.tcl flow/partitions.tcl $(TIMING) $(SETTINGS) $(PARTITION_VIEWS) $(PARTITION_NETLISTS) $(PARTITION_SPEFS) \
   $(BUILD)/9_eco_vt.odb)
 	STEP=prepare INPUT_DB=$(BUILD)/9_eco_vt.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco_flat.tcl > $(BUILD)/9_eco_flat_prepare.log 2>&1

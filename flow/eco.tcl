@@ -4,6 +4,7 @@ source flow/$level/settings.tcl
 source flow/netlist_checks.tcl
 source flow/net_names.tcl
 source flow/route_fill.tcl
+source flow/eco_edit.tcl
 set corners $repair_corners
 source flow/corners.tcl
 # A first round runs on the detailed route. A level can run more rounds, each on the one before: each
@@ -698,56 +699,15 @@ foreach net [$block getNets] {
   }
 }
 set units [$block getDbUnitsPerMicron]
-set clearance [expr {round($eco_route_clearance * $units)}]
-set bucket_size [expr {5 * $units}]
-set buckets [dict create]
 set changed_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bucket_size}]} {$x <= [$box xMax] / $bucket_size} {incr x} {
-    for {set y [expr {[$box yMin] / $bucket_size}]} {$y <= [$box yMax] / $bucket_size} {incr y} {
-      dict lappend buckets $x,$y $inst
-    }
-  }
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && (![dict exists $placed_masters $name]
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED" && (![dict exists $placed_masters $name]
       || [dict get $placed_masters $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]])} {
     lappend changed_cells $inst
   }
 }
-set nearby [dict create]
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $clearance}]
-  set right [expr {[$box xMax] + $clearance}]
-  set bottom [expr {[$box yMin] - $clearance}]
-  set top [expr {[$box yMax] + $clearance}]
-  for {set x [expr {$left / $bucket_size}]} {$x <= $right / $bucket_size} {incr x} {
-    for {set y [expr {$bottom / $bucket_size}]} {$y <= $top / $bucket_size} {incr y} {
-      if {![dict exists $buckets $x,$y]} {
-        continue
-      }
-      foreach other [dict get $buckets $x,$y] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $left && [$other_box xMin] <= $right && [$other_box yMax] >= $bottom
-            && [$other_box yMin] <= $top} {
-          dict set nearby [$other getName] $other
-        }
-      }
-    }
-  }
-}
-dict for {name inst} $nearby {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+add_nearby_nets $block $changed_cells [expr {round($eco_route_clearance * $units)}] touched
 # The slice's round (1,591 of its 28,628 nets) routed clean in 6.5 minutes this way, while the top's first
 # round of top-route-14 (18,986 of its 62,856 nets) stopped with DRT-1231 after 23 minutes and had to route
 # every net again. Above eco_route_touched_share (percent) of the routed nets, every wire goes at once.
@@ -768,32 +728,5 @@ if {!$route_all} {
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $resized resized, $repeaters repeaters,\
   $split_nets nets split, $moved_registers registers moved, $rerouted nets routed again"
 
-# routing
-# The route runs in a session of its own, and with ROUTE_ALL set that session destroys every signal wire
-# first. A route of the touched nets can stop on a pin without access (DRT-1231) on a net whose wires were
-# kept, or end with markers around them, and a second route in the session that stopped kept its 11,283
-# markers through 64 iterations (top-route-14's database). A fresh session then routes every net of the
-# edited database.
-proc markers {report} {
-  set count 0
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $file
-  return $count
-}
-
-write_db ${stem}_edited.odb
-set route [list env INPUT_DB=${stem}_edited.odb OUTPUT_DB=$output_db DRC_REPORT=${stem}_drc.rpt \
-  openroad -no_init -exit flow/eco_route.tcl]
-if {$route_all} {
-  exec env ROUTE_ALL=1 {*}[lrange $route 1 end] > ${stem}_route_all.log 2>@1
-  puts "eco: [markers ${stem}_drc.rpt] markers after the route of every net"
-} elseif {[catch {exec {*}$route > ${stem}_route.log 2>@1}] || [markers ${stem}_drc.rpt]} {
-  puts "eco: the route of the touched nets failed, see ${stem}_route.log; every net is routed again"
-  exec env ROUTE_ALL=1 {*}[lrange $route 1 end] > ${stem}_route_all.log 2>@1
-  puts "eco: [markers ${stem}_drc.rpt] markers after the route of every net"
-}
+# routing, in a session of its own (flow/eco_edit.tcl)
+route_edited $stem $output_db $route_all eco

@@ -15,6 +15,7 @@ set level $::env(LEVEL)
 source flow/$level/settings.tcl
 source flow/net_names.tcl
 source flow/netlist_checks.tcl
+source flow/eco_edit.tcl
 set corners $repair_corners
 source flow/corners.tcl
 set input_db $::env(INPUT_DB)
@@ -194,24 +195,8 @@ global_route -end_incremental
 if {![info exists eco_route_clearance]} {
   set eco_route_clearance 1.0
 }
-set clearance [expr {round($eco_route_clearance * $units)}]
 set touched [dict create]
-foreach new $new_cells {
-  set box [$new getBBox]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[[$inst getMaster] isBlock] || [$other xMax] < [$box xMin] - $clearance || [$other xMin] > [$box xMax] + $clearance
-        || [$other yMax] < [$box yMin] - $clearance || [$other yMin] > [$box yMax] + $clearance} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
+add_nearby_nets $block $new_cells [expr {round($eco_route_clearance * $units)}] touched
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -219,24 +204,5 @@ dict for {name net} $touched {
 }
 puts "eco_flat: [dict size $touched] nets routed again"
 
-# routing, in a session of its own as in the ECO rounds; where the route of the touched nets fails or leaves
-# markers, every net is routed again
-proc markers {report} {
-  set count 0
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $file
-  return $count
-}
-write_db ${stem}_edited.odb
-set route [list env INPUT_DB=${stem}_edited.odb OUTPUT_DB=$output_db DRC_REPORT=${stem}_drc.rpt \
-  openroad -no_init -exit flow/eco_route.tcl]
-if {[catch {exec {*}$route > ${stem}_route.log 2>@1}] || [markers ${stem}_drc.rpt]} {
-  puts "eco_flat: the route of the touched nets failed, see ${stem}_route.log; every net is routed again"
-  exec env ROUTE_ALL=1 {*}[lrange $route 1 end] > ${stem}_route_all.log 2>@1
-}
-puts "eco_flat: [markers ${stem}_drc.rpt] markers after the route"
+# routing, in a session of its own as in the ECO rounds (flow/eco_edit.tcl)
+route_edited $stem $output_db 0 eco_flat
