@@ -2,8 +2,9 @@ Output-store drain with the kit's read data
 ===========================================
 
 Runs ``slice-route-19``, ``top-route-19``, ``top-route-20``, ``slice-route-20`` and ``top-route-21``, each
-pair from an empty build folder on a fresh machine, and ``top-route-22``, the flat hold stage on
-``top-route-21``. They follow release 1.0 (``runs/release.rst``).
+pair from an empty build folder on a fresh machine, ``top-route-22``, the flat hold stage on
+``top-route-21``, and ``slice-route-21`` with ``top-route-23``, a ``make signoff`` from an empty build
+folder that was stopped in the top's ECO rounds. They follow release 1.0 (``runs/release.rst``).
 
 Cause
 -----
@@ -285,5 +286,46 @@ and ran the slice's sign-off (SIGNOFF PASS, 28 checks), the top's (SIGNOFF OPEN,
 ``size`` open) and the nine own checks, which all passed, and exited 0. Its figures in
 ``runs/signoff.csv`` and its check reports equal those above but for run times.
 
-Not run on this layout: ``make signoff`` from an empty build folder, and the release runs
-(``signoff run --release``), since the top's sign-off is open.
+``slice-route-21`` and ``top-route-23``: ``make signoff`` at ab00411 from an empty build folder
+--------------------------------------------------------------------------------------------------
+
+One ``make signoff`` at ab00411 in a fresh clone beside the locked limits, from an empty build
+folder on a fresh machine, started at 19:52. ab00411 moves the route of an edited database, which
+the ECO rounds and the flat hold stage share, into ``flow/eco_edit.tcl``, and changes no setting.
+
+The slice repeated ``slice-route-20`` figure for figure: synthesis to views in 58 minutes (19:52 to
+20:50), 24,488 cells at synthesis, func setup +16.5 ps at SS and hold +5.9 ps at FF in the flow's
+final report, and its sign-off (``--record``) gave SIGNOFF PASS, 28 checks, with 3,633.1 um2 of
+cell area. The figures it wrote to ``runs/signoff.csv`` were those already there.
+
+The top started at 21:05 and repeated ``top-route-21`` (and ``top-route-22``) at every stage it had
+finished when it was stopped:
+
+.. code-block:: text
+
+   stage                        top-route-23                          top-route-21
+   placement                    53,836 cells                          53,836 cells
+   global route                 func setup +0.1 ps SS, hold +2.3 ps   +0.1 ps, +2.3 ps (shift FF)
+                                (shift FF)
+   detailed route               22:03 to 23:02
+   ECO round 1 (before repair)  -43.0 ps, -21.9 ps; 466 hold buffers,  the same
+                                804 repeaters, every net routed
+                                again, 0 markers
+   ECO round 2 (before repair)  -6.5 ps, -9.1 ps; 48 hold buffers,     the same
+                                3,398 touched nets routed again,
+                                0 markers
+   threshold-voltage trim       74 cells to SLVT, 2 undone for hold;   74 cells to SLVT
+                                setup -14.5 -> +3.8 ps at SS
+   flat hold stage              25 slice inputs listed, 24 hold        the same (top-route-22)
+                                buffers, 48 nets to route again
+
+The run was stopped at 01:16, during the flat hold stage's route of its 48 touched nets, so that
+the work could land. That route, the finish, the GDS, the top's sign-off and the nine own checks
+were not reached, so the run neither shows that ab00411 repeats ``top-route-22`` to the end nor
+completes a ``make signoff`` from an empty build folder. On the previous machine, a rerun of the slice's ECO
+round and of the top's first ECO round at ab00411, in a copy of the build folder of
+``top-route-22``, gave databases byte for byte equal to the earlier ones; that machine was replaced
+before the later top stages of that rerun ended.
+
+Not run on this layout: the release runs (``signoff run --release``), since the top's sign-off is
+open.

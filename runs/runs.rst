@@ -712,3 +712,25 @@ own reports (not from ``signoff``). Area is standard-cell area without macros an
      - 0 router markers
      - 9,117.0
      - output_store_drain
+   * - ``slice-route-21``
+     - ab00411
+     - ``store_slice``, 4 entries
+     - GDS, views and sign-off (one ``make signoff``, empty build folder)
+     - +16.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router markers
+     - 3,633.1
+     - output_store_drain
+   * - ``top-route-23``
+     - ab00411
+     - ``register_store``
+     - flat hold stage (same ``make signoff``, stopped in that stage's route)
+     - +0.1 (global route)
+     - 0
+     - +2.3 (shift, FF, global route)
+     - 0
+     - not reached
+     - not recorded
+     - output_store_drain

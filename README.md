@@ -113,7 +113,10 @@ folder, and `top-route-22` from `top-route-21` by the flat hold stage of 198c92d
 6. `make signoff` at 848b3f6 in the same build folder found every stage up to date and ran both
    sign-offs and the nine own checks in 63 minutes: SIGNOFF PASS on the slice, SIGNOFF OPEN on the
    top (28 passed, `size` open), every own check passing, and the same figures in the run record.
-   It was not run from an empty build folder, which takes about four and a half hours.
+   From an empty build folder, `make signoff` at ab00411 (runs `slice-route-21` and `top-route-23`)
+   repeated `slice-route-20` and its SIGNOFF PASS, and the top's stages through the threshold-voltage
+   trim and the flat hold stage's edit figure for figure; it was stopped in that stage's route, so no
+   `make signoff` from an empty build folder has yet ended on this layout (`runs/output_store_drain.rst`).
 
 Release 1.0 (commit 0bc3338, runs `slice-route-18` and `top-route-18`, `runs/release.rst`) was
 signed off by the sign-off command at both levels under the size limits of its time, but its output
