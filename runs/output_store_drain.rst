@@ -4,7 +4,7 @@ Output-store drain with the kit's read data
 Runs ``slice-route-19``, ``top-route-19``, ``top-route-20``, ``slice-route-20`` and ``top-route-21``, each
 pair from an empty build folder on a fresh machine, ``top-route-22``, the flat hold stage on
 ``top-route-21``, and ``slice-route-21`` with ``top-route-23``, a ``make signoff`` from an empty build
-folder that was stopped in the top's ECO rounds. They follow release 1.0 (``runs/release.rst``).
+folder that was stopped in the top's flat hold stage. They follow release 1.0 (``runs/release.rst``).
 
 Cause
 -----
